@@ -217,7 +217,9 @@ free.
 A single VC streams one flit a cycle through a shared buffer only when its
 limit equals the buffer's depth, because each loop is exactly as long as its
 buffer is deep. At the reset limits (depth minus one) one VC alone streams at
-5/6 of a flit per cycle through a row buffer and 7/8 through a column buffer.
+5/6 of a flit per cycle through a row buffer and 7/8 through a column buffer
+fed from another row. The column buffer of a tile's own row (d = 0) has a
+shorter loop and streams at the full rate at the reset limit.
 
 Switching and arbitration
 -------------------------
