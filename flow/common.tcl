@@ -1,0 +1,77 @@
+# Shared steps of the layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+set top $::env(TOP)
+set results $::env(RESULTS)
+set sdc $::env(SDC)
+
+proc read_kit {} {
+  global tech_lef cell_lefs slow_libs dont_use
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  set_dont_use $dont_use
+}
+
+proc read_timing {} {
+  global sdc platform_dir
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+}
+
+proc open_stage {name} {
+  global results signal_layers clock_layers
+  read_kit
+  read_db $results/$name.odb
+  read_timing
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Settings of the tools' own for a stage, where the tools folder has them
+proc stage_hook {name} {
+  set hook [file join tools hooks $name.tcl]
+  if {[file exists $hook]} {
+    uplevel #0 [list source $hook]
+  }
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# One line of figures a stage in the run log: cells and area without taps, utilization of the core,
+# and setup slack and failing endpoints at the slow corner.
+proc log_figures {stage} {
+  global top
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_WELLTAP" || [$master isFiller]} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  set line [format "%s %s %-9s instances %d cells %d area %.1f util %.1f%% wns %.1f tns %.1f failing %d" \
+    [clock format [clock seconds] -format "%Y-%m-%d %H:%M"] $top $stage \
+    [llength [$block getInsts]] $cells $area [expr {100 * $area / $core_area}] \
+    [worst_slack -max] [total_negative_slack -max] $failing]
+  puts $line
+  if {[info exists ::env(RUN_LOG)]} {
+    set log [open $::env(RUN_LOG) a]
+    puts $log $line
+    close $log
+  }
+}

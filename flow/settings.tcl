@@ -1,0 +1,55 @@
+# Flow settings by stage, read by the synthesis script and every layout stage
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set flavours {R L}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap flavour $flavours { file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+
+# Only the slow corner is read. RVT comes first, since the first library sets the units.
+set slow_libs {}
+foreach flavour $flavours {
+  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+  foreach group {INVBUF SIMPLE AO OA} {
+    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+  }
+}
+
+# Flops must map to DFFHQNx1, whose scan twin is SDFHx1, so every other flop,
+# latch and scan cell is barred. The x1p and xp cells crowd M1 and M2.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4* DFFHQNx2* DFFHQNx3* DFFL* DFFASR* DHL* DLL*
+  SDF*
+}
+
+# synthesis
+set synth_effort medium
+
+# floorplan
+set core_utilization 0.52
+set core_margin 1.08
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# scan
+set scan_flop DFFHQNx1_ASAP7_75t
+set scan_twin SDFHx1_ASAP7_75t
+set scan_chains 16
+set scan_chain_limit 400
+
+# power grid
+set rail_width 0.018
+set row_pitch 0.54
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# placement
+set place_density 0.62
+set port_buffer BUFx2_ASAP7_75t_R

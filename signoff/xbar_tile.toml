@@ -1,0 +1,67 @@
+# Stord-XBAR tile: the implementation's part of its sign-off
+include = "signoff/xbar_tile.limits.toml"
+design = "designs/xbar_tile.json"
+
+[files]
+synth = "build/xbar_tile/synth.v"
+def = "build/xbar_tile/placed.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xbar_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xbar_tile_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/xbar_tile_capture.sdc"]
+
+# ports: the row's driver and load everywhere, and budgets from the row floorplan
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "link_*"
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+
+[[timing.port]]
+name = "chan_*"
+input_ns = [0.0, 0.600]
+output_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = ["rowbus_*", "rbcredit_*"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["cfg_*", "rst_n", "row_id"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 2.0]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps every flop for its scan twin and stitches the chains after placement"
