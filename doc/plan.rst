@@ -1,0 +1,683 @@
+Stord-XBAR plan
+===============
+
+Stord-XBAR is one row of a 64-port crossbar in ASAP7, clocked at 1.125 GHz
+(888.8 ps). The switch has eight rows of eight tiles, and every tile owns one
+input link and one output link. The row is eight identical hardened tiles
+(``xbar_tile``) and the row top (``xbar_row``), about 222,000 placed
+instances with no macros. All eight rows of the switch use the same GDS, and
+the strap ``row_id`` tells a row which one it is. What is seen at the ports
+and registers is specified in Stord-XBAR interface, and this plan does not
+repeat it.
+
+A flit that enters tile (r, c) is broadcast on row r's bus. The bus carries a
+valid bit for each tile, so only the tile of the destination column c' writes
+the flit, into its row buffer for input c. The subswitch of tile (r, c') sends
+it on the column channel toward the destination row r', and the output port
+of tile (r', c') gathers it onto its output link. Each tile drives one column
+channel toward every row. The channel to its own row stays inside the tile,
+so the row has 56 outgoing and 56 incoming channels at the spine, plus 16
+links.
+
+Tiles and units
+---------------
+
+Inside a tile the data flows from north to south. The input port and the row
+buffers sit near the north edge, the subswitch in the middle, and the column
+buffers and the output port near the south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Per tile
+     - Contents
+   * - ``xbar_input_port``
+     - 1
+     - Link register, two VC queues of 16 flits with separate storage, head
+       decode of destination column and row offset, the row-bus register,
+       the credits for its eight row buffers (one in each tile), and the
+       link credit return.
+   * - ``xbar_row_buffer``
+     - 8
+     - One per row input, 6 flits shared by both VCs with the order kept for
+       each VC. Offers one flit a cycle to the subswitch.
+   * - ``xbar_subswitch``
+     - 1
+     - Allocates each of the eight column outputs among the row buffers by
+       weighted round robin, keeps VC ownership from head to tail, switches
+       the flit into the column output register in the same cycle, and keeps
+       the credits of the seven outgoing column channels.
+   * - ``xbar_output_port``
+     - 1
+     - Eight column buffers of ``COL_DEPTH`` flits, shared by both VCs, one
+       per row offset. Arbitrates them onto the output link in one cycle with
+       the same ownership rule, and keeps 16 credits per VC toward the link
+       partner.
+
+The subswitch is the hardest unit and is written first. Clock gates sit
+behind ``xbar_clock_gate`` (the kit's ICG, with ``scan_en`` on its test
+enable), clock muxes behind ``xbar_clock_mux`` and synchronizers behind
+``xbar_sync``. Every storage slot is clock gated, and every reset is
+synchronous.
+
+Row top
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Contents
+   * - Row bus
+     - One stage register for each of the 8 buses, 38 bits each
+       (``{valid[7:0], head, tail, vc, offset[2:0], data[23:0]}``), placed
+       near the middle of the north strip. Tile c receives only its own valid
+       bit of each bus.
+   * - Credit returns
+     - One stage for the 64 row-buffer credit pairs (column tile c to input
+       tile i), next to the row-bus stage.
+   * - Channel retiming
+     - An out stage and an in stage for each of the 112 channels and their
+       credits, each placed at its spine pin.
+   * - Register file
+     - APB4 slave on ``pclk``, with a four-phase request and acknowledge
+       into the ``clk`` domain, where the registers live: ID, row strap, VC
+       limits, the weights of every tile, and a received and a sent flit
+       counter for every link.
+   * - Reset and clocks
+     - The two-register ``rst_n`` pipeline, the clock muxes, the
+       ``scan_en`` register and tie-offs.
+
+Pipeline and credit loops
+-------------------------
+
+The two credit loops set the pipeline. A shared buffer streams one VC at one
+flit a cycle only if it has as many slots as its loop has cycles, so the loop
+lengths below are exactly the buffer depths. Edges are counted from the launch
+of a flit at edge 0.
+
+.. list-table:: Row-buffer loop (6 slots)
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Event
+   * - 0
+     - Row-bus register in input tile i launches the flit.
+   * - 1
+     - Row-bus stage in the row top.
+   * - 2
+     - Row buffer in tile c written, and allocated.
+   * - 3
+     - Column output register in tile c, and the row-buffer credit leaves.
+   * - 4
+     - Credit stage in the row top.
+   * - 5
+     - Credit register in tile i, and the next send is decided.
+   * - 6
+     - Next flit launched.
+
+.. list-table:: Column-buffer loop (8 slots)
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Edge
+     - Event
+   * - 0
+     - Column output register in tile c launches the flit.
+   * - 1
+     - Out stage at the spine pin of this row.
+   * - 2
+     - In stage at the spine pin of the far row.
+   * - 3
+     - Column buffer in the far tile written, and arbitrated.
+   * - 4
+     - Link register in the far tile, and the channel credit leaves.
+   * - 5
+     - Credit out stage at the far row's pin.
+   * - 6
+     - Credit in stage at this row's pin.
+   * - 7
+     - Credit register in tile c, and the column output is allocated.
+   * - 8
+     - Next flit launched.
+
+Without contention the latencies are exact, and each is within the
+specification's limit. Column allocation and output arbitration take one
+cycle each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Limit
+   * - ``link_rx`` pin to ``chan_tx`` pin
+     - 7
+     - 9
+   * - ``chan_rx`` pin to ``link_tx`` pin
+     - 3
+     - 5
+   * - ``link_rx`` pin to ``link_tx`` pin inside one row
+     - 8
+     - 
+   * - Row-buffer credit loop across the full row
+     - 6
+     - 6
+
+The stages that make up each latency are listed in Stord-XBAR interface,
+section Pipeline and latency. The row-buffer loop has no stage to spare, so
+the row-bus and credit stages must each cross half the row in one cycle (see
+the timing budgets below).
+
+Throughput
+----------
+
+Every output link must sustain 0.9 flits per cycle under uniform random full
+load. The testbench's workload defines that load. Every input link is offered
+one flit a cycle, destinations are uniform over the 64 ports, the VC is drawn
+for each packet, packet lengths are uniform from 1 to 4 flits, and payloads
+are random. Packets longer than the buffering on one path (about 14 flits)
+block their input VC until they own the output, so a long-packet run is
+measured and reported but not held to 0.9.
+
+Both shared buffers follow the reservation rule and the VC limits of
+Stord-XBAR interface, section Reservation rule and VC limits. The limits reset
+to the depth minus one, so that one VC can never take the last slot from the
+other. A single VC then streams at its limit divided by the loop length, and
+at full rate once the limit reaches the loop length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Loop
+     - Reset limit
+     - Rate at the reset limit
+     - Rate with the limit at full depth
+   * - Row buffer
+     - 6
+     - 5
+     - 5/6
+     - 1.0
+   * - Column buffer, from a far row
+     - 8
+     - 7
+     - 7/8
+     - 1.0
+
+Sizes and the column buffer depth
+---------------------------------
+
+A tile is estimated at 26,000 placed instances and the row top at 14,000,
+which gives 8 x 26,000 + 14,000 = 222,000 for the row. Flops are about half
+of the cell area. The tile's storage follows from the depths and the flit
+width, and the control around it is an estimate until the first synthesis.
+
+.. list-table:: Tile flops at ``COL_DEPTH`` = 8
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Flops
+   * - Input queues, 2 x 16 flits x 26 bits
+     - 832
+   * - Row buffers, 8 x 6 flits x 30 bits (flit with row offset, no valid)
+     - 1,440
+   * - Column buffers, 8 x 8 flits x 27 bits
+     - 1,728
+   * - Link registers, row-bus register, seven column output registers
+     - 290
+   * - Pointers, order, credits, ownership, arbiters, configuration
+     - about 1,200 to 2,000 (estimate)
+   * - Total
+     - about 5,500 to 6,300
+
+.. list-table:: Row top flops
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Group
+     - Flops
+   * - Channel retiming, 112 x (28 flit + 2 credit)
+     - 3,360
+   * - Row-bus stage, 8 x 38
+     - 304
+   * - Credit stage, 64 x 2
+     - 128
+   * - Registers: limits 14, weights 512, counters 512
+     - 1,038
+   * - APB front end, handshake, reset pipeline
+     - about 200 (estimate)
+   * - Total
+     - about 5,000
+
+``COL_DEPTH`` is 8 in this plan, and any depth from 6 to 12 is accepted. It is
+the one parameter that moves the size much, since each step adds 216 flops of
+storage to a tile. At the first synthesis it is set, within that range, to the
+depth that brings the tile nearest 26,000 placed instances (the synthesized
+count plus what the trial placement adds). The choice and its figures are
+recorded in runs/. Below 8 a single VC from a far row cannot fill the 8-cycle
+loop, and at depth D it streams at (D - 1)/8 with the reset limit and D/8 at
+full depth. From depth 9 up the reset limit already streams at full rate.
+The interface states the rates at the chosen depth.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 46
+
+   * - Clock
+     - Period
+     - Rising edge
+     - Clocks
+   * - ``clk``
+     - 888.8 ps
+     - 0
+     - The core, every tile and the row top.
+   * - ``pclk``
+     - 10 ns
+     - asynchronous
+     - The APB front end.
+   * - ``scan_clk0``
+     - 5 ns
+     - 0
+     - Stagger group 0, the row top and tiles 0 and 1, in test mode. The
+       ``pclk`` logic also runs on it.
+   * - ``scan_clk1``
+     - 5 ns
+     - 1.25 ns
+     - Group 1, tiles 2 and 3.
+   * - ``scan_clk2``
+     - 5 ns
+     - 2.5 ns
+     - Group 2, tiles 4 and 5.
+   * - ``scan_clk3``
+     - 5 ns
+     - 3.75 ns
+     - Group 3, tiles 6 and 7, and the ``scan_en`` register.
+
+The groups shift 1.25 ns apart to spread the shift current over the cycle.
+One ``xbar_clock_mux`` per tile, selected by ``test_mode``, feeds the tile's
+``clk`` pin with ``clk`` or with its group's scan clock. It sits beside the
+tile's west edge, where the clock pin is. Two more muxes feed the row top's
+``clk`` and ``pclk`` domains from ``scan_clk0``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Timed clocks
+   * - func
+     - 0
+     - 0
+     - ``clk``, ``pclk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk0`` to ``scan_clk3``
+   * - capture
+     - 1
+     - 0 for one scan cycle
+     - ``scan_clk0`` to ``scan_clk3``
+
+A single-cycle path from the ``scan_en`` port cannot meet four groups whose
+edges span 3.75 ns. The port is therefore registered once on ``scan_clk3`` by
+a non-scan flop, qualified by ``test_mode``, and distributed from there. A
+value sampled in one scan cycle reaches groups 0, 1, 2 and 3 at their edges
+in the next scan cycle, in that order, and the port is timed against
+``scan_clk3``. Capture therefore happens in the scan cycle after the
+``scan_clk3`` edge that samples ``scan_en`` low. Stord-XBAR integration
+notes, section Test hookup, gives the tester's sequence.
+
+Every mode is timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
+25 ps setup and 8 ps hold uncertainty. Clock skew stays within 100 ps across
+the row in func, and within each stagger group in shift.
+
+Scan
+----
+
+Every flop is a scan flop, except the ``scan_en`` register. A chain holds at
+most 400 flops and stays inside one stagger group, which in practice means
+inside one tile or inside the row top. No chain crosses a group, so no lockup
+latch is needed. A chain that did cross would need one.
+
+The chain count follows the flop count. Sixteen chains hold up to 6,400 flops,
+which covers the tile estimate above with chains of about 350 to 400 flops,
+and covers the row top's 5,000 with chains of about 310. The row has
+16 + 8 x 16 = 144 chains at ``COL_DEPTH`` 8. A deeper column buffer can push a
+tile past 6,400 flops (about 18 chains at depth 12), and the scan ports then
+grow with it. Loading the longest chain takes at most 400 scan cycles, or
+2 us at 200 MHz. The chain description for the test team lists each chain's
+ports, group, length, order and inversions, and the capture order of the
+groups.
+
+Floorplan
+---------
+
+The row is a long rectangle with its south edge on the switch's central
+spine. The tiles are placed in a line from west to east, tile 0 at the west
+end.
+
+.. code-block:: text
+
+   +------+-----------------------------------------------------------+
+   |      | north strip: row-bus and credit stages, feeds      ~20 um |
+   | west +--------+----+--------+----+-- ... --+----+--------+-------+
+   | end  | tile 0 |chan| tile 1 |chan|         |chan| tile 7 | ~90 um
+   |~30 um|        |10um|        |    |         |    |        |       |
+   |      +--------+----+--------+----+-- ... --+----+--------+-------+
+   |      | south strip: channel retiming, lengthwise bundles  ~60 um |
+   +------+-----------------------------------------------------------+
+            d=1    d=2    d=3    d=4  | links |  d=5    d=6    d=7
+                                 clk, rst_n, row_id
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Region
+     - Size
+     - Contents
+   * - Tiles 0 to 7
+     - about 90 x 90 um, set from the first synthesis
+     - Row-bus pins on the north edge, link and channel pins on the south
+       edge, clock, reset, strap, configuration and scan pins on the west
+       edge.
+   * - Channels between tiles
+     - 10 um, 12 um at most
+     - Clock muxes, reset and configuration feeds into the tile's west edge.
+   * - North strip
+     - about 20 um
+     - Row-bus and credit stages near the middle, scan and configuration
+       feeds.
+   * - South strip
+     - about 60 um
+     - Channel retiming at the spine pins, and the bundles that run
+       lengthwise from each tile to its spine groups.
+   * - West end
+     - about 30 um
+     - APB front end, register file and counters, APB and scan pins.
+
+Tile outline
+~~~~~~~~~~~~
+
+The tile is square, with side sqrt(A / 0.52), where A is the cell area of the
+synthesized tile plus what placement adds (buffers, hold cells, taps). Until
+the first synthesis we estimate A from the flop count. A scan flop
+(``SDFHx1``) is 0.36 um2 and the muxes and gates around it average about
+0.10 um2. With 6,000 flops, A = 6,000 x 0.36 + 20,000 x 0.10 = 4,160 um2, so
+the tile needs 4,160 / 0.52 = 8,000 um2, or about 90 x 90 um. The first
+synthesis replaces the estimate, and the row length and the lengthwise runs
+follow from it.
+
+Row length and height
+~~~~~~~~~~~~~~~~~~~~~
+
+With 90 um tiles the row is 30 + 8 x 90 + 7 x 10 = 820 um long, and 834 um
+with channels at their 12 um limit. It is 20 + 90 + 60 = 170 um high. The
+middle of the tiles (between tiles 3 and 4) falls at 425 um from the west
+edge, which is also the middle of the pin span on the south edge.
+
+South strip height
+~~~~~~~~~~~~~~~~~~
+
+The spine's pin order groups the channels by row offset rather than by tile,
+so most channels run lengthwise in the south strip from their tile to their
+group. Across the middle of the strip run the d = 1 to 4 channels of tiles 4
+to 7 (4 x 4 x 60 = 960 wires), and the links and d = 5 to 7 channels of
+tiles 0 to 3 (4 x 60 + 4 x 3 x 60 = 960 wires), about 1,900 in all. The
+horizontal layers and the share of each that the power grid leaves are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Tracks per um
+     - Left by the grid
+     - Usable per um
+   * - M2
+     - 36 nm
+     - 27.8
+     - 87% (one rail in 7.5 tracks of a 270 nm row)
+     - 24.1
+   * - M4
+     - 48 nm
+     - 20.8
+     - 95% (via stacks)
+     - 19.8
+   * - M6
+     - 64 nm
+     - 15.6
+     - 80% (straps)
+     - 12.5
+   * - Total
+     - 
+     - 64.2
+     - 
+     - 56.4
+
+We plan to fill no more than 60% of these with the bundles, because the
+retiming cells, their pin access and the turns into the pins need the rest.
+That gives 34 tracks per um of height, so the 1,920 wires need
+1,920 / 34 = 57 um, and the strip is planned at 60 um.
+
+The north strip is checked the same way. On each side of the stages about 550
+row-bus and credit wires pass (272 broadcast, 152 into the stage and 128
+credits), which would need 16 um. The configuration and scan feeds of tiles 4
+to 7 add about 400 wires (270 configuration, 128 scan), so at 20 um the strip
+fills about 84% of its usable tracks. That is well above the fill we allow in
+the south strip, so the first trial route of the row top checks this strip
+first. If it overflows there, the strip grows toward 28 um and the row toward
+180 um.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - South
+     - Every link and channel in the spine owner's order, and ``clk``,
+       ``rst_n`` and ``row_id`` at the middle.
+   * - West
+     - APB (``pclk``, ``presetn``, ``apb_*``) and test (``test_mode``,
+       ``scan_en``, ``scan_clk0`` to ``scan_clk3``, ``scan_in``,
+       ``scan_out``).
+   * - North, east
+     - None. The bumps above the block feed the power grid.
+
+The spine pin order runs from west to east through the groups d = 1, 2, 3 and
+4, then the links, then d = 5, 6 and 7. Inside a group the pins follow tile
+order 0 to 7, and for each tile ``tx`` flit, ``tx`` credit, ``rx`` flit and
+``rx`` credit, bit 0 first. In the link group the order for each tile is
+``link_rx`` flit, ``link_rx`` credit, ``link_tx`` flit and ``link_tx``
+credit. For example, the d = 1 group starts with ``chan_tx0_1_flit[0]`` at
+its west end and ends with ``chan_rx7_1_credit[1]``. Each group holds
+8 x 60 = 480 pins, and ``clk``, ``rst_n`` and ``row_id`` sit between the
+d = 4 group and the links.
+
+The south edge carries 56 x 30 + 56 x 30 + 8 x 60 = 3,840 link and channel
+pins on about 790 um east of the west end, one every 0.21 um. They are
+placed on the vertical layers M3, M5 and M7 in turn, so each layer carries a
+pin every 0.62 um, which is about 17 M3 tracks, 13 M5 tracks or 10 M7 tracks
+and leaves room for the strip's vertical wiring between them. The 384 APB
+and test pins on the 170 um west edge are one every 0.44 um, on M4 and M6.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Tiles route M1 to M6 and end their power grid on M6. The row top routes up to
+M7, which also crosses the tiles from north to south. M8 and M9 carry power
+only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch
+     - Use
+   * - M1
+     - vertical
+     - 36 nm
+     - Cell pins and rails
+   * - M2
+     - horizontal
+     - 36 nm
+     - Rails and local wiring
+   * - M3
+     - vertical
+     - 36 nm
+     - Tile and row signals, south-edge pins
+   * - M4
+     - horizontal
+     - 48 nm
+     - Tile and row signals, lengthwise bundles
+   * - M5
+     - vertical
+     - 48 nm
+     - Signals, south-edge pins, power straps
+   * - M6
+     - horizontal
+     - 64 nm
+     - Signals, lengthwise bundles, power straps, tile power pins
+   * - M7
+     - vertical
+     - 64 nm
+     - Row top only, over the tiles too, south-edge pins, power straps
+   * - M8
+     - horizontal
+     - 80 nm
+     - Power only
+   * - M9
+     - vertical
+     - 80 nm
+     - Power only, from the bumps
+
+Power grid and IR drop
+----------------------
+
+The cell rails run on M1 and M2 in every row, tied to vertical straps on M5
+and horizontal straps on M6. A tile's grid ends on M6, and its abstract
+offers the M6 straps as its power pins. The row top builds the same rails and
+straps in its strips, channels and west end. Vertical M7 straps run over the
+whole row and tie the tiles' and the row top's M6 down to M8 and M9, which are
+fed from bumps on a 45 um pitch over the block. The M9 straps lie on the bump
+pitch, so every row must sit at the same offset to the bump grid.
+
+Static drop must stay within 3% per rail at 1.25 times the power of the
+testbench's full-load run. Since static drop scales with current, that is
+3% / 1.25 = 2.4% at the workload's power, which is the figure the sign-off
+check measures. The drops of the two levels add, so the budget is split
+between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Share at the workload's power
+     - At 0.63 V
+   * - Tile
+     - From its M6 pins to the cell rails
+     - 1.0%
+     - 6.3 mV
+   * - Row
+     - From the bumps through M9, M8 and M7 to the tiles' M6 and the row
+       top's own cells
+     - 1.4%
+     - 8.8 mV
+   * - Total
+     - 
+     - 2.4%
+     - 15.1 mV
+
+The same limits hold in shift, with the shift simulation's activity and every
+clock gate open. The stagger spreads that current over four edges per scan
+cycle. The shift-mode drop will be computed by our own script, since the
+sign-off check covers the functional workload only.
+
+Timing budgets
+--------------
+
+Port budgets count from the mean clock arrival at the port registers, not
+from the clock pin. The registers on the other side of every link and channel
+hang on the same balanced chip clock, so the row's own insertion delay is not
+charged to the ports.
+
+.. list-table:: Row ports
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside
+     - Left inside (period - budget - 25 ps)
+   * - ``chan_*`` flits and credits
+     - ``clk``
+     - 490 ps
+     - 374 ps
+   * - ``link_*`` flits and credits
+     - ``clk``
+     - 355 ps
+     - 509 ps
+   * - ``apb_*``, ``presetn``
+     - ``pclk``
+     - 4 ns
+     - 5.975 ns
+   * - ``scan_in``, ``scan_out``, ``scan_en``
+     - the group's scan clock (``scan_clk3`` for ``scan_en``)
+     - 2 ns
+     - 2.975 ns
+
+The channels are retimed at their pins, so 374 ps is ample there. The links
+are not retimed. A link register in tile 0 is about 400 um from its pin in
+the link group, and the 355 ps budget leaves 533 ps (509 ps after the
+uncertainty) for the register's clock-to-output, the tile's own path and the
+row's wire to the pin.
+
+The tile's budgets follow from the row's. Each covers what lies outside the
+tile, and the tile keeps the rest of the cycle after 25 ps of uncertainty.
+
+.. list-table:: Tile ports
+   :header-rows: 1
+   :widths: 20 12 48 20
+
+   * - Ports
+     - Budget
+     - Outside the tile
+     - Left in the tile
+   * - ``link_*``
+     - 505 ps
+     - The row's 355 ps plus 150 ps for the row's wire to the pin, about
+       400 um from tile 0
+     - 359 ps
+   * - ``chan_*``
+     - 600 ps
+     - The lengthwise run to the retiming stage at the spine pin, up to
+       about 750 um
+     - 264 ps
+   * - ``rowbus_*``, ``rbcredit_*``
+     - 500 ps
+     - The run to the row-bus or credit stage near the middle, up to about
+       400 um
+     - 364 ps
+   * - ``cfg_*``, ``rst_n``, ``row_id``
+     - 400 ps
+     - The register file, the reset pipeline and the strap
+     - 464 ps
+
+From the kit's layer resistance and capacitance we estimate buffered M4 to M6
+wire at about 0.3 ps per um at SS, so the 400 um link run needs about 120 ps
+of its 150 ps. The flat timing run across both levels checks these splits.
