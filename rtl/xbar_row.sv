@@ -559,4 +559,1416 @@ module xbar_row
   assign chan_rx_flit[7][7] = chan_rx7_7_flit;
   assign chan_rx7_7_credit = chan_rx_credit[7][7];
 
+  // clocks, resets and scan enable
+  logic                                     clk_core;
+  logic                                     clk_apb;
+  logic [TILES-1:0]                         clk_tile;
+  logic                                     tile_rst_n;
+  logic                                     core_rst_n;
+  logic                                     scan_enable;
+
+  // tile pins
+  logic [2*ROW_LIMIT_W-1:0]                 cfg_row_limit;
+  logic [2*COL_LIMIT_W-1:0]                 cfg_col_limit;
+  logic [TILES-1:0][TILES*WEIGHT_W-1:0]     cfg_sub_weight;
+  logic [TILES-1:0][OFFSETS*WEIGHT_W-1:0]   cfg_out_weight;
+  logic [TILES-1:0][BUS_W-1:0]              rowbus_tx;
+  logic [TILES-1:0][TILES*BUS_RX_W-1:0]     rowbus_rx;
+  logic [TILES-1:0][2*TILES-1:0]            rbcredit_tx;
+  logic [TILES-1:0][2*TILES-1:0]            rbcredit_rx;
+  logic [TILES-1:0][OFFSETS-2:0][FLIT_W-1:0] tile_chan_tx_flit;
+  logic [TILES-1:0][OFFSETS-2:0][1:0]       tile_chan_tx_credit;
+  logic [TILES-1:0][OFFSETS-2:0][FLIT_W-1:0] tile_chan_rx_flit;
+  logic [TILES-1:0][OFFSETS-2:0][1:0]       tile_chan_rx_credit;
+
+  // APB handshake
+  logic                                     request;
+  logic [11:2]                              request_addr;
+  logic [31:0]                              request_wdata;
+  logic [3:0]                               request_strb;
+  logic                                     request_write;
+  logic                                     acknowledge;
+  logic [31:0]                              acknowledge_rdata;
+  logic                                     acknowledge_error;
+
+  // flits counted on the links
+  logic [TILES-1:0]                         rx_flit;
+  logic [TILES-1:0]                         tx_flit;
+
+  // clock muxes
+  xbar_clock_mux u_clock_mux_core (
+    .clk0    (clk),
+    .clk1    (scan_clk0),
+    .select  (test_mode),
+    .clk_out (clk_core)
+  );
+
+  xbar_clock_mux u_clock_mux_apb (
+    .clk0    (pclk),
+    .clk1    (scan_clk0),
+    .select  (test_mode),
+    .clk_out (clk_apb)
+  );
+
+  xbar_clock_mux u_clock_mux_tile0 (
+    .clk0    (clk),
+    .clk1    (scan_clk0),
+    .select  (test_mode),
+    .clk_out (clk_tile[0])
+  );
+
+  xbar_clock_mux u_clock_mux_tile1 (
+    .clk0    (clk),
+    .clk1    (scan_clk0),
+    .select  (test_mode),
+    .clk_out (clk_tile[1])
+  );
+
+  xbar_clock_mux u_clock_mux_tile2 (
+    .clk0    (clk),
+    .clk1    (scan_clk1),
+    .select  (test_mode),
+    .clk_out (clk_tile[2])
+  );
+
+  xbar_clock_mux u_clock_mux_tile3 (
+    .clk0    (clk),
+    .clk1    (scan_clk1),
+    .select  (test_mode),
+    .clk_out (clk_tile[3])
+  );
+
+  xbar_clock_mux u_clock_mux_tile4 (
+    .clk0    (clk),
+    .clk1    (scan_clk2),
+    .select  (test_mode),
+    .clk_out (clk_tile[4])
+  );
+
+  xbar_clock_mux u_clock_mux_tile5 (
+    .clk0    (clk),
+    .clk1    (scan_clk2),
+    .select  (test_mode),
+    .clk_out (clk_tile[5])
+  );
+
+  xbar_clock_mux u_clock_mux_tile6 (
+    .clk0    (clk),
+    .clk1    (scan_clk3),
+    .select  (test_mode),
+    .clk_out (clk_tile[6])
+  );
+
+  xbar_clock_mux u_clock_mux_tile7 (
+    .clk0    (clk),
+    .clk1    (scan_clk3),
+    .select  (test_mode),
+    .clk_out (clk_tile[7])
+  );
+
+  // reset pipeline
+  xbar_reset_stage u_reset (
+    .clk        (clk_core),
+    .rst_n      (rst_n),
+    .tile_rst_n (tile_rst_n),
+    .core_rst_n (core_rst_n)
+  );
+
+  // scan enable
+  xbar_scan_enable u_scan_enable (
+    .scan_clk    (scan_clk3),
+    .test_mode   (test_mode),
+    .scan_en     (scan_en),
+    .scan_enable (scan_enable)
+  );
+
+  // The row top's chains are stitched in the layout and tied low until then.
+  assign scan_out[TOP_CHAINS-1:0] = '0;
+
+  // tiles, west to east
+  xbar_tile u_tile0 (
+    .clk            (clk_tile[0]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[0]),
+    .cfg_out_weight (cfg_out_weight[0]),
+    .link_rx_flit   (link_rx_flit[0]),
+    .link_rx_credit (link_rx_credit[0]),
+    .link_tx_flit   (link_tx_flit[0]),
+    .link_tx_credit (link_tx_credit[0]),
+    .rowbus_tx      (rowbus_tx[0]),
+    .rowbus_rx      (rowbus_rx[0]),
+    .rbcredit_tx    (rbcredit_tx[0]),
+    .rbcredit_rx    (rbcredit_rx[0]),
+    .chan_tx_flit   (tile_chan_tx_flit[0]),
+    .chan_tx_credit (tile_chan_tx_credit[0]),
+    .chan_rx_flit   (tile_chan_rx_flit[0]),
+    .chan_rx_credit (tile_chan_rx_credit[0]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+0*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  xbar_tile u_tile1 (
+    .clk            (clk_tile[1]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[1]),
+    .cfg_out_weight (cfg_out_weight[1]),
+    .link_rx_flit   (link_rx_flit[1]),
+    .link_rx_credit (link_rx_credit[1]),
+    .link_tx_flit   (link_tx_flit[1]),
+    .link_tx_credit (link_tx_credit[1]),
+    .rowbus_tx      (rowbus_tx[1]),
+    .rowbus_rx      (rowbus_rx[1]),
+    .rbcredit_tx    (rbcredit_tx[1]),
+    .rbcredit_rx    (rbcredit_rx[1]),
+    .chan_tx_flit   (tile_chan_tx_flit[1]),
+    .chan_tx_credit (tile_chan_tx_credit[1]),
+    .chan_rx_flit   (tile_chan_rx_flit[1]),
+    .chan_rx_credit (tile_chan_rx_credit[1]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+1*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  xbar_tile u_tile2 (
+    .clk            (clk_tile[2]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[2]),
+    .cfg_out_weight (cfg_out_weight[2]),
+    .link_rx_flit   (link_rx_flit[2]),
+    .link_rx_credit (link_rx_credit[2]),
+    .link_tx_flit   (link_tx_flit[2]),
+    .link_tx_credit (link_tx_credit[2]),
+    .rowbus_tx      (rowbus_tx[2]),
+    .rowbus_rx      (rowbus_rx[2]),
+    .rbcredit_tx    (rbcredit_tx[2]),
+    .rbcredit_rx    (rbcredit_rx[2]),
+    .chan_tx_flit   (tile_chan_tx_flit[2]),
+    .chan_tx_credit (tile_chan_tx_credit[2]),
+    .chan_rx_flit   (tile_chan_rx_flit[2]),
+    .chan_rx_credit (tile_chan_rx_credit[2]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+2*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  xbar_tile u_tile3 (
+    .clk            (clk_tile[3]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[3]),
+    .cfg_out_weight (cfg_out_weight[3]),
+    .link_rx_flit   (link_rx_flit[3]),
+    .link_rx_credit (link_rx_credit[3]),
+    .link_tx_flit   (link_tx_flit[3]),
+    .link_tx_credit (link_tx_credit[3]),
+    .rowbus_tx      (rowbus_tx[3]),
+    .rowbus_rx      (rowbus_rx[3]),
+    .rbcredit_tx    (rbcredit_tx[3]),
+    .rbcredit_rx    (rbcredit_rx[3]),
+    .chan_tx_flit   (tile_chan_tx_flit[3]),
+    .chan_tx_credit (tile_chan_tx_credit[3]),
+    .chan_rx_flit   (tile_chan_rx_flit[3]),
+    .chan_rx_credit (tile_chan_rx_credit[3]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+3*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  xbar_tile u_tile4 (
+    .clk            (clk_tile[4]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[4]),
+    .cfg_out_weight (cfg_out_weight[4]),
+    .link_rx_flit   (link_rx_flit[4]),
+    .link_rx_credit (link_rx_credit[4]),
+    .link_tx_flit   (link_tx_flit[4]),
+    .link_tx_credit (link_tx_credit[4]),
+    .rowbus_tx      (rowbus_tx[4]),
+    .rowbus_rx      (rowbus_rx[4]),
+    .rbcredit_tx    (rbcredit_tx[4]),
+    .rbcredit_rx    (rbcredit_rx[4]),
+    .chan_tx_flit   (tile_chan_tx_flit[4]),
+    .chan_tx_credit (tile_chan_tx_credit[4]),
+    .chan_rx_flit   (tile_chan_rx_flit[4]),
+    .chan_rx_credit (tile_chan_rx_credit[4]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+4*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+4*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  xbar_tile u_tile5 (
+    .clk            (clk_tile[5]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[5]),
+    .cfg_out_weight (cfg_out_weight[5]),
+    .link_rx_flit   (link_rx_flit[5]),
+    .link_rx_credit (link_rx_credit[5]),
+    .link_tx_flit   (link_tx_flit[5]),
+    .link_tx_credit (link_tx_credit[5]),
+    .rowbus_tx      (rowbus_tx[5]),
+    .rowbus_rx      (rowbus_rx[5]),
+    .rbcredit_tx    (rbcredit_tx[5]),
+    .rbcredit_rx    (rbcredit_rx[5]),
+    .chan_tx_flit   (tile_chan_tx_flit[5]),
+    .chan_tx_credit (tile_chan_tx_credit[5]),
+    .chan_rx_flit   (tile_chan_rx_flit[5]),
+    .chan_rx_credit (tile_chan_rx_credit[5]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+5*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+5*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  xbar_tile u_tile6 (
+    .clk            (clk_tile[6]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[6]),
+    .cfg_out_weight (cfg_out_weight[6]),
+    .link_rx_flit   (link_rx_flit[6]),
+    .link_rx_credit (link_rx_credit[6]),
+    .link_tx_flit   (link_tx_flit[6]),
+    .link_tx_credit (link_tx_credit[6]),
+    .rowbus_tx      (rowbus_tx[6]),
+    .rowbus_rx      (rowbus_rx[6]),
+    .rbcredit_tx    (rbcredit_tx[6]),
+    .rbcredit_rx    (rbcredit_rx[6]),
+    .chan_tx_flit   (tile_chan_tx_flit[6]),
+    .chan_tx_credit (tile_chan_tx_credit[6]),
+    .chan_rx_flit   (tile_chan_rx_flit[6]),
+    .chan_rx_credit (tile_chan_rx_credit[6]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+6*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+6*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  xbar_tile u_tile7 (
+    .clk            (clk_tile[7]),
+    .rst_n          (tile_rst_n),
+    .row_id         (row_id),
+    .cfg_row_limit  (cfg_row_limit),
+    .cfg_col_limit  (cfg_col_limit),
+    .cfg_sub_weight (cfg_sub_weight[7]),
+    .cfg_out_weight (cfg_out_weight[7]),
+    .link_rx_flit   (link_rx_flit[7]),
+    .link_rx_credit (link_rx_credit[7]),
+    .link_tx_flit   (link_tx_flit[7]),
+    .link_tx_credit (link_tx_credit[7]),
+    .rowbus_tx      (rowbus_tx[7]),
+    .rowbus_rx      (rowbus_rx[7]),
+    .rbcredit_tx    (rbcredit_tx[7]),
+    .rbcredit_rx    (rbcredit_rx[7]),
+    .chan_tx_flit   (tile_chan_tx_flit[7]),
+    .chan_tx_credit (tile_chan_tx_credit[7]),
+    .chan_rx_flit   (tile_chan_rx_flit[7]),
+    .chan_rx_credit (tile_chan_rx_credit[7]),
+    .scan_en        (scan_enable),
+    .scan_in        (scan_in[TOP_CHAINS+7*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_out       (scan_out[TOP_CHAINS+7*TILE_CHAINS +: TILE_CHAINS])
+  );
+
+  // row bus and row-buffer credits
+  xbar_row_bus u_row_bus (
+    .clk     (clk_core),
+    .rst_n   (core_rst_n),
+    .bus_in  (rowbus_tx),
+    .bus_out (rowbus_rx)
+  );
+
+  xbar_credit_stage u_credit_stage (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .credit_in  (rbcredit_tx),
+    .credit_out (rbcredit_rx)
+  );
+
+  // column channel stages at the spine
+
+  xbar_channel_stage u_chan_tx0_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[0][0]),
+    .flit_out   (chan_tx_flit[0][1]),
+    .credit_in  (chan_tx_credit[0][1]),
+    .credit_out (tile_chan_tx_credit[0][0])
+  );
+
+  xbar_channel_stage u_chan_rx0_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[0][1]),
+    .flit_out   (tile_chan_rx_flit[0][0]),
+    .credit_in  (tile_chan_rx_credit[0][0]),
+    .credit_out (chan_rx_credit[0][1])
+  );
+
+  xbar_channel_stage u_chan_tx0_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[0][1]),
+    .flit_out   (chan_tx_flit[0][2]),
+    .credit_in  (chan_tx_credit[0][2]),
+    .credit_out (tile_chan_tx_credit[0][1])
+  );
+
+  xbar_channel_stage u_chan_rx0_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[0][2]),
+    .flit_out   (tile_chan_rx_flit[0][1]),
+    .credit_in  (tile_chan_rx_credit[0][1]),
+    .credit_out (chan_rx_credit[0][2])
+  );
+
+  xbar_channel_stage u_chan_tx0_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[0][2]),
+    .flit_out   (chan_tx_flit[0][3]),
+    .credit_in  (chan_tx_credit[0][3]),
+    .credit_out (tile_chan_tx_credit[0][2])
+  );
+
+  xbar_channel_stage u_chan_rx0_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[0][3]),
+    .flit_out   (tile_chan_rx_flit[0][2]),
+    .credit_in  (tile_chan_rx_credit[0][2]),
+    .credit_out (chan_rx_credit[0][3])
+  );
+
+  xbar_channel_stage u_chan_tx0_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[0][3]),
+    .flit_out   (chan_tx_flit[0][4]),
+    .credit_in  (chan_tx_credit[0][4]),
+    .credit_out (tile_chan_tx_credit[0][3])
+  );
+
+  xbar_channel_stage u_chan_rx0_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[0][4]),
+    .flit_out   (tile_chan_rx_flit[0][3]),
+    .credit_in  (tile_chan_rx_credit[0][3]),
+    .credit_out (chan_rx_credit[0][4])
+  );
+
+  xbar_channel_stage u_chan_tx0_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[0][4]),
+    .flit_out   (chan_tx_flit[0][5]),
+    .credit_in  (chan_tx_credit[0][5]),
+    .credit_out (tile_chan_tx_credit[0][4])
+  );
+
+  xbar_channel_stage u_chan_rx0_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[0][5]),
+    .flit_out   (tile_chan_rx_flit[0][4]),
+    .credit_in  (tile_chan_rx_credit[0][4]),
+    .credit_out (chan_rx_credit[0][5])
+  );
+
+  xbar_channel_stage u_chan_tx0_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[0][5]),
+    .flit_out   (chan_tx_flit[0][6]),
+    .credit_in  (chan_tx_credit[0][6]),
+    .credit_out (tile_chan_tx_credit[0][5])
+  );
+
+  xbar_channel_stage u_chan_rx0_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[0][6]),
+    .flit_out   (tile_chan_rx_flit[0][5]),
+    .credit_in  (tile_chan_rx_credit[0][5]),
+    .credit_out (chan_rx_credit[0][6])
+  );
+
+  xbar_channel_stage u_chan_tx0_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[0][6]),
+    .flit_out   (chan_tx_flit[0][7]),
+    .credit_in  (chan_tx_credit[0][7]),
+    .credit_out (tile_chan_tx_credit[0][6])
+  );
+
+  xbar_channel_stage u_chan_rx0_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[0][7]),
+    .flit_out   (tile_chan_rx_flit[0][6]),
+    .credit_in  (tile_chan_rx_credit[0][6]),
+    .credit_out (chan_rx_credit[0][7])
+  );
+
+  xbar_channel_stage u_chan_tx1_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[1][0]),
+    .flit_out   (chan_tx_flit[1][1]),
+    .credit_in  (chan_tx_credit[1][1]),
+    .credit_out (tile_chan_tx_credit[1][0])
+  );
+
+  xbar_channel_stage u_chan_rx1_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[1][1]),
+    .flit_out   (tile_chan_rx_flit[1][0]),
+    .credit_in  (tile_chan_rx_credit[1][0]),
+    .credit_out (chan_rx_credit[1][1])
+  );
+
+  xbar_channel_stage u_chan_tx1_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[1][1]),
+    .flit_out   (chan_tx_flit[1][2]),
+    .credit_in  (chan_tx_credit[1][2]),
+    .credit_out (tile_chan_tx_credit[1][1])
+  );
+
+  xbar_channel_stage u_chan_rx1_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[1][2]),
+    .flit_out   (tile_chan_rx_flit[1][1]),
+    .credit_in  (tile_chan_rx_credit[1][1]),
+    .credit_out (chan_rx_credit[1][2])
+  );
+
+  xbar_channel_stage u_chan_tx1_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[1][2]),
+    .flit_out   (chan_tx_flit[1][3]),
+    .credit_in  (chan_tx_credit[1][3]),
+    .credit_out (tile_chan_tx_credit[1][2])
+  );
+
+  xbar_channel_stage u_chan_rx1_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[1][3]),
+    .flit_out   (tile_chan_rx_flit[1][2]),
+    .credit_in  (tile_chan_rx_credit[1][2]),
+    .credit_out (chan_rx_credit[1][3])
+  );
+
+  xbar_channel_stage u_chan_tx1_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[1][3]),
+    .flit_out   (chan_tx_flit[1][4]),
+    .credit_in  (chan_tx_credit[1][4]),
+    .credit_out (tile_chan_tx_credit[1][3])
+  );
+
+  xbar_channel_stage u_chan_rx1_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[1][4]),
+    .flit_out   (tile_chan_rx_flit[1][3]),
+    .credit_in  (tile_chan_rx_credit[1][3]),
+    .credit_out (chan_rx_credit[1][4])
+  );
+
+  xbar_channel_stage u_chan_tx1_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[1][4]),
+    .flit_out   (chan_tx_flit[1][5]),
+    .credit_in  (chan_tx_credit[1][5]),
+    .credit_out (tile_chan_tx_credit[1][4])
+  );
+
+  xbar_channel_stage u_chan_rx1_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[1][5]),
+    .flit_out   (tile_chan_rx_flit[1][4]),
+    .credit_in  (tile_chan_rx_credit[1][4]),
+    .credit_out (chan_rx_credit[1][5])
+  );
+
+  xbar_channel_stage u_chan_tx1_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[1][5]),
+    .flit_out   (chan_tx_flit[1][6]),
+    .credit_in  (chan_tx_credit[1][6]),
+    .credit_out (tile_chan_tx_credit[1][5])
+  );
+
+  xbar_channel_stage u_chan_rx1_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[1][6]),
+    .flit_out   (tile_chan_rx_flit[1][5]),
+    .credit_in  (tile_chan_rx_credit[1][5]),
+    .credit_out (chan_rx_credit[1][6])
+  );
+
+  xbar_channel_stage u_chan_tx1_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[1][6]),
+    .flit_out   (chan_tx_flit[1][7]),
+    .credit_in  (chan_tx_credit[1][7]),
+    .credit_out (tile_chan_tx_credit[1][6])
+  );
+
+  xbar_channel_stage u_chan_rx1_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[1][7]),
+    .flit_out   (tile_chan_rx_flit[1][6]),
+    .credit_in  (tile_chan_rx_credit[1][6]),
+    .credit_out (chan_rx_credit[1][7])
+  );
+
+  xbar_channel_stage u_chan_tx2_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[2][0]),
+    .flit_out   (chan_tx_flit[2][1]),
+    .credit_in  (chan_tx_credit[2][1]),
+    .credit_out (tile_chan_tx_credit[2][0])
+  );
+
+  xbar_channel_stage u_chan_rx2_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[2][1]),
+    .flit_out   (tile_chan_rx_flit[2][0]),
+    .credit_in  (tile_chan_rx_credit[2][0]),
+    .credit_out (chan_rx_credit[2][1])
+  );
+
+  xbar_channel_stage u_chan_tx2_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[2][1]),
+    .flit_out   (chan_tx_flit[2][2]),
+    .credit_in  (chan_tx_credit[2][2]),
+    .credit_out (tile_chan_tx_credit[2][1])
+  );
+
+  xbar_channel_stage u_chan_rx2_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[2][2]),
+    .flit_out   (tile_chan_rx_flit[2][1]),
+    .credit_in  (tile_chan_rx_credit[2][1]),
+    .credit_out (chan_rx_credit[2][2])
+  );
+
+  xbar_channel_stage u_chan_tx2_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[2][2]),
+    .flit_out   (chan_tx_flit[2][3]),
+    .credit_in  (chan_tx_credit[2][3]),
+    .credit_out (tile_chan_tx_credit[2][2])
+  );
+
+  xbar_channel_stage u_chan_rx2_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[2][3]),
+    .flit_out   (tile_chan_rx_flit[2][2]),
+    .credit_in  (tile_chan_rx_credit[2][2]),
+    .credit_out (chan_rx_credit[2][3])
+  );
+
+  xbar_channel_stage u_chan_tx2_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[2][3]),
+    .flit_out   (chan_tx_flit[2][4]),
+    .credit_in  (chan_tx_credit[2][4]),
+    .credit_out (tile_chan_tx_credit[2][3])
+  );
+
+  xbar_channel_stage u_chan_rx2_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[2][4]),
+    .flit_out   (tile_chan_rx_flit[2][3]),
+    .credit_in  (tile_chan_rx_credit[2][3]),
+    .credit_out (chan_rx_credit[2][4])
+  );
+
+  xbar_channel_stage u_chan_tx2_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[2][4]),
+    .flit_out   (chan_tx_flit[2][5]),
+    .credit_in  (chan_tx_credit[2][5]),
+    .credit_out (tile_chan_tx_credit[2][4])
+  );
+
+  xbar_channel_stage u_chan_rx2_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[2][5]),
+    .flit_out   (tile_chan_rx_flit[2][4]),
+    .credit_in  (tile_chan_rx_credit[2][4]),
+    .credit_out (chan_rx_credit[2][5])
+  );
+
+  xbar_channel_stage u_chan_tx2_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[2][5]),
+    .flit_out   (chan_tx_flit[2][6]),
+    .credit_in  (chan_tx_credit[2][6]),
+    .credit_out (tile_chan_tx_credit[2][5])
+  );
+
+  xbar_channel_stage u_chan_rx2_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[2][6]),
+    .flit_out   (tile_chan_rx_flit[2][5]),
+    .credit_in  (tile_chan_rx_credit[2][5]),
+    .credit_out (chan_rx_credit[2][6])
+  );
+
+  xbar_channel_stage u_chan_tx2_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[2][6]),
+    .flit_out   (chan_tx_flit[2][7]),
+    .credit_in  (chan_tx_credit[2][7]),
+    .credit_out (tile_chan_tx_credit[2][6])
+  );
+
+  xbar_channel_stage u_chan_rx2_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[2][7]),
+    .flit_out   (tile_chan_rx_flit[2][6]),
+    .credit_in  (tile_chan_rx_credit[2][6]),
+    .credit_out (chan_rx_credit[2][7])
+  );
+
+  xbar_channel_stage u_chan_tx3_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[3][0]),
+    .flit_out   (chan_tx_flit[3][1]),
+    .credit_in  (chan_tx_credit[3][1]),
+    .credit_out (tile_chan_tx_credit[3][0])
+  );
+
+  xbar_channel_stage u_chan_rx3_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[3][1]),
+    .flit_out   (tile_chan_rx_flit[3][0]),
+    .credit_in  (tile_chan_rx_credit[3][0]),
+    .credit_out (chan_rx_credit[3][1])
+  );
+
+  xbar_channel_stage u_chan_tx3_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[3][1]),
+    .flit_out   (chan_tx_flit[3][2]),
+    .credit_in  (chan_tx_credit[3][2]),
+    .credit_out (tile_chan_tx_credit[3][1])
+  );
+
+  xbar_channel_stage u_chan_rx3_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[3][2]),
+    .flit_out   (tile_chan_rx_flit[3][1]),
+    .credit_in  (tile_chan_rx_credit[3][1]),
+    .credit_out (chan_rx_credit[3][2])
+  );
+
+  xbar_channel_stage u_chan_tx3_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[3][2]),
+    .flit_out   (chan_tx_flit[3][3]),
+    .credit_in  (chan_tx_credit[3][3]),
+    .credit_out (tile_chan_tx_credit[3][2])
+  );
+
+  xbar_channel_stage u_chan_rx3_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[3][3]),
+    .flit_out   (tile_chan_rx_flit[3][2]),
+    .credit_in  (tile_chan_rx_credit[3][2]),
+    .credit_out (chan_rx_credit[3][3])
+  );
+
+  xbar_channel_stage u_chan_tx3_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[3][3]),
+    .flit_out   (chan_tx_flit[3][4]),
+    .credit_in  (chan_tx_credit[3][4]),
+    .credit_out (tile_chan_tx_credit[3][3])
+  );
+
+  xbar_channel_stage u_chan_rx3_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[3][4]),
+    .flit_out   (tile_chan_rx_flit[3][3]),
+    .credit_in  (tile_chan_rx_credit[3][3]),
+    .credit_out (chan_rx_credit[3][4])
+  );
+
+  xbar_channel_stage u_chan_tx3_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[3][4]),
+    .flit_out   (chan_tx_flit[3][5]),
+    .credit_in  (chan_tx_credit[3][5]),
+    .credit_out (tile_chan_tx_credit[3][4])
+  );
+
+  xbar_channel_stage u_chan_rx3_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[3][5]),
+    .flit_out   (tile_chan_rx_flit[3][4]),
+    .credit_in  (tile_chan_rx_credit[3][4]),
+    .credit_out (chan_rx_credit[3][5])
+  );
+
+  xbar_channel_stage u_chan_tx3_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[3][5]),
+    .flit_out   (chan_tx_flit[3][6]),
+    .credit_in  (chan_tx_credit[3][6]),
+    .credit_out (tile_chan_tx_credit[3][5])
+  );
+
+  xbar_channel_stage u_chan_rx3_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[3][6]),
+    .flit_out   (tile_chan_rx_flit[3][5]),
+    .credit_in  (tile_chan_rx_credit[3][5]),
+    .credit_out (chan_rx_credit[3][6])
+  );
+
+  xbar_channel_stage u_chan_tx3_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[3][6]),
+    .flit_out   (chan_tx_flit[3][7]),
+    .credit_in  (chan_tx_credit[3][7]),
+    .credit_out (tile_chan_tx_credit[3][6])
+  );
+
+  xbar_channel_stage u_chan_rx3_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[3][7]),
+    .flit_out   (tile_chan_rx_flit[3][6]),
+    .credit_in  (tile_chan_rx_credit[3][6]),
+    .credit_out (chan_rx_credit[3][7])
+  );
+
+  xbar_channel_stage u_chan_tx4_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[4][0]),
+    .flit_out   (chan_tx_flit[4][1]),
+    .credit_in  (chan_tx_credit[4][1]),
+    .credit_out (tile_chan_tx_credit[4][0])
+  );
+
+  xbar_channel_stage u_chan_rx4_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[4][1]),
+    .flit_out   (tile_chan_rx_flit[4][0]),
+    .credit_in  (tile_chan_rx_credit[4][0]),
+    .credit_out (chan_rx_credit[4][1])
+  );
+
+  xbar_channel_stage u_chan_tx4_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[4][1]),
+    .flit_out   (chan_tx_flit[4][2]),
+    .credit_in  (chan_tx_credit[4][2]),
+    .credit_out (tile_chan_tx_credit[4][1])
+  );
+
+  xbar_channel_stage u_chan_rx4_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[4][2]),
+    .flit_out   (tile_chan_rx_flit[4][1]),
+    .credit_in  (tile_chan_rx_credit[4][1]),
+    .credit_out (chan_rx_credit[4][2])
+  );
+
+  xbar_channel_stage u_chan_tx4_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[4][2]),
+    .flit_out   (chan_tx_flit[4][3]),
+    .credit_in  (chan_tx_credit[4][3]),
+    .credit_out (tile_chan_tx_credit[4][2])
+  );
+
+  xbar_channel_stage u_chan_rx4_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[4][3]),
+    .flit_out   (tile_chan_rx_flit[4][2]),
+    .credit_in  (tile_chan_rx_credit[4][2]),
+    .credit_out (chan_rx_credit[4][3])
+  );
+
+  xbar_channel_stage u_chan_tx4_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[4][3]),
+    .flit_out   (chan_tx_flit[4][4]),
+    .credit_in  (chan_tx_credit[4][4]),
+    .credit_out (tile_chan_tx_credit[4][3])
+  );
+
+  xbar_channel_stage u_chan_rx4_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[4][4]),
+    .flit_out   (tile_chan_rx_flit[4][3]),
+    .credit_in  (tile_chan_rx_credit[4][3]),
+    .credit_out (chan_rx_credit[4][4])
+  );
+
+  xbar_channel_stage u_chan_tx4_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[4][4]),
+    .flit_out   (chan_tx_flit[4][5]),
+    .credit_in  (chan_tx_credit[4][5]),
+    .credit_out (tile_chan_tx_credit[4][4])
+  );
+
+  xbar_channel_stage u_chan_rx4_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[4][5]),
+    .flit_out   (tile_chan_rx_flit[4][4]),
+    .credit_in  (tile_chan_rx_credit[4][4]),
+    .credit_out (chan_rx_credit[4][5])
+  );
+
+  xbar_channel_stage u_chan_tx4_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[4][5]),
+    .flit_out   (chan_tx_flit[4][6]),
+    .credit_in  (chan_tx_credit[4][6]),
+    .credit_out (tile_chan_tx_credit[4][5])
+  );
+
+  xbar_channel_stage u_chan_rx4_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[4][6]),
+    .flit_out   (tile_chan_rx_flit[4][5]),
+    .credit_in  (tile_chan_rx_credit[4][5]),
+    .credit_out (chan_rx_credit[4][6])
+  );
+
+  xbar_channel_stage u_chan_tx4_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[4][6]),
+    .flit_out   (chan_tx_flit[4][7]),
+    .credit_in  (chan_tx_credit[4][7]),
+    .credit_out (tile_chan_tx_credit[4][6])
+  );
+
+  xbar_channel_stage u_chan_rx4_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[4][7]),
+    .flit_out   (tile_chan_rx_flit[4][6]),
+    .credit_in  (tile_chan_rx_credit[4][6]),
+    .credit_out (chan_rx_credit[4][7])
+  );
+
+  xbar_channel_stage u_chan_tx5_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[5][0]),
+    .flit_out   (chan_tx_flit[5][1]),
+    .credit_in  (chan_tx_credit[5][1]),
+    .credit_out (tile_chan_tx_credit[5][0])
+  );
+
+  xbar_channel_stage u_chan_rx5_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[5][1]),
+    .flit_out   (tile_chan_rx_flit[5][0]),
+    .credit_in  (tile_chan_rx_credit[5][0]),
+    .credit_out (chan_rx_credit[5][1])
+  );
+
+  xbar_channel_stage u_chan_tx5_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[5][1]),
+    .flit_out   (chan_tx_flit[5][2]),
+    .credit_in  (chan_tx_credit[5][2]),
+    .credit_out (tile_chan_tx_credit[5][1])
+  );
+
+  xbar_channel_stage u_chan_rx5_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[5][2]),
+    .flit_out   (tile_chan_rx_flit[5][1]),
+    .credit_in  (tile_chan_rx_credit[5][1]),
+    .credit_out (chan_rx_credit[5][2])
+  );
+
+  xbar_channel_stage u_chan_tx5_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[5][2]),
+    .flit_out   (chan_tx_flit[5][3]),
+    .credit_in  (chan_tx_credit[5][3]),
+    .credit_out (tile_chan_tx_credit[5][2])
+  );
+
+  xbar_channel_stage u_chan_rx5_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[5][3]),
+    .flit_out   (tile_chan_rx_flit[5][2]),
+    .credit_in  (tile_chan_rx_credit[5][2]),
+    .credit_out (chan_rx_credit[5][3])
+  );
+
+  xbar_channel_stage u_chan_tx5_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[5][3]),
+    .flit_out   (chan_tx_flit[5][4]),
+    .credit_in  (chan_tx_credit[5][4]),
+    .credit_out (tile_chan_tx_credit[5][3])
+  );
+
+  xbar_channel_stage u_chan_rx5_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[5][4]),
+    .flit_out   (tile_chan_rx_flit[5][3]),
+    .credit_in  (tile_chan_rx_credit[5][3]),
+    .credit_out (chan_rx_credit[5][4])
+  );
+
+  xbar_channel_stage u_chan_tx5_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[5][4]),
+    .flit_out   (chan_tx_flit[5][5]),
+    .credit_in  (chan_tx_credit[5][5]),
+    .credit_out (tile_chan_tx_credit[5][4])
+  );
+
+  xbar_channel_stage u_chan_rx5_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[5][5]),
+    .flit_out   (tile_chan_rx_flit[5][4]),
+    .credit_in  (tile_chan_rx_credit[5][4]),
+    .credit_out (chan_rx_credit[5][5])
+  );
+
+  xbar_channel_stage u_chan_tx5_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[5][5]),
+    .flit_out   (chan_tx_flit[5][6]),
+    .credit_in  (chan_tx_credit[5][6]),
+    .credit_out (tile_chan_tx_credit[5][5])
+  );
+
+  xbar_channel_stage u_chan_rx5_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[5][6]),
+    .flit_out   (tile_chan_rx_flit[5][5]),
+    .credit_in  (tile_chan_rx_credit[5][5]),
+    .credit_out (chan_rx_credit[5][6])
+  );
+
+  xbar_channel_stage u_chan_tx5_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[5][6]),
+    .flit_out   (chan_tx_flit[5][7]),
+    .credit_in  (chan_tx_credit[5][7]),
+    .credit_out (tile_chan_tx_credit[5][6])
+  );
+
+  xbar_channel_stage u_chan_rx5_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[5][7]),
+    .flit_out   (tile_chan_rx_flit[5][6]),
+    .credit_in  (tile_chan_rx_credit[5][6]),
+    .credit_out (chan_rx_credit[5][7])
+  );
+
+  xbar_channel_stage u_chan_tx6_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[6][0]),
+    .flit_out   (chan_tx_flit[6][1]),
+    .credit_in  (chan_tx_credit[6][1]),
+    .credit_out (tile_chan_tx_credit[6][0])
+  );
+
+  xbar_channel_stage u_chan_rx6_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[6][1]),
+    .flit_out   (tile_chan_rx_flit[6][0]),
+    .credit_in  (tile_chan_rx_credit[6][0]),
+    .credit_out (chan_rx_credit[6][1])
+  );
+
+  xbar_channel_stage u_chan_tx6_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[6][1]),
+    .flit_out   (chan_tx_flit[6][2]),
+    .credit_in  (chan_tx_credit[6][2]),
+    .credit_out (tile_chan_tx_credit[6][1])
+  );
+
+  xbar_channel_stage u_chan_rx6_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[6][2]),
+    .flit_out   (tile_chan_rx_flit[6][1]),
+    .credit_in  (tile_chan_rx_credit[6][1]),
+    .credit_out (chan_rx_credit[6][2])
+  );
+
+  xbar_channel_stage u_chan_tx6_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[6][2]),
+    .flit_out   (chan_tx_flit[6][3]),
+    .credit_in  (chan_tx_credit[6][3]),
+    .credit_out (tile_chan_tx_credit[6][2])
+  );
+
+  xbar_channel_stage u_chan_rx6_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[6][3]),
+    .flit_out   (tile_chan_rx_flit[6][2]),
+    .credit_in  (tile_chan_rx_credit[6][2]),
+    .credit_out (chan_rx_credit[6][3])
+  );
+
+  xbar_channel_stage u_chan_tx6_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[6][3]),
+    .flit_out   (chan_tx_flit[6][4]),
+    .credit_in  (chan_tx_credit[6][4]),
+    .credit_out (tile_chan_tx_credit[6][3])
+  );
+
+  xbar_channel_stage u_chan_rx6_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[6][4]),
+    .flit_out   (tile_chan_rx_flit[6][3]),
+    .credit_in  (tile_chan_rx_credit[6][3]),
+    .credit_out (chan_rx_credit[6][4])
+  );
+
+  xbar_channel_stage u_chan_tx6_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[6][4]),
+    .flit_out   (chan_tx_flit[6][5]),
+    .credit_in  (chan_tx_credit[6][5]),
+    .credit_out (tile_chan_tx_credit[6][4])
+  );
+
+  xbar_channel_stage u_chan_rx6_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[6][5]),
+    .flit_out   (tile_chan_rx_flit[6][4]),
+    .credit_in  (tile_chan_rx_credit[6][4]),
+    .credit_out (chan_rx_credit[6][5])
+  );
+
+  xbar_channel_stage u_chan_tx6_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[6][5]),
+    .flit_out   (chan_tx_flit[6][6]),
+    .credit_in  (chan_tx_credit[6][6]),
+    .credit_out (tile_chan_tx_credit[6][5])
+  );
+
+  xbar_channel_stage u_chan_rx6_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[6][6]),
+    .flit_out   (tile_chan_rx_flit[6][5]),
+    .credit_in  (tile_chan_rx_credit[6][5]),
+    .credit_out (chan_rx_credit[6][6])
+  );
+
+  xbar_channel_stage u_chan_tx6_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[6][6]),
+    .flit_out   (chan_tx_flit[6][7]),
+    .credit_in  (chan_tx_credit[6][7]),
+    .credit_out (tile_chan_tx_credit[6][6])
+  );
+
+  xbar_channel_stage u_chan_rx6_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[6][7]),
+    .flit_out   (tile_chan_rx_flit[6][6]),
+    .credit_in  (tile_chan_rx_credit[6][6]),
+    .credit_out (chan_rx_credit[6][7])
+  );
+
+  xbar_channel_stage u_chan_tx7_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[7][0]),
+    .flit_out   (chan_tx_flit[7][1]),
+    .credit_in  (chan_tx_credit[7][1]),
+    .credit_out (tile_chan_tx_credit[7][0])
+  );
+
+  xbar_channel_stage u_chan_rx7_1 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[7][1]),
+    .flit_out   (tile_chan_rx_flit[7][0]),
+    .credit_in  (tile_chan_rx_credit[7][0]),
+    .credit_out (chan_rx_credit[7][1])
+  );
+
+  xbar_channel_stage u_chan_tx7_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[7][1]),
+    .flit_out   (chan_tx_flit[7][2]),
+    .credit_in  (chan_tx_credit[7][2]),
+    .credit_out (tile_chan_tx_credit[7][1])
+  );
+
+  xbar_channel_stage u_chan_rx7_2 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[7][2]),
+    .flit_out   (tile_chan_rx_flit[7][1]),
+    .credit_in  (tile_chan_rx_credit[7][1]),
+    .credit_out (chan_rx_credit[7][2])
+  );
+
+  xbar_channel_stage u_chan_tx7_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[7][2]),
+    .flit_out   (chan_tx_flit[7][3]),
+    .credit_in  (chan_tx_credit[7][3]),
+    .credit_out (tile_chan_tx_credit[7][2])
+  );
+
+  xbar_channel_stage u_chan_rx7_3 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[7][3]),
+    .flit_out   (tile_chan_rx_flit[7][2]),
+    .credit_in  (tile_chan_rx_credit[7][2]),
+    .credit_out (chan_rx_credit[7][3])
+  );
+
+  xbar_channel_stage u_chan_tx7_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[7][3]),
+    .flit_out   (chan_tx_flit[7][4]),
+    .credit_in  (chan_tx_credit[7][4]),
+    .credit_out (tile_chan_tx_credit[7][3])
+  );
+
+  xbar_channel_stage u_chan_rx7_4 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[7][4]),
+    .flit_out   (tile_chan_rx_flit[7][3]),
+    .credit_in  (tile_chan_rx_credit[7][3]),
+    .credit_out (chan_rx_credit[7][4])
+  );
+
+  xbar_channel_stage u_chan_tx7_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[7][4]),
+    .flit_out   (chan_tx_flit[7][5]),
+    .credit_in  (chan_tx_credit[7][5]),
+    .credit_out (tile_chan_tx_credit[7][4])
+  );
+
+  xbar_channel_stage u_chan_rx7_5 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[7][5]),
+    .flit_out   (tile_chan_rx_flit[7][4]),
+    .credit_in  (tile_chan_rx_credit[7][4]),
+    .credit_out (chan_rx_credit[7][5])
+  );
+
+  xbar_channel_stage u_chan_tx7_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[7][5]),
+    .flit_out   (chan_tx_flit[7][6]),
+    .credit_in  (chan_tx_credit[7][6]),
+    .credit_out (tile_chan_tx_credit[7][5])
+  );
+
+  xbar_channel_stage u_chan_rx7_6 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[7][6]),
+    .flit_out   (tile_chan_rx_flit[7][5]),
+    .credit_in  (tile_chan_rx_credit[7][5]),
+    .credit_out (chan_rx_credit[7][6])
+  );
+
+  xbar_channel_stage u_chan_tx7_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (tile_chan_tx_flit[7][6]),
+    .flit_out   (chan_tx_flit[7][7]),
+    .credit_in  (chan_tx_credit[7][7]),
+    .credit_out (tile_chan_tx_credit[7][6])
+  );
+
+  xbar_channel_stage u_chan_rx7_7 (
+    .clk        (clk_core),
+    .rst_n      (core_rst_n),
+    .flit_in    (chan_rx_flit[7][7]),
+    .flit_out   (tile_chan_rx_flit[7][6]),
+    .credit_in  (tile_chan_rx_credit[7][6]),
+    .credit_out (chan_rx_credit[7][7])
+  );
+
+  // Link valids are registered here, between the pins at their tiles and the counters at
+  // the west end. Counts and counter writes then land one cycle later than at the pin, which
+  // the asynchronous register interface cannot tell apart.
+  always_ff @(posedge clk_core) begin
+    if (!core_rst_n) begin
+      rx_flit <= '0;
+      tx_flit <= '0;
+    end else begin
+      for (int c = 0; c < TILES; c++) begin
+        rx_flit[c] <= link_rx_flit[c][BIT_VALID];
+        tx_flit[c] <= link_tx_flit[c][BIT_VALID];
+      end
+    end
+  end
+
+  // APB front end and registers
+  xbar_apb_slave u_apb (
+    .pclk              (clk_apb),
+    .presetn           (presetn),
+    .paddr             (apb_paddr[11:2]),
+    .psel              (apb_psel),
+    .penable           (apb_penable),
+    .pwrite            (apb_pwrite),
+    .pstrb             (apb_pstrb),
+    .pwdata            (apb_pwdata),
+    .prdata            (apb_prdata),
+    .pready            (apb_pready),
+    .pslverr           (apb_pslverr),
+    .request           (request),
+    .request_addr      (request_addr),
+    .request_wdata     (request_wdata),
+    .request_strb      (request_strb),
+    .request_write     (request_write),
+    .acknowledge       (acknowledge),
+    .acknowledge_rdata (acknowledge_rdata),
+    .acknowledge_error (acknowledge_error),
+    .core_rst_n        (core_rst_n)
+  );
+
+  xbar_regfile u_regfile (
+    .clk               (clk_core),
+    .rst_n             (core_rst_n),
+    .scan_enable       (scan_enable),
+    .row_id            (row_id),
+    .request           (request),
+    .request_addr      (request_addr),
+    .request_wdata     (request_wdata),
+    .request_strb      (request_strb),
+    .request_write     (request_write),
+    .acknowledge       (acknowledge),
+    .acknowledge_rdata (acknowledge_rdata),
+    .acknowledge_error (acknowledge_error),
+    .rx_flit           (rx_flit),
+    .tx_flit           (tx_flit),
+    .cfg_row_limit     (cfg_row_limit),
+    .cfg_col_limit     (cfg_col_limit),
+    .cfg_sub_weight    (cfg_sub_weight),
+    .cfg_out_weight    (cfg_out_weight)
+  );
+
 endmodule
