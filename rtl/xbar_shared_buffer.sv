@@ -1,0 +1,195 @@
+// Flit buffer of DEPTH slots shared by both VCs, in FIFO order per VC.
+// A flit goes to the lowest free slot, and an age bit for each pair of slots
+// records which was written first. The oldest flit of each VC is kept in
+// registers as its slot and a tag that the parent derives from the word, and
+// the buffer offers one of the two a cycle, alternating when both may go.
+module xbar_shared_buffer
+  import xbar_pkg::*;
+#(
+  parameter int DEPTH = ROW_DEPTH,
+  parameter int WIDTH = 2 + DATA_W,
+  parameter int TAG_W = 1
+) (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  test_enable,
+
+  // write, with the tag of the written word
+  input  logic                  write_valid,
+  input  logic                  write_vc,
+  input  logic [WIDTH-1:0]      write_word,
+  input  logic [TAG_W-1:0]      write_tag,
+
+  // oldest flit of each VC, tag zero when none
+  output logic [1:0]            head_valid,
+  output logic [1:0][TAG_W-1:0] head_tag,
+
+  // flit behind the oldest of each VC, and its tag
+  output logic [1:0]            next_valid,
+  output logic [1:0][WIDTH-1:0] next_word,
+  input  logic [1:0][TAG_W-1:0] next_tag,
+
+  // offer
+  input  logic [1:0]            allowed,
+  output logic                  offer_valid,
+  output logic                  offer_vc,
+  output logic [WIDTH-1:0]      offer_word,
+  input  logic                  grant,
+  output logic [1:0]            credit
+);
+
+  localparam int PAIRS = DEPTH * (DEPTH - 1) / 2;
+
+  // bit of the age vector for slots first < second
+  function automatic int pair_index(int first, int second);
+    return first * DEPTH - first * (first + 1) / 2 + second - first - 1;
+  endfunction
+
+  logic [DEPTH-1:0]             slot_valid;
+  logic [DEPTH-1:0]             slot_vc;
+  logic [DEPTH-1:0][WIDTH-1:0]  slot_word;
+  logic [PAIRS-1:0]             written_before;
+  logic [DEPTH-1:0]             free_slot;
+  logic [DEPTH-1:0]             slot_write;
+  logic [1:0][DEPTH-1:0]        head_slot;
+  logic [1:0][WIDTH-1:0]        head_word;
+  logic [1:0][DEPTH-1:0]        candidate;
+  logic [1:0][DEPTH-1:0]        next_slot;
+  logic [1:0]                   dequeue;
+  logic [1:0]                   write_to;
+  logic [DEPTH-1:0]             released;
+  logic                         prefer;
+
+  // slot allocation
+  assign free_slot = ~slot_valid & (slot_valid + 1'b1);
+  assign slot_write = write_valid ? free_slot : '0;
+
+  // storage
+  for (genvar slot = 0; slot < DEPTH; slot++) begin : g_slot
+    logic             slot_clk;
+    logic             vc_q;
+    logic [WIDTH-1:0] word_q;
+
+    xbar_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_write[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      vc_q <= write_vc;
+      word_q <= write_word;
+    end
+
+    assign slot_vc[slot] = vc_q;
+    assign slot_word[slot] = word_q;
+  end
+
+  // next oldest flit of each VC
+  always_comb begin
+    for (int vc = 0; vc < 2; vc++) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        candidate[vc][slot] = slot_valid[slot] & (slot_vc[slot] == vc[0]) & ~head_slot[vc][slot];
+      end
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        next_slot[vc][slot] = candidate[vc][slot];
+        for (int other = 0; other < DEPTH; other++) begin
+          if (other < slot) begin
+            next_slot[vc][slot] = next_slot[vc][slot] & ~(candidate[vc][other] & written_before[pair_index(other, slot)]);
+          end
+          if (other > slot) begin
+            next_slot[vc][slot] = next_slot[vc][slot] & ~(candidate[vc][other] & ~written_before[pair_index(slot, other)]);
+          end
+        end
+      end
+      next_valid[vc] = |candidate[vc];
+    end
+  end
+
+  // reads
+  always_comb begin
+    for (int vc = 0; vc < 2; vc++) begin
+      head_word[vc] = '0;
+      next_word[vc] = '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        head_word[vc] = head_word[vc] | (head_slot[vc][slot] ? slot_word[slot] : '0);
+        next_word[vc] = next_word[vc] | (next_slot[vc][slot] ? slot_word[slot] : '0);
+      end
+    end
+  end
+
+  // offer
+  assign offer_valid = |allowed;
+  assign offer_vc = allowed[1] & (prefer | ~allowed[0]);
+  assign offer_word = offer_vc ? head_word[1] : head_word[0];
+
+  assign dequeue[0] = grant & ~offer_vc;
+  assign dequeue[1] = grant & offer_vc;
+  assign write_to[0] = write_valid & ~write_vc;
+  assign write_to[1] = write_valid & write_vc;
+  assign released = (dequeue[0] ? head_slot[0] : '0) | (dequeue[1] ? head_slot[1] : '0);
+
+  // slot state and age
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      slot_valid <= '0;
+      written_before <= '0;
+    end else begin
+      slot_valid <= (slot_valid & ~released) | slot_write;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (slot_write[slot]) begin
+          for (int other = 0; other < slot; other++) begin
+            written_before[pair_index(other, slot)] <= 1'b1;
+          end
+          for (int other = slot + 1; other < DEPTH; other++) begin
+            written_before[pair_index(slot, other)] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // oldest flit of each VC
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      head_valid <= '0;
+      head_slot <= '0;
+      head_tag <= '0;
+    end else begin
+      for (int vc = 0; vc < 2; vc++) begin
+        if (dequeue[vc] && next_valid[vc]) begin
+          head_slot[vc] <= next_slot[vc];
+          head_tag[vc] <= next_tag[vc];
+        end else if ((dequeue[vc] || !head_valid[vc]) && write_to[vc]) begin
+          head_valid[vc] <= 1'b1;
+          head_slot[vc] <= free_slot;
+          head_tag[vc] <= write_tag;
+        end else if (dequeue[vc]) begin
+          head_valid[vc] <= 1'b0;
+          head_slot[vc] <= '0;
+          head_tag[vc] <= '0;
+        end
+      end
+    end
+  end
+
+  // VC alternation and credits
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      prefer <= 1'b0;
+      credit <= '0;
+    end else begin
+      if (&allowed) begin
+        prefer <= ~prefer;
+      end
+      credit <= dequeue;
+    end
+  end
+
+  // invariants
+  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_valid && (&slot_valid)));
+  offer_from_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (allowed & ~head_valid) == 2'b00);
+  head_in_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ((head_slot[0] | head_slot[1]) & ~slot_valid) == '0);
+
+endmodule
