@@ -1,4 +1,4 @@
-# Stord-XBAR: the tile from RTL through detailed placement, its checks and sign-off
+# Stord-XBAR: the tile and the row from RTL through detailed placement, their checks and sign-off
 
 include tools/tools.mk
 
@@ -14,7 +14,7 @@ LAYPNR_STAGE = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) RUN_LOG=$(RUN_LOG
 
 .PHONY: all tile synth floorplan scan pdn global stitch placed eqcheck early clean FORCE
 
-all: tile
+all: tile row
 
 tile: placed
 
@@ -76,5 +76,109 @@ early: $(TILE_DIR)/placed.odb
 
 clean:
 	rm -rf $(TILE_DIR)
+
+# Row: the row top around eight copies of the tile's views
+
+ROW := xbar_row
+ROW_DIR := build/$(ROW)
+ROW_VIEWS := $(ROW_DIR)/views
+ROW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+ROW_SDC := constraints/$(ROW)_func.sdc
+ROW_SDC_FILES := $(ROW_SDC) constraints/$(ROW)_ports.sdc
+ROW_RUN_LOG := build/rowflow/runs.txt
+ROW_COMMON := flow/row/common.tcl flow/row/settings.tcl $(FLOW_COMMON)
+ROW_STAGE = TOP=$(ROW) RESULTS=$(ROW_DIR) SDC=$(ROW_SDC) VIEWS=$(ROW_VIEWS) RUN_LOG=$(ROW_RUN_LOG) $(LAYPNR_RUN)
+ROW_PICTURE = VIEWS=$(ROW_VIEWS) QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/row/picture.tcl
+
+# The tile's views come from its latest database: placed now, routed later.
+TILE_VIEW_STAGE ?= placed
+TILE_VIEW_DB := $(TILE_DIR)/$(TILE_VIEW_STAGE).odb
+TILE_VIEW_STAGE_VARS = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) STAGE=$(TILE_VIEW_STAGE) VIEWS=$(ROW_VIEWS)
+TILE_CORNERS := SS TT FF
+TILE_VIEWS := $(ROW_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(ROW_VIEWS)/$(TILE)_$(corner).lib)
+
+.PHONY: row tile_views row_synth row_floorplan row_scan row_pdn row_global row_stitch row_placed
+.PHONY: row_route_check row_pictures row_pin_order row_early row_design row_clean
+
+row: row_placed row_pin_order
+
+tile_views: $(TILE_VIEWS)
+row_synth: $(ROW_DIR)/synth.v
+row_floorplan: $(ROW_DIR)/floorplan.odb
+row_scan: $(ROW_DIR)/scan.odb
+row_pdn: $(ROW_DIR)/pdn.odb
+row_global: $(ROW_DIR)/global.odb
+row_stitch: $(ROW_DIR)/stitched.odb
+row_placed: $(ROW_DIR)/placed.odb
+
+$(ROW_VIEWS)/$(TILE).lef: $(TILE_VIEW_DB) flow/abstract.tcl $(FLOW_COMMON)
+	@mkdir -p $(@D)
+	$(TILE_VIEW_STAGE_VARS) $(LAYPNR_RUN) flow/abstract.tcl > $(ROW_VIEWS)/abstract.log 2>&1
+
+# one corner a session
+$(ROW_VIEWS)/$(TILE)_%.lib: $(TILE_VIEW_DB) flow/timing_view.tcl $(FLOW_COMMON) $(TILE_SDC_FILES)
+	@mkdir -p $(@D)
+	$(TILE_VIEW_STAGE_VARS) CORNER=$* $(LAYPNR_RUN) flow/timing_view.tcl > $(ROW_VIEWS)/timing_view_$*.log 2>&1
+
+ROW_INPUTS_synth = tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_RTL) $(ROW_VIEWS)/$(TILE)_SS.lib
+ROW_INPUTS_floorplan = flow/row/floorplan.tcl scripts/check_row_floorplan.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(TILE_VIEWS) $(ROW_DIR)/synth.v
+ROW_INPUTS_scan = flow/row/scan.tcl scripts/row_scan_swap.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/floorplan.odb
+ROW_INPUTS_pdn = flow/row/pdn.tcl scripts/check_pin_straps.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/scan.odb
+ROW_INPUTS_global = flow/row/global.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/pdn.odb
+ROW_INPUTS_stitched = flow/row/stitch.tcl scripts/row_scan_stitch.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/global.odb
+ROW_INPUTS_placed = flow/row/detail.tcl tools/hooks/detail.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/stitched.odb
+
+$(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(ROW_INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis of the row top, the tiles as hardened blocks
+$(ROW_DIR)/synth.v: $(ROW_DIR)/stamps/synth.sum
+	@mkdir -p $(@D) $(dir $(ROW_RUN_LOG))
+	RUN_LOG=$(ROW_RUN_LOG) $(GATESYN_RUN) tools/synth_row.tcl $(ROW) $(ROW_DIR) $(ROW_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1
+
+# layout stages
+$(ROW_DIR)/floorplan.odb: $(ROW_DIR)/stamps/floorplan.sum
+	$(ROW_STAGE) flow/row/floorplan.tcl > $(ROW_DIR)/floorplan.log 2>&1
+
+$(ROW_DIR)/scan.odb: $(ROW_DIR)/stamps/scan.sum
+	$(ROW_STAGE) flow/row/scan.tcl > $(ROW_DIR)/scan.log 2>&1
+
+$(ROW_DIR)/pdn.odb: $(ROW_DIR)/stamps/pdn.sum
+	$(ROW_STAGE) flow/row/pdn.tcl > $(ROW_DIR)/pdn.log 2>&1
+
+$(ROW_DIR)/global.odb: $(ROW_DIR)/stamps/global.sum
+	$(ROW_STAGE) flow/row/global.tcl > $(ROW_DIR)/global.log 2>&1
+
+$(ROW_DIR)/stitched.odb: $(ROW_DIR)/stamps/stitched.sum
+	$(ROW_STAGE) flow/row/stitch.tcl > $(ROW_DIR)/stitch.log 2>&1
+
+$(ROW_DIR)/placed.odb: $(ROW_DIR)/stamps/placed.sum
+	$(ROW_STAGE) flow/row/detail.tcl > $(ROW_DIR)/detail.log 2>&1
+
+# checks and pictures
+row_route_check: $(ROW_DIR)/placed.odb tools/hooks/route_check.tcl
+	$(ROW_STAGE) flow/row/route_check.tcl > $(ROW_DIR)/route_check.log 2>&1
+
+row_pictures: $(ROW_DIR)/placed.odb
+	@mkdir -p build/rowflow
+	DEF=$(ROW_DIR)/pdn.def IMAGE=build/rowflow/pdn $(ROW_PICTURE) > build/rowflow/picture_pdn.log 2>&1
+	DEF=$(ROW_DIR)/placed.def IMAGE=build/rowflow/placed $(ROW_PICTURE) > build/rowflow/picture_placed.log 2>&1
+
+row_pin_order: $(ROW_DIR)/placed.odb
+	python3 scripts/check_pin_order.py $(ROW_DIR)/placed.def tests/fixtures/spine_pin_order.csv
+
+tests/fixtures/spine_pin_order.csv: tests/fixtures/spine_pin_order.py
+	python3 $<
+
+row_early: $(ROW_DIR)/placed.odb
+	$(PIN) signoff run signoff/$(ROW).toml --early $(ROW_DIR)/placed.def
+
+row_design:
+	$(PIN) signoff run signoff/$(ROW).toml --only lock,design --out build/rowflow/signoff_design
+
+row_clean:
+	rm -rf $(ROW_DIR)
 
 FORCE:

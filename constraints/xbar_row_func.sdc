@@ -38,12 +38,21 @@ set_output_delay {*}$outside_clk -min 0 [get_ports {link_tx*_flit* link_rx*_cred
 set_input_delay {*}$outside_clk -max 355 [get_ports {rst_n row_id*}]
 set_input_delay {*}$outside_clk -min 0 [get_ports {rst_n row_id*}]
 
-# Scan data does not move in this mode, but the flops check SI against their
-# clock whatever scan_en holds, so the scan ports get the budget of the tiles' configuration.
+# Scan data does not move in this mode, but the flops and tiles check SI against clk
+# whatever scan_en holds, so the scan ports get the budget of the tiles' configuration.
 set_input_delay {*}$outside_clk -max 400 [get_ports scan_in*]
 set_input_delay {*}$outside_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside_clk -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
+# The tester holds scan_in and ignores scan_out in this mode, and the chains of the far
+# tiles cross the row to the west edge, so the scan ports get two clk periods.
+set_multicycle_path -setup 2 -from [get_ports scan_in*]
+# Hold stays on the launch edge.
+set_multicycle_path -hold 1 -from [get_ports scan_in*]
+# The same two periods to scan_out.
+set_multicycle_path -setup 2 -to [get_ports scan_out*]
+# Hold stays on the launch edge.
+set_multicycle_path -hold 1 -to [get_ports scan_out*]
 
 # APB
 set_input_delay {*}$outside_pclk -max 4000 [get_ports {apb_p* presetn} -filter "direction == input"]

@@ -61,6 +61,14 @@ foreach inst [$block getInsts] {
   }
 }
 set count [llength $flops]
+
+# one chain for each scan_in port
+set scan_chains 0
+foreach port [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$port getName]]} {
+    incr scan_chains
+  }
+}
 if {$count > $scan_chains * $scan_chain_limit} {
   error "$count flops need more than $scan_chains chains of $scan_chain_limit"
 }

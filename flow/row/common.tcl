@@ -1,0 +1,87 @@
+# Shared steps of the row's layout stages: the tile flow's, with the tile's views beside the kit
+
+source [file join [file dirname [info script]] .. common.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+
+proc read_kit {} {
+  global tech_lef cell_lefs tile_lef slow_libs tile_lib dont_use
+  read_lef $tech_lef
+  foreach lef $cell_lefs {
+    read_lef $lef
+  }
+  read_lef $tile_lef
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+  read_liberty $tile_lib
+  set_dont_use $dont_use
+}
+
+proc read_timing {} {
+  global sdc platform_dir m8_resistance m9_resistance
+  read_sdc $sdc
+  source $platform_dir/setRC.tcl
+  set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
+  set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+}
+
+# The tiles, west to east
+proc tiles {} {
+  global tile_master
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+      regexp {(\d+)$} [$inst getName] -> index
+      lappend found [list $index $inst]
+    }
+  }
+  lmap entry [lsort -integer -index 0 $found] { lindex $entry 1 }
+}
+
+# The row top's own area: the core less the tiles and their halos
+proc row_top_area {} {
+  global tile_halo
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  foreach tile [tiles] {
+    set box [$tile getBBox]
+    set area [expr {$area - (double([$box getDX]) / $dbu + 2 * $tile_halo) * (double([$box getDY]) / $dbu + 2 * $tile_halo)}]
+  }
+  return $area
+}
+
+# One line of figures a stage in the run log: the row top's instances (tiles and taps
+# aside), its cell area and utilization of its own area, and setup slack at the slow corner.
+proc log_figures {stage {extra ""}} {
+  global top
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set instances 0
+  set taps 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master getType] eq "CORE_WELLTAP"} {
+      incr taps
+      continue
+    }
+    incr instances
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  set failing [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+  set line [format "%s %s %-9s row top instances %d taps %d area %.1f util %.1f%% wns %.1f tns %.1f failing %d%s" \
+    [clock format [clock seconds] -format "%Y-%m-%d %H:%M"] $top $stage \
+    $instances $taps $area [expr {100 * $area / [row_top_area]}] \
+    [worst_slack -max] [total_negative_slack -max] $failing $extra]
+  puts $line
+  if {[info exists ::env(RUN_LOG)]} {
+    set log [open $::env(RUN_LOG) a]
+    puts $log $line
+    close $log
+  }
+}
