@@ -19,31 +19,83 @@
     "rtl/xbar_channel_stage.sv",
     "rtl/xbar_apb_slave.sv",
     "rtl/xbar_regfile.sv",
+    "rtl/xbar_tile_feed.sv",
     "rtl/xbar_row.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk0", "period_ns": null, "target_ns": 5.0},
-    {"port": "scan_clk1", "period_ns": null, "target_ns": 5.0},
-    {"port": "scan_clk2", "period_ns": null, "target_ns": 5.0},
-    {"port": "scan_clk3", "period_ns": null, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk0",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk1",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk2",
+      "period_ns": null,
+      "target_ns": 5.0
+    },
+    {
+      "port": "scan_clk3",
+      "period_ns": null,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "xbar_row_tb",
-    "files": ["tb/xbar_row_tb.sv"],
+    "files": [
+      "tb/xbar_row_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": null,
-  "macros": [],
+  "macros": [
+    "xbar_tile"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/xbar_row_func.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/xbar_row_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

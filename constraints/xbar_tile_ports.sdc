@@ -19,7 +19,9 @@ set_load 5 [all_outputs]
 # the row top, except the links, which run straight to the row's pins.
 # The links get the row's 355 ps plus about 150 ps of row wire, 505 ps.
 # The column channels get 600 ps, as the row's retiming stage sits at the
-# spine pin up to about 700 um away.
+# spine pin up to about 700 um away. Their credit inputs get 450 ps: the row
+# places the credit stage between pin and tile, and the credit feeds the
+# subswitch's registered credit rule, which needs about 320 ps in the tile.
 # The row bus and its credits get 500 ps to the stages near the row's middle.
 # Configuration, reset and row_id get 400 ps from registers in the row top.
 # Scan ports get 2 ns in shift and capture, as at the row's pins.
@@ -33,7 +35,8 @@ set_output_delay {*}$outside -max 505 [get_ports {link_tx_flit* link_rx_credit*}
 set_output_delay {*}$outside -min 0 [get_ports {link_tx_flit* link_rx_credit*}]
 
 # column channels
-set_input_delay {*}$outside -max 600 [get_ports {chan_rx_flit* chan_tx_credit*}]
+set_input_delay {*}$outside -max 600 [get_ports {chan_rx_flit*}]
+set_input_delay {*}$outside -max 450 [get_ports {chan_tx_credit*}]
 set_input_delay {*}$outside -min 0 [get_ports {chan_rx_flit* chan_tx_credit*}]
 set_output_delay {*}$outside -max 600 [get_ports {chan_tx_flit* chan_rx_credit*}]
 set_output_delay {*}$outside -min 0 [get_ports {chan_tx_flit* chan_rx_credit*}]

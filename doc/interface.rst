@@ -125,7 +125,7 @@ never knows its position from its layout, so ``row_id`` gives it.
      - Scan clocks of the four stagger groups.
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 144 each
+     - 152 each
      - Scan chains.
 
 The spine joins ``chan_tx<c>_<d>`` of row r to ``chan_rx<c>_<8-d>`` of row
@@ -154,11 +154,11 @@ the receiver has slots.
      - 16 per VC at the partner
      - The row starts with 16 per VC.
    * - ``chan_rx<c>_<d>`` (this row receives)
-     - ``COL_DEPTH`` = 8, shared by both VCs
-     - The far row's sender starts with 8 and applies the reservation rule.
+     - ``COL_DEPTH`` = 10, shared by both VCs
+     - The far row's sender starts with 10 and applies the reservation rule.
    * - ``chan_tx<c>_<d>`` (this row sends)
-     - 8 shared at the far row
-     - The row starts with 8 and applies the reservation rule.
+     - 10 shared at the far row
+     - The row starts with 10 and applies the reservation rule.
 
 Packets are wormhole. Flits of one packet stay in order, packets on one VC
 never interleave on a link or channel, and packets of the two VCs may
@@ -215,11 +215,11 @@ free.
      - as in the credit loops of the plan (6 and 8 cycles)
 
 A single VC streams one flit a cycle through a shared buffer only when its
-limit equals the buffer's depth, because each loop is exactly as long as its
-buffer is deep. At the reset limits (depth minus one) one VC alone streams at
-5/6 of a flit per cycle through a row buffer and 7/8 through a column buffer
-fed from another row. The column buffer of a tile's own row (d = 0) has a
-shorter loop and streams at the full rate at the reset limit.
+limit is at least the length of the buffer's credit loop: 6 cycles for a row
+buffer and 8 for a column buffer fed from another row (4 for the tile's own
+row, d = 0). At the reset limits (depth minus one) one VC alone therefore
+streams at 5/6 of a flit per cycle through a row buffer, and at the full rate
+through a column buffer, whose 10 slots leave 9 to one VC.
 
 Switching and arbitration
 -------------------------
@@ -262,7 +262,7 @@ Weighted round robin
 Reservation rule and VC limits
 ------------------------------
 
-Row buffers (6 slots) and column buffers (8 slots) are shared by both VCs, so
+Row buffers (6 slots) and column buffers (10 slots) are shared by both VCs, so
 the sender keeps two rules. For each downstream buffer and VC it counts the
 slots held, from the flit's send until its credit returns, and
 free = depth - held(0) - held(1). VC v may send only when all hold:
@@ -274,11 +274,11 @@ free = depth - held(0) - held(1). VC v may send only when all hold:
    buffer or a flit waiting for it at the sender, and it is below its own
    limit.
 
-The limits reset to the depth minus one (5 for row buffers, 7 for column
+The limits reset to the depth minus one (5 for row buffers, 9 for column
 buffers). A slot then always remains for the other VC, so a VC whose progress
 depends on the other VC (requests on one, replies on the other) cannot be
 blocked by it. The full depth can be programmed for single-VC streaming at
-full rate. That gives up the guarantee: a link partner that withholds one
+full rate through a row buffer. That gives up the guarantee: a link partner that withholds one
 VC's credits until it receives a packet on the other VC can then hang the
 switch, and the protocol model shows the case. Rule 3 alone keeps the
 two-buffer cycle of the design review (finding R1) from deadlocking.
@@ -313,11 +313,11 @@ ignored, and ``pprot`` is ignored. A write updates only the byte lanes whose
      - RO
      - see contents
      - Bits 2:0 ``row_id``, bits 11:8 row buffer depth (6), bits 19:16
-       ``COL_DEPTH`` (8).
+       ``COL_DEPTH`` (10).
    * - 0x008
      - ``VC_LIMIT``
      - RW
-     - 0x0000_7755
+     - 0x0000_9955
      - Bits 2:0 and 6:4 the row-buffer limits of VC 0 and VC 1 (1 to 6),
        bits 11:8 and 15:12 the column-buffer limits of VC 0 and VC 1 (1 to
        ``COL_DEPTH``). The limits apply to every sender of the row.
@@ -352,7 +352,7 @@ weight of 0, or meets the core in reset. A read with an error returns 0.
 A counter counts a flit in the cycle in which the flit is sampled at the
 row's pin. A write to a counter in the same ``clk`` cycle as a counted flit
 leaves the written value plus one, so no flit goes uncounted. A new limit or
-weight applies within two cycles after the write. An arbiter's pointer and count
+weight applies within three cycles after the write. An arbiter's pointer and count
 are kept, and a count at or above a new weight moves the pointer at the next
 grant.
 

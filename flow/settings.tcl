@@ -41,7 +41,6 @@ set clock_layers M4-M6
 # scan
 set scan_flop DFFHQNx1_ASAP7_75t
 set scan_twin SDFHx1_ASAP7_75t
-set scan_chains 16
 set scan_chain_limit 400
 
 # power grid

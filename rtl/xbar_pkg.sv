@@ -16,7 +16,7 @@ package xbar_pkg;
   // buffer depths
   localparam int QUEUE_DEPTH = 16;
   localparam int ROW_DEPTH = 6;
-  localparam int COL_DEPTH = 8;
+  localparam int COL_DEPTH = 10;
   localparam int LINK_CREDITS = 16;
 
   // row bus: {valid[7:0], head, tail, vc, offset[2:0], data[23:0]}
@@ -30,7 +30,7 @@ package xbar_pkg;
   localparam int COL_LIMIT_W = 4;
 
   // scan chains
-  localparam int TILE_CHAINS = 16;
+  localparam int TILE_CHAINS = 17;
   localparam int TOP_CHAINS = 16;
   localparam int CHAINS = TOP_CHAINS + TILES * TILE_CHAINS;
 

@@ -34,8 +34,8 @@ module xbar_regfile
 
   localparam logic [31:0] ID_VALUE = 32'h5842_0100;
   localparam logic [31:0] WEIGHT_RESET = 32'h1111_1111;
-  localparam logic [2*ROW_LIMIT_W-1:0] ROW_LIMIT_RESET = {3'd5, 3'd5};
-  localparam logic [2*COL_LIMIT_W-1:0] COL_LIMIT_RESET = {4'd7, 4'd7};
+  localparam logic [2*ROW_LIMIT_W-1:0] ROW_LIMIT_RESET = {2{ROW_LIMIT_W'(ROW_DEPTH - 1)}};
+  localparam logic [2*COL_LIMIT_W-1:0] COL_LIMIT_RESET = {2{COL_LIMIT_W'(COL_DEPTH - 1)}};
   localparam logic [ROW_LIMIT_W-1:0] ROW_LIMIT_MAX = ROW_LIMIT_W'(ROW_DEPTH);
   localparam logic [COL_LIMIT_W-1:0] COL_LIMIT_MAX = COL_LIMIT_W'(COL_DEPTH);
 

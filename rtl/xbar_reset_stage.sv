@@ -1,8 +1,7 @@
-// Core reset pipeline, whose first stage goes to the tiles and second to the row top's own logic
+// Core reset pipeline of the row top's own logic
 module xbar_reset_stage (
   input  logic clk,
   input  logic rst_n,
-  output logic tile_rst_n,
   output logic core_rst_n
 );
 
@@ -14,7 +13,6 @@ module xbar_reset_stage (
     stage2 <= stage1;
   end
 
-  assign tile_rst_n = stage1;
   assign core_rst_n = stage2;
 
 endmodule

@@ -563,7 +563,7 @@ module xbar_row
   logic                                     clk_core;
   logic                                     clk_apb;
   logic [TILES-1:0]                         clk_tile;
-  logic                                     tile_rst_n;
+  logic [TILES-1:0]                         tile_rst_n;
   logic                                     core_rst_n;
   logic                                     scan_enable;
 
@@ -572,6 +572,10 @@ module xbar_row
   logic [2*COL_LIMIT_W-1:0]                 cfg_col_limit;
   logic [TILES-1:0][TILES*WEIGHT_W-1:0]     cfg_sub_weight;
   logic [TILES-1:0][OFFSETS*WEIGHT_W-1:0]   cfg_out_weight;
+  logic [TILES-1:0][2*ROW_LIMIT_W-1:0]      tile_row_limit;
+  logic [TILES-1:0][2*COL_LIMIT_W-1:0]      tile_col_limit;
+  logic [TILES-1:0][TILES*WEIGHT_W-1:0]     tile_sub_weight;
+  logic [TILES-1:0][OFFSETS*WEIGHT_W-1:0]   tile_out_weight;
   logic [TILES-1:0][BUS_W-1:0]              rowbus_tx;
   logic [TILES-1:0][TILES*BUS_RX_W-1:0]     rowbus_rx;
   logic [TILES-1:0][2*TILES-1:0]            rbcredit_tx;
@@ -670,7 +674,6 @@ module xbar_row
   xbar_reset_stage u_reset (
     .clk        (clk_core),
     .rst_n      (rst_n),
-    .tile_rst_n (tile_rst_n),
     .core_rst_n (core_rst_n)
   );
 
@@ -685,15 +688,128 @@ module xbar_row
   // The row top's chains are stitched in the layout and tied low until then.
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
+  // reset and configuration beside each tile
+  xbar_tile_feed u_tile_feed0 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[0]),
+    .out_weight      (cfg_out_weight[0]),
+    .tile_rst_n      (tile_rst_n[0]),
+    .tile_row_limit  (tile_row_limit[0]),
+    .tile_col_limit  (tile_col_limit[0]),
+    .tile_sub_weight (tile_sub_weight[0]),
+    .tile_out_weight (tile_out_weight[0])
+  );
+
+  xbar_tile_feed u_tile_feed1 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[1]),
+    .out_weight      (cfg_out_weight[1]),
+    .tile_rst_n      (tile_rst_n[1]),
+    .tile_row_limit  (tile_row_limit[1]),
+    .tile_col_limit  (tile_col_limit[1]),
+    .tile_sub_weight (tile_sub_weight[1]),
+    .tile_out_weight (tile_out_weight[1])
+  );
+
+  xbar_tile_feed u_tile_feed2 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[2]),
+    .out_weight      (cfg_out_weight[2]),
+    .tile_rst_n      (tile_rst_n[2]),
+    .tile_row_limit  (tile_row_limit[2]),
+    .tile_col_limit  (tile_col_limit[2]),
+    .tile_sub_weight (tile_sub_weight[2]),
+    .tile_out_weight (tile_out_weight[2])
+  );
+
+  xbar_tile_feed u_tile_feed3 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[3]),
+    .out_weight      (cfg_out_weight[3]),
+    .tile_rst_n      (tile_rst_n[3]),
+    .tile_row_limit  (tile_row_limit[3]),
+    .tile_col_limit  (tile_col_limit[3]),
+    .tile_sub_weight (tile_sub_weight[3]),
+    .tile_out_weight (tile_out_weight[3])
+  );
+
+  xbar_tile_feed u_tile_feed4 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[4]),
+    .out_weight      (cfg_out_weight[4]),
+    .tile_rst_n      (tile_rst_n[4]),
+    .tile_row_limit  (tile_row_limit[4]),
+    .tile_col_limit  (tile_col_limit[4]),
+    .tile_sub_weight (tile_sub_weight[4]),
+    .tile_out_weight (tile_out_weight[4])
+  );
+
+  xbar_tile_feed u_tile_feed5 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[5]),
+    .out_weight      (cfg_out_weight[5]),
+    .tile_rst_n      (tile_rst_n[5]),
+    .tile_row_limit  (tile_row_limit[5]),
+    .tile_col_limit  (tile_col_limit[5]),
+    .tile_sub_weight (tile_sub_weight[5]),
+    .tile_out_weight (tile_out_weight[5])
+  );
+
+  xbar_tile_feed u_tile_feed6 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[6]),
+    .out_weight      (cfg_out_weight[6]),
+    .tile_rst_n      (tile_rst_n[6]),
+    .tile_row_limit  (tile_row_limit[6]),
+    .tile_col_limit  (tile_col_limit[6]),
+    .tile_sub_weight (tile_sub_weight[6]),
+    .tile_out_weight (tile_out_weight[6])
+  );
+
+  xbar_tile_feed u_tile_feed7 (
+    .clk             (clk_core),
+    .rst_n           (rst_n),
+    .row_limit       (cfg_row_limit),
+    .col_limit       (cfg_col_limit),
+    .sub_weight      (cfg_sub_weight[7]),
+    .out_weight      (cfg_out_weight[7]),
+    .tile_rst_n      (tile_rst_n[7]),
+    .tile_row_limit  (tile_row_limit[7]),
+    .tile_col_limit  (tile_col_limit[7]),
+    .tile_sub_weight (tile_sub_weight[7]),
+    .tile_out_weight (tile_out_weight[7])
+  );
+
   // tiles, west to east
   xbar_tile u_tile0 (
     .clk            (clk_tile[0]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[0]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[0]),
-    .cfg_out_weight (cfg_out_weight[0]),
+    .cfg_row_limit  (tile_row_limit[0]),
+    .cfg_col_limit  (tile_col_limit[0]),
+    .cfg_sub_weight (tile_sub_weight[0]),
+    .cfg_out_weight (tile_out_weight[0]),
     .link_rx_flit   (link_rx_flit[0]),
     .link_rx_credit (link_rx_credit[0]),
     .link_tx_flit   (link_tx_flit[0]),
@@ -713,12 +829,12 @@ module xbar_row
 
   xbar_tile u_tile1 (
     .clk            (clk_tile[1]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[1]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[1]),
-    .cfg_out_weight (cfg_out_weight[1]),
+    .cfg_row_limit  (tile_row_limit[1]),
+    .cfg_col_limit  (tile_col_limit[1]),
+    .cfg_sub_weight (tile_sub_weight[1]),
+    .cfg_out_weight (tile_out_weight[1]),
     .link_rx_flit   (link_rx_flit[1]),
     .link_rx_credit (link_rx_credit[1]),
     .link_tx_flit   (link_tx_flit[1]),
@@ -738,12 +854,12 @@ module xbar_row
 
   xbar_tile u_tile2 (
     .clk            (clk_tile[2]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[2]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[2]),
-    .cfg_out_weight (cfg_out_weight[2]),
+    .cfg_row_limit  (tile_row_limit[2]),
+    .cfg_col_limit  (tile_col_limit[2]),
+    .cfg_sub_weight (tile_sub_weight[2]),
+    .cfg_out_weight (tile_out_weight[2]),
     .link_rx_flit   (link_rx_flit[2]),
     .link_rx_credit (link_rx_credit[2]),
     .link_tx_flit   (link_tx_flit[2]),
@@ -763,12 +879,12 @@ module xbar_row
 
   xbar_tile u_tile3 (
     .clk            (clk_tile[3]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[3]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[3]),
-    .cfg_out_weight (cfg_out_weight[3]),
+    .cfg_row_limit  (tile_row_limit[3]),
+    .cfg_col_limit  (tile_col_limit[3]),
+    .cfg_sub_weight (tile_sub_weight[3]),
+    .cfg_out_weight (tile_out_weight[3]),
     .link_rx_flit   (link_rx_flit[3]),
     .link_rx_credit (link_rx_credit[3]),
     .link_tx_flit   (link_tx_flit[3]),
@@ -788,12 +904,12 @@ module xbar_row
 
   xbar_tile u_tile4 (
     .clk            (clk_tile[4]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[4]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[4]),
-    .cfg_out_weight (cfg_out_weight[4]),
+    .cfg_row_limit  (tile_row_limit[4]),
+    .cfg_col_limit  (tile_col_limit[4]),
+    .cfg_sub_weight (tile_sub_weight[4]),
+    .cfg_out_weight (tile_out_weight[4]),
     .link_rx_flit   (link_rx_flit[4]),
     .link_rx_credit (link_rx_credit[4]),
     .link_tx_flit   (link_tx_flit[4]),
@@ -813,12 +929,12 @@ module xbar_row
 
   xbar_tile u_tile5 (
     .clk            (clk_tile[5]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[5]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[5]),
-    .cfg_out_weight (cfg_out_weight[5]),
+    .cfg_row_limit  (tile_row_limit[5]),
+    .cfg_col_limit  (tile_col_limit[5]),
+    .cfg_sub_weight (tile_sub_weight[5]),
+    .cfg_out_weight (tile_out_weight[5]),
     .link_rx_flit   (link_rx_flit[5]),
     .link_rx_credit (link_rx_credit[5]),
     .link_tx_flit   (link_tx_flit[5]),
@@ -838,12 +954,12 @@ module xbar_row
 
   xbar_tile u_tile6 (
     .clk            (clk_tile[6]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[6]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[6]),
-    .cfg_out_weight (cfg_out_weight[6]),
+    .cfg_row_limit  (tile_row_limit[6]),
+    .cfg_col_limit  (tile_col_limit[6]),
+    .cfg_sub_weight (tile_sub_weight[6]),
+    .cfg_out_weight (tile_out_weight[6]),
     .link_rx_flit   (link_rx_flit[6]),
     .link_rx_credit (link_rx_credit[6]),
     .link_tx_flit   (link_tx_flit[6]),
@@ -863,12 +979,12 @@ module xbar_row
 
   xbar_tile u_tile7 (
     .clk            (clk_tile[7]),
-    .rst_n          (tile_rst_n),
+    .rst_n          (tile_rst_n[7]),
     .row_id         (row_id),
-    .cfg_row_limit  (cfg_row_limit),
-    .cfg_col_limit  (cfg_col_limit),
-    .cfg_sub_weight (cfg_sub_weight[7]),
-    .cfg_out_weight (cfg_out_weight[7]),
+    .cfg_row_limit  (tile_row_limit[7]),
+    .cfg_col_limit  (tile_col_limit[7]),
+    .cfg_sub_weight (tile_sub_weight[7]),
+    .cfg_out_weight (tile_out_weight[7]),
     .link_rx_flit   (link_rx_flit[7]),
     .link_rx_credit (link_rx_credit[7]),
     .link_tx_flit   (link_tx_flit[7]),
