@@ -12,7 +12,7 @@ RUN_LOG := build/flow/runs.txt
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 LAYPNR_STAGE = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) RUN_LOG=$(RUN_LOG) $(LAYPNR_RUN)
 
-.PHONY: all tile synth floorplan scan pdn global stitch placed eqcheck early clean FORCE
+.PHONY: all tile synth floorplan scan pdn global stitch placed eqcheck early check targets targets_bad clean FORCE
 
 all: tile row
 
@@ -73,6 +73,27 @@ eqcheck: $(TILE_DIR)/placed.odb
 
 early: $(TILE_DIR)/placed.odb
 	$(PIN) signoff run signoff/$(TILE).toml --early $(TILE_DIR)/placed.def
+
+# Each mode constrained and every supply pin connected, on the stitched and the placed tile
+MODES := func shift capture
+check: $(TILE_DIR)/placed.odb
+	for stage in stitched placed; do for mode in $(MODES); do \
+	  STAGE=$$stage MODE=$$mode $(LAYPNR_STAGE) flow/check.tcl > $(TILE_DIR)/check_$${stage}_$$mode.log 2>&1 || \
+	  { grep FAULT $(TILE_DIR)/check_$${stage}_$$mode.log; exit 1; }; done; done
+
+# Floorplan and scan targets: utilization after the scan swap, then sides, chains and layers when placed
+TARGETS_STAGE = STAGE=$(1) LIMITS=$(2) $(LAYPNR_STAGE)
+targets: $(TILE_DIR)/placed.odb
+	$(call TARGETS_STAGE,scan,signoff/$(TILE).limits.toml) flow/targets.tcl > $(TILE_DIR)/targets_scan.log 2>&1
+	$(call TARGETS_STAGE,placed,signoff/$(TILE).limits.toml) flow/targets.tcl > $(TILE_DIR)/targets_placed.log 2>&1
+	grep "targets:" $(TILE_DIR)/targets_scan.log $(TILE_DIR)/targets_placed.log
+
+# The target check must fail on a routing layer above the limit and on a broken chain.
+targets_bad: $(TILE_DIR)/placed.odb
+	! $(call TARGETS_STAGE,placed,tests/cases/tile_limits_top_m5.toml) flow/targets.tcl > $(TILE_DIR)/targets_bad_layer.log 2>&1
+	grep -q "FAULT routing layers" $(TILE_DIR)/targets_bad_layer.log
+	! $(call TARGETS_STAGE,placed,signoff/$(TILE).limits.toml) tests/cases/targets_broken_chain.tcl > $(TILE_DIR)/targets_bad_chain.log 2>&1
+	grep -q "FAULT chain" $(TILE_DIR)/targets_bad_chain.log
 
 clean:
 	rm -rf $(TILE_DIR)
@@ -182,3 +203,20 @@ row_clean:
 	rm -rf $(ROW_DIR)
 
 FORCE:
+
+# Continuous integration: function checks at both levels, the tile through placement with its gates,
+# equivalence of the placed tile, and the early sign-off of both levels.
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_DIR := build/ci
+
+.PHONY: ci ci_function ci_flow ci_early
+ci: ci_function ci_flow ci_early
+
+ci_function:
+	$(PIN) signoff run signoff/$(ROW).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)
+	$(PIN) signoff run signoff/$(TILE).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/$(TILE)
+
+ci_flow: placed check targets targets_bad eqcheck
+
+ci_early: early $(ROW_DIR)/synth.v
+	$(PIN) signoff run signoff/$(ROW).toml --early $(ROW_DIR)/synth.v

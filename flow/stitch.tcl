@@ -4,4 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage global
 source scripts/scan_stitch.tcl
+
+# the chain's port buffers are new cells
+global_connect
 save_stage stitched
