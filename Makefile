@@ -209,6 +209,12 @@ FORCE:
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_DIR := build/ci
 
+.PHONY: ci ci_function ci_flow ci_early model
+
+# Protocol models, outside CI (Debian's rumur)
+model:
+	$(MAKE) -C model
+
 .PHONY: ci ci_function ci_flow ci_early
 ci: ci_function ci_flow ci_early
 

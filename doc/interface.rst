@@ -280,8 +280,11 @@ depends on the other VC (requests on one, replies on the other) cannot be
 blocked by it. The full depth can be programmed for single-VC streaming at
 full rate through a row buffer. That gives up the guarantee: a link partner that withholds one
 VC's credits until it receives a packet on the other VC can then hang the
-switch, and the protocol model shows the case. Rule 3 alone keeps the
-two-buffer cycle of the design review (finding R1) from deadlocking.
+switch, and the protocol model shows the case. An earlier form of rule 3
+refused the last slot whenever the other VC held flits, and two buffers
+feeding one output could then wait on each other for good (design review,
+finding R1). With the limits at full depth, rule 3 as stated keeps that case
+live. At the reset limits rule 2 already leaves the slot.
 
 A limit lowered below the slots a VC holds stops that VC until enough
 credits return. Flits already sent are not affected. A packet in progress
