@@ -59,8 +59,14 @@ module xbar_input_port
   logic [TILES-1:0][1:0][HELD_W-1:0]        held_next;
   logic [TILES-1:0][HELD_W-1:0]             held_total_next;
   logic [TILES-1:0][1:0]                    sent;
-  logic [TILES-1:0][1:0][HELD_W-1:0]        held_kept;
-  logic [TILES-1:0][HELD_W-1:0]             total_kept;
+  logic [HELD_W-1:0]                        kept;
+  logic [HELD_W-1:0]                        other_kept;
+  logic [HELD_W-1:0]                        total_kept;
+  logic [TILES-1:0][3:0][HELD_W-1:0]        total_if;
+  logic [TILES-1:0][1:0][3:0][HELD_W-1:0]   held_if;
+  logic [TILES-1:0][3:0]                    room_if;
+  logic [TILES-1:0][1:0][3:0]               below_limit_if;
+  logic [TILES-1:0][1:0][3:0]               reserved_if;
   logic [TILES-1:0]                         room;
   logic [TILES-1:0]                         room_next;
   logic [TILES-1:0][1:0]                    below_limit;
@@ -227,38 +233,48 @@ module xbar_input_port
     end
   end
 
-  // row-buffer credit counters
+  // Next counts and rule flags. Each is worked out from the registered
+  // counts and this cycle's send for every pattern of returning credits, and
+  // the credits from the pins select last. The limits are compared as they
+  // arrive from the register file.
   always_comb begin
     for (int c = 0; c < TILES; c++) begin
       for (int vc = 0; vc < 2; vc++) begin
         sent[c][vc] = send[vc] & column[vc][c];
-        held_kept[c][vc] = held[c][vc] - HELD_W'(rowbus_credit[2*c + vc]);
-        held_next[c][vc] = sent[c][vc] ? held_kept[c][vc] + 1'b1 : held_kept[c][vc];
       end
-      total_kept[c] = held_total[c] - HELD_W'(rowbus_credit[2*c]) - HELD_W'(rowbus_credit[2*c + 1]);
-      held_total_next[c] = |sent[c] ? total_kept[c] + 1'b1 : total_kept[c];
+      for (int returned = 0; returned < 4; returned++) begin
+        total_kept = held_total[c] - HELD_W'(returned[0]) - HELD_W'(returned[1]);
+        total_if[c][returned] = |sent[c] ? total_kept + 1'b1 : total_kept;
+        room_if[c][returned] = |sent[c] ? total_kept != HELD_W'(ROW_DEPTH - 1)
+                                        : total_kept != HELD_W'(ROW_DEPTH);
+        for (int vc = 0; vc < 2; vc++) begin
+          kept = held[c][vc] - HELD_W'(returned[vc]);
+          other_kept = held[c][1-vc] - HELD_W'(returned[1-vc]);
+          held_if[c][vc][returned] = sent[c][vc] ? kept + 1'b1 : kept;
+          below_limit_if[c][vc][returned] = sent[c][vc] ? kept + 1'b1 < row_limit[vc*ROW_LIMIT_W +: ROW_LIMIT_W]
+                                                        : kept < row_limit[vc*ROW_LIMIT_W +: ROW_LIMIT_W];
+          // The other VC's limit check is left out, as it holds no slot here
+          // and a limit is at least 1.
+          if (sent[c][1-vc]) begin
+            reserved_if[c][vc][returned] = 1'b0;
+          end else if (sent[c][vc]) begin
+            reserved_if[c][vc][returned] = (total_kept == HELD_W'(ROW_DEPTH - 2)) & (other_kept == '0);
+          end else begin
+            reserved_if[c][vc][returned] = (total_kept == HELD_W'(ROW_DEPTH - 1)) & (other_kept == '0);
+          end
+        end
+      end
     end
   end
 
-  // The rule's flags are registered from the next counts, worked out for
-  // either outcome of this cycle's send, with the limits compared as they
-  // arrive from the register file.
   always_comb begin
     for (int c = 0; c < TILES; c++) begin
-      room_next[c] = |sent[c] ? total_kept[c] != HELD_W'(ROW_DEPTH - 1)
-                              : total_kept[c] != HELD_W'(ROW_DEPTH);
+      held_total_next[c] = total_if[c][rowbus_credit[2*c +: 2]];
+      room_next[c] = room_if[c][rowbus_credit[2*c +: 2]];
       for (int vc = 0; vc < 2; vc++) begin
-        below_limit_next[c][vc] = sent[c][vc] ? held_kept[c][vc] + 1'b1 < row_limit[vc*ROW_LIMIT_W +: ROW_LIMIT_W]
-                                              : held_kept[c][vc] < row_limit[vc*ROW_LIMIT_W +: ROW_LIMIT_W];
-        // The other VC's limit check is left out, as it holds no slot here
-        // and a limit is at least 1.
-        if (sent[c][1-vc]) begin
-          reserved_next[c][vc] = 1'b0;
-        end else if (sent[c][vc]) begin
-          reserved_next[c][vc] = (total_kept[c] == HELD_W'(ROW_DEPTH - 2)) & (held_kept[c][1-vc] == '0);
-        end else begin
-          reserved_next[c][vc] = (total_kept[c] == HELD_W'(ROW_DEPTH - 1)) & (held_kept[c][1-vc] == '0);
-        end
+        held_next[c][vc] = held_if[c][vc][rowbus_credit[2*c +: 2]];
+        below_limit_next[c][vc] = below_limit_if[c][vc][rowbus_credit[2*c +: 2]];
+        reserved_next[c][vc] = reserved_if[c][vc][rowbus_credit[2*c +: 2]];
       end
     end
   end
@@ -279,14 +295,31 @@ module xbar_input_port
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start one edge after a reset has acted, as every register is
+  // unknown before it.
+  logic reset_seen;
+  logic checks_on;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  assign checks_off = (checks_on !== 1'b1) || (reset_n !== 1'b1);
+
   // invariants
   for (genvar vc = 0; vc < 2; vc++) begin : g_check_queue
-    queue_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count[vc] <= COUNT_W'(QUEUE_DEPTH));
-    queued_matches: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) queued[vc] == (count[vc] != '0));
+    queue_in_range: assert property (@(posedge clk) disable iff (checks_off) count[vc] <= COUNT_W'(QUEUE_DEPTH));
+    queued_matches: assert property (@(posedge clk) disable iff (checks_off) queued[vc] == (count[vc] != '0));
   end
   for (genvar c = 0; c < TILES; c++) begin : g_check_held
-    held_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) held_total[c] <= HELD_W'(ROW_DEPTH));
-    total_matches: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) held_total[c] == held[c][0] + held[c][1]);
+    held_in_range: assert property (@(posedge clk) disable iff (checks_off) held_total[c] <= HELD_W'(ROW_DEPTH));
+    total_matches: assert property (@(posedge clk) disable iff (checks_off) held_total[c] == held[c][0] + held[c][1]);
   end
+`endif
 
 endmodule

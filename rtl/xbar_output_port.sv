@@ -39,6 +39,7 @@ module xbar_output_port
   logic [OFFSETS-1:0]                   offer_vc;
   logic [OFFSETS-1:0][WIDTH-1:0]        offer_word;
   logic [OFFSETS-1:0]                   grant;
+  logic [1:0]                           link_credit_q;
   logic [1:0][CREDIT_W-1:0]             link_credits;
   logic [1:0][CREDIT_W-1:0]             link_credits_kept;
   logic [1:0][CREDIT_W-1:0]             link_credits_next;
@@ -125,10 +126,20 @@ module xbar_output_port
     end
   end
 
+  // The returning link credits are registered at the pin and counted a cycle
+  // later, which the partner's 16 slots a VC cover.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      link_credit_q <= '0;
+    end else begin
+      link_credit_q <= link_credit;
+    end
+  end
+
   // link credits and ownership
   always_comb begin
     for (int vc = 0; vc < 2; vc++) begin
-      link_credits_kept[vc] = link_credits[vc] + CREDIT_W'(link_credit[vc]);
+      link_credits_kept[vc] = link_credits[vc] + CREDIT_W'(link_credit_q[vc]);
       link_credits_next[vc] = sent[vc] ? link_credits_kept[vc] - 1'b1 : link_credits_kept[vc];
       link_ready_next[vc] = sent[vc] ? link_credits_kept[vc] != CREDIT_W'(1) : link_credits_kept[vc] != '0;
     end
@@ -155,10 +166,27 @@ module xbar_output_port
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start one edge after a reset has acted, as every register is
+  // unknown before it.
+  logic reset_seen;
+  logic checks_on;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  assign checks_off = (checks_on !== 1'b1) || (reset_n !== 1'b1);
+
   // invariants
   for (genvar vc = 0; vc < 2; vc++) begin : g_check
-    credits_in_range: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) link_credits[vc] <= CREDIT_W'(LINK_CREDITS));
-    one_owner: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ((link_owner[vc] & (link_owner[vc] - 1'b1)) == '0) && (link_busy[vc] == |link_owner[vc]));
+    credits_in_range: assert property (@(posedge clk) disable iff (checks_off) link_credits[vc] <= CREDIT_W'(LINK_CREDITS));
+    one_owner: assert property (@(posedge clk) disable iff (checks_off) ((link_owner[vc] & (link_owner[vc] - 1'b1)) == '0) && (link_busy[vc] == |link_owner[vc]));
   end
+`endif
 
 endmodule

@@ -93,7 +93,24 @@ module xbar_row_buffer
   assign offer_route = offer_valid ? head_route[offer_vc] : '0;
   assign offer_flit = {offer_word[WIDTH-1], offer_word[DATA_W], offer_vc, offer_word[DATA_W-1:0]};
 
+`ifndef SYNTHESIS
+  // Checks start one edge after a reset has acted, as every register is
+  // unknown before it.
+  logic reset_seen;
+  logic checks_on;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  assign checks_off = (checks_on !== 1'b1) || (reset_n !== 1'b1);
+
   // invariants
-  route_when_valid: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (head_route[0] != '0) == head_valid[0] && (head_route[1] != '0) == head_valid[1]);
+  route_when_valid: assert property (@(posedge clk) disable iff (checks_off) (head_route[0] != '0) == head_valid[0] && (head_route[1] != '0) == head_valid[1]);
+`endif
 
 endmodule

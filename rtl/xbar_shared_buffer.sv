@@ -59,6 +59,13 @@ module xbar_shared_buffer
   logic [1:0]                   write_to;
   logic [DEPTH-1:0]             released;
   logic                         prefer;
+  logic [1:0]                   take_next;
+  logic [1:0]                   take_write;
+  logic [1:0]                   kept_valid;
+  logic [1:0][DEPTH-1:0]        kept_slot;
+  logic [1:0][TAG_W-1:0]        kept_tag;
+  logic [1:0][DEPTH-1:0]        written_slot;
+  logic [1:0][TAG_W-1:0]        written_tag;
 
   // slot allocation
   assign free_slot = ~slot_valid & (slot_valid + 1'b1);
@@ -150,7 +157,23 @@ module xbar_shared_buffer
     end
   end
 
-  // oldest flit of each VC
+  // Oldest flit of each VC. Its next state is worked out for either case of
+  // a write to the VC, and the arriving valid and VC bits select last, so that
+  // the write port stays a few gates from the pins.
+  always_comb begin
+    for (int vc = 0; vc < 2; vc++) begin
+      take_next[vc] = dequeue[vc] & next_valid[vc];
+      take_write[vc] = ~take_next[vc] & (dequeue[vc] | ~head_valid[vc]);
+
+      kept_valid[vc] = head_valid[vc] & (next_valid[vc] | ~dequeue[vc]);
+      kept_slot[vc] = take_next[vc] ? next_slot[vc] : (dequeue[vc] ? '0 : head_slot[vc]);
+      kept_tag[vc] = take_next[vc] ? next_tag[vc] : (dequeue[vc] ? '0 : head_tag[vc]);
+
+      written_slot[vc] = take_write[vc] ? free_slot : kept_slot[vc];
+      written_tag[vc] = take_write[vc] ? write_tag : kept_tag[vc];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       head_valid <= '0;
@@ -158,18 +181,9 @@ module xbar_shared_buffer
       head_tag <= '0;
     end else begin
       for (int vc = 0; vc < 2; vc++) begin
-        if (dequeue[vc] && next_valid[vc]) begin
-          head_slot[vc] <= next_slot[vc];
-          head_tag[vc] <= next_tag[vc];
-        end else if ((dequeue[vc] || !head_valid[vc]) && write_to[vc]) begin
-          head_valid[vc] <= 1'b1;
-          head_slot[vc] <= free_slot;
-          head_tag[vc] <= write_tag;
-        end else if (dequeue[vc]) begin
-          head_valid[vc] <= 1'b0;
-          head_slot[vc] <= '0;
-          head_tag[vc] <= '0;
-        end
+        head_valid[vc] <= write_to[vc] | kept_valid[vc];
+        head_slot[vc] <= write_to[vc] ? written_slot[vc] : kept_slot[vc];
+        head_tag[vc] <= write_to[vc] ? written_tag[vc] : kept_tag[vc];
       end
     end
   end
@@ -187,9 +201,26 @@ module xbar_shared_buffer
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start one edge after a reset has acted, as every register is
+  // unknown before it.
+  logic reset_seen;
+  logic checks_on;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  assign checks_off = (checks_on !== 1'b1) || (reset_n !== 1'b1);
+
   // invariants
-  no_overflow: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !(write_valid && (&slot_valid)));
-  offer_from_head: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (allowed & ~head_valid) == 2'b00);
-  head_in_slot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) ((head_slot[0] | head_slot[1]) & ~slot_valid) == '0);
+  no_overflow: assert property (@(posedge clk) disable iff (checks_off) !(write_valid && (&slot_valid)));
+  offer_from_head: assert property (@(posedge clk) disable iff (checks_off) (allowed & ~head_valid) == 2'b00);
+  head_in_slot: assert property (@(posedge clk) disable iff (checks_off) ((head_slot[0] | head_slot[1]) & ~slot_valid) == '0);
+`endif
 
 endmodule

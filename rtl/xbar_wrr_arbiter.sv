@@ -94,9 +94,26 @@ module xbar_wrr_arbiter
     end
   end
 
+`ifndef SYNTHESIS
+  // Checks start one edge after a reset has acted, as every register is
+  // unknown before it.
+  logic reset_seen;
+  logic checks_on;
+  logic checks_off;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+    checks_on <= reset_seen;
+  end
+
+  assign checks_off = (checks_on !== 1'b1) || (reset_n !== 1'b1);
+
   // invariants
-  pointer_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (pointer != '0) && ((pointer & (pointer - 1'b1)) == '0));
-  grant_one_hot: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (grant & (grant - 1'b1)) == '0);
-  grant_when_requested: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (|request) == (|grant));
+  pointer_one_hot: assert property (@(posedge clk) disable iff (checks_off) (pointer != '0) && ((pointer & (pointer - 1'b1)) == '0));
+  grant_one_hot: assert property (@(posedge clk) disable iff (checks_off) (grant & (grant - 1'b1)) == '0);
+  grant_when_requested: assert property (@(posedge clk) disable iff (checks_off) (|request) == (|grant));
+`endif
 
 endmodule
