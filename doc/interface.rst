@@ -211,6 +211,9 @@ free.
    * - ``chan_rx<c>_<d>_credit``
      - two cycles after the flit leaves its column buffer onto the link
        (tile credit register, then the credit out stage at the pin)
+   * - ``link_tx<c>_credit`` (received)
+     - registered at the tile's pin, so the row sends against a returned
+       credit from the second cycle after it is sampled
    * - row-buffer and column-buffer credits inside the row
      - as in the credit loops of the plan (6 and 8 cycles)
 
