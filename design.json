@@ -70,16 +70,37 @@
   "bench": {
     "top": "xbar_row_tb",
     "files": [
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "tb/cells/AO22x2_ASAP7_75t_R.sv",
+      "tb/cells/INVx2_ASAP7_75t_R.sv",
+      "tb/xbar_ref_model.sv",
+      "tb/xbar_scoreboard.sv",
+      "tb/xbar_spine_model.sv",
+      "tb/xbar_bench_if.sv",
+      "tb/xbar_apb_driver.sv",
+      "tb/xbar_row_test.sv",
       "tb/xbar_row_tb.sv"
     ],
     "inc": [],
     "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=long_packets",
+      "+test=latency",
+      "+test=stream",
+      "+test=both_vcs",
+      "+test=resets",
+      "+test=registers",
+      "+test=limits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/xbar_ref_model.sv",
   "macros": [
     "xbar_tile"
   ],

@@ -27,8 +27,8 @@
   "bench": {
     "top": "xbar_row_tb",
     "files": [
-      "rtl/xbar_sync.sv",
       "rtl/xbar_clock_mux.sv",
+      "rtl/xbar_sync.sv",
       "rtl/xbar_reset_stage.sv",
       "rtl/xbar_scan_enable.sv",
       "rtl/xbar_row_bus.sv",
@@ -36,22 +36,40 @@
       "rtl/xbar_channel_stage.sv",
       "rtl/xbar_apb_slave.sv",
       "rtl/xbar_regfile.sv",
+      "rtl/xbar_tile_feed.sv",
       "rtl/xbar_row.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "tb/cells/AO22x2_ASAP7_75t_R.sv",
+      "tb/cells/INVx2_ASAP7_75t_R.sv",
       "tb/xbar_ref_model.sv",
       "tb/xbar_scoreboard.sv",
       "tb/xbar_spine_model.sv",
+      "tb/xbar_bench_if.sv",
       "tb/xbar_apb_driver.sv",
+      "tb/xbar_row_test.sv",
       "tb/xbar_row_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_tile0",
+    "seconds": 30,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=long_packets",
+      "+test=latency",
+      "+test=stream",
+      "+test=both_vcs",
+      "+test=resets",
+      "+test=registers",
+      "+test=limits",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
+    ],
+    "instance": "dut.u_tile0"
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "tb/xbar_ref_model.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

@@ -1,0 +1,994 @@
+// Test sequences and register model of the row bench
+package xbar_row_test_pkg;
+
+  import xbar_pkg::*;
+  import xbar_ref_pkg::*;
+  import xbar_scoreboard_pkg::*;
+  import xbar_spine_pkg::*;
+  import xbar_apb_pkg::*;
+
+  localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
+
+  localparam logic [11:0] ID_ADDRESS = 12'h000;
+  localparam logic [11:0] ROW_ADDRESS = 12'h004;
+  localparam logic [11:0] LIMIT_ADDRESS = 12'h008;
+  localparam logic [31:0] LIMIT_RESET = {16'h0, 4'(COL_DEPTH - 1), 4'(COL_DEPTH - 1), 8'h55};
+  localparam logic [31:0] LIMIT_FULL = {16'h0, 4'(COL_DEPTH), 4'(COL_DEPTH), 8'h66};
+  localparam logic [31:0] WEIGHT_RESET = 32'h1111_1111;
+
+  typedef struct {
+    bit     channel;
+    int     column;
+    int     offset;
+    flit_t  flit;
+    longint sampled;
+    bit     record;
+  } injection_t;
+
+  // The bench's engine runs at the falling edge of clk and shares its reset
+  // state through this object; the tests act at rising edges.
+  class xbar_row_test;
+
+    virtual xbar_bench_if vif;
+    xbar_random      random;
+    xbar_row_model   model;
+    xbar_scoreboard  scoreboard;
+    xbar_spine_model spine;
+    xbar_apb_driver  apb;
+    string           name;
+    int              seed;
+    int              row;
+    int              settle_edges;
+
+    // shared with the engine
+    longint          now;
+    bit              rst_request;
+    bit              rst_level;
+    longint          reset_edge;
+    longint          release_edge;
+    bit              check_credit_timing;
+    injection_t      injections [$];
+
+    // registers as the bench expects them
+    logic [31:0]     registers [1024];
+    logic [31:0]     counter_base [2][8];
+    longint          counter_first [2][8];
+    longint          counter_last [2][8];
+
+    function new(virtual xbar_bench_if bench, string test_name, int test_seed, int row_index, real period_ns);
+      vif = bench;
+      name = test_name;
+      seed = test_seed;
+      row = row_index;
+      settle_edges = int'(40.0 / period_ns) + 2;
+      random = new(64'(seed) * 1000 + 64'(row));
+      model = new(row);
+      scoreboard = new(model);
+      spine = new(random, row);
+      apb = new(bench);
+      now = 0;
+      rst_request = 1;
+      rst_level = 0;
+      reset_edge = 1;
+      release_edge = NEVER;
+      check_credit_timing = 0;
+      registers_reset();
+    endfunction
+
+    function void error(string text);
+      scoreboard.error(text);
+    endfunction
+
+    function int errors();
+      return scoreboard.errors + apb.errors;
+    endfunction
+
+    task wait_edges(int count);
+      repeat (count) @(posedge vif.clk);
+    endtask
+
+    // Outcomes are open from the reset's start to 4 pclk cycles after it acts
+    function bit core_unsettled();
+      return rst_level ? now < release_edge + RESET_LATENCY + settle_edges
+                       : now < reset_edge + RESET_LATENCY + settle_edges;
+    endfunction
+
+    // registers
+    static function int word_of(logic [11:0] address);
+      return int'(address[11:2]);
+    endfunction
+
+    static function logic [11:0] tile_address(int column, int index);
+      return 12'(12'h100 + 32 * column + 4 * index);
+    endfunction
+
+    static function bit mapped(logic [11:0] address);
+      if (address[11:2] <= 2)
+        return 1;
+      return address[11:8] == 4'h1 && !address[4];
+    endfunction
+
+    static function bit read_only(logic [11:0] address);
+      return address[11:2] <= 1;
+    endfunction
+
+    static function int counter_of(logic [11:0] address, output bit transmit);
+      transmit = address[2];
+      if (address[11:8] != 4'h1 || address[4] || !address[3])
+        return -1;
+      return int'(address[7:5]);
+    endfunction
+
+    static function logic [31:0] writable_bits(logic [11:0] address);
+      if (address[11:2] == 2)
+        return 32'h0000_FF77;
+      if (mapped(address) && !read_only(address))
+        return 32'hFFFF_FFFF;
+      return 32'h0;
+    endfunction
+
+    static function bit in_range(logic [3:0] field, int depth);
+      return field >= 4'd1 && int'(field) <= depth;
+    endfunction
+
+    static function bit legal(logic [11:0] address, logic [31:0] value);
+      if (address[11:2] == 2)
+        return in_range(value[2:0], ROW_DEPTH) && in_range(value[6:4], ROW_DEPTH) &&
+               in_range(value[11:8], COL_DEPTH) && in_range(value[15:12], COL_DEPTH);
+      if (address[11:8] == 4'h1 && address[4:3] == 2'b00)
+        for (int i = 0; i < 8; i++)
+          if (value[4*i +: 4] == 4'h0)
+            return 0;
+      return 1;
+    endfunction
+
+    function logic [31:0] reset_value(logic [11:0] address);
+      bit transmit;
+
+      if (address[11:2] == 0)
+        return 32'h5842_0100;
+      if (address[11:2] == 1)
+        return {12'h0, 4'(COL_DEPTH), 4'h0, 4'(ROW_DEPTH), 5'h0, 3'(row)};
+      if (address[11:2] == 2)
+        return LIMIT_RESET;
+      if (mapped(address) && counter_of(address, transmit) < 0)
+        return WEIGHT_RESET;
+      return 32'h0;
+    endfunction
+
+    function void apply_column_limits();
+      int limit [2];
+
+      limit[0] = int'(registers[2][11:8]);
+      limit[1] = int'(registers[2][15:12]);
+      for (int c = 0; c < 8; c++)
+        for (int d = 1; d < 8; d++) begin
+          spine.far_sender[c][d].limit = limit;
+          spine.far_receiver[c][d].limit = limit;
+        end
+    endfunction
+
+    function void registers_reset();
+      for (int i = 0; i < 1024; i++)
+        registers[i] = reset_value(12'(4 * i));
+      for (int t = 0; t < 2; t++)
+        for (int c = 0; c < 8; c++) begin
+          counter_base[t][c] = 32'h0;
+          counter_first[t][c] = 0;
+          counter_last[t][c] = 0;
+        end
+      apply_column_limits();
+    endfunction
+
+    // The engine's view of a core reset starting at edge reset_edge
+    function void core_reset_starts();
+      spine.reset();
+      scoreboard.flush();
+      registers_reset();
+    endfunction
+
+    // Range of a counter read: the write and the read each fall somewhere in
+    // their transfer, and a flit in the cycle of the write still counts
+    function bit counter_matches(bit transmit, int column, logic [31:0] value,
+                                 longint read_first, longint read_last, output string range);
+      int low = scoreboard.count_between(column, transmit, counter_last[transmit][column] + 2, read_first - 2);
+      int high = scoreboard.count_between(column, transmit, counter_first[transmit][column] - 2, read_last + 2);
+      logic [31:0] delta = value - counter_base[transmit][column];
+
+      range = $sformatf("%h plus %0d to %0d", counter_base[transmit][column], low, high);
+      return delta >= 32'(low) && delta <= 32'(high);
+    endfunction
+
+    task apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                      input logic [3:0] strobe, input int reset_after, output apb_transfer_t item);
+      item.write = write;
+      item.address = address;
+      item.data = data;
+      item.strobe = strobe;
+      item.reset_after = reset_after;
+      item.reset_length = 2;
+      item.status = APB_HUNG;
+      item.read_data = '0;
+      item.cycles = 0;
+      item.relaxed = 0;
+      item.first_edge = 0;
+      item.last_edge = 0;
+      item.first_pclk = 0;
+      apb.transfer(item);
+    endtask
+
+    // One transfer checked against the register model. Near a core reset
+    // only its form is checked, and the caller settles what it did.
+    function void register_check(apb_transfer_t item);
+      int          word = word_of(item.address);
+      bit          transmit;
+      int          column = counter_of(item.address, transmit);
+      bit          expect_error;
+      logic [31:0] merged = registers[word];
+      string       range;
+      string       kind = item.write ? "write" : "read";
+
+      for (int lane = 0; lane < 4; lane++)
+        if (item.strobe[lane])
+          merged[8*lane +: 8] = item.data[8*lane +: 8];
+      merged &= writable_bits(item.address);
+      expect_error = !mapped(item.address) ||
+                     (item.write && (read_only(item.address) || !legal(item.address, merged)));
+
+      if (item.status == APB_HUNG || item.status == APB_ABORTED) begin
+        error($sformatf("APB %s at %h ended as %s", kind, item.address, item.status.name()));
+        return;
+      end
+      if (item.status == APB_ERROR && !item.write && item.read_data !== 32'h0)
+        error($sformatf("read of %h failed with prdata %h, expected 0", item.address, item.read_data));
+      if (item.relaxed)
+        return;
+      if (!rst_level)
+        expect_error = 1;
+
+      if ((item.status == APB_ERROR) != expect_error) begin
+        error($sformatf("APB %s of %h (data %h, pstrb %b) %s, expected %s", kind, item.address, item.data,
+                        item.strobe, item.status == APB_ERROR ? "failed" : "completed",
+                        expect_error ? "pslverr" : "no error"));
+        return;
+      end
+      if (item.status == APB_ERROR)
+        return;
+
+      if (item.write) begin
+        if (column >= 0) begin
+          counter_base[transmit][column] = merged;
+          counter_first[transmit][column] = item.first_edge;
+          counter_last[transmit][column] = item.last_edge;
+        end else begin
+          registers[word] = merged;
+        end
+      end else if (column >= 0) begin
+        if (!counter_matches(transmit, column, item.read_data, item.first_edge, item.last_edge, range))
+          error($sformatf("%s_COUNT%0d reads %h, expected %s", transmit ? "TX" : "RX", column, item.read_data, range));
+      end else if (item.read_data !== registers[word]) begin
+        error($sformatf("register %h reads %h, expected %h", item.address, item.read_data, registers[word]));
+      end
+    endfunction
+
+    task write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+      apb_transfer_t item;
+
+      apb_transfer(1, address, data, strobe, 0, item);
+      register_check(item);
+    endtask
+
+    task read_register(logic [11:0] address);
+      apb_transfer_t item;
+
+      apb_transfer(0, address, 32'h0, 4'h0, 0, item);
+      register_check(item);
+    endtask
+
+    // A new column limit is checked against the higher of both until it applies
+    task set_limits(logic [31:0] value);
+      for (int c = 0; c < 8; c++)
+        for (int d = 1; d < 8; d++) begin
+          spine.far_receiver[c][d].limit[0] = int'(value[11:8] > registers[2][11:8] ? value[11:8] : registers[2][11:8]);
+          spine.far_receiver[c][d].limit[1] = int'(value[15:12] > registers[2][15:12] ? value[15:12] : registers[2][15:12]);
+        end
+      write_register(LIMIT_ADDRESS, value, 4'hF);
+      wait_edges(4);
+      apply_column_limits();
+    endtask
+
+    task check_counters();
+      for (int c = 0; c < 8; c++) begin
+        read_register(tile_address(c, 2));
+        read_register(tile_address(c, 3));
+      end
+    endtask
+
+    task check_configuration();
+      read_register(LIMIT_ADDRESS);
+      for (int c = 0; c < 8; c++) begin
+        read_register(tile_address(c, 0));
+        read_register(tile_address(c, 1));
+      end
+    endtask
+
+    task settle();
+      while (!rst_level || now < release_edge + RESET_LATENCY + settle_edges)
+        wait_edges(1);
+    endtask
+
+    // Stops new packets and waits until every flit and credit is back
+    task drain(int limit);
+      spine.stop();
+      for (int i = 0; i < limit && !(model.outstanding == 0 && spine.drained()); i++)
+        wait_edges(1);
+      if (model.outstanding != 0)
+        error($sformatf("%0d flits not delivered after draining: %s", model.outstanding, model.oldest(now, -1)));
+      else if (!spine.drained())
+        error("credits not all returned after draining");
+      wait_edges(16);
+    endtask
+
+    function int port_of(int source, int destination);
+      return model.route(source, flit_t'(destination));
+    endfunction
+
+    static function int address_of(int destination_row, int destination_column);
+      return (destination_row % 8) * 8 + destination_column;
+    endfunction
+
+    function void single_destination(int column, int destination);
+      spine.link_sender[column].destinations.delete();
+      spine.link_sender[column].destinations.push_back(destination);
+    endfunction
+
+    static function real lower(real a, real b);
+      return a < b ? a : b;
+    endfunction
+
+    static function logic [31:0] limits_of(int row0, int row1, int column0, int column1);
+      return {16'h0, 4'(column1), 4'(column0), 1'b0, 3'(row1), 1'b0, 3'(row0)};
+    endfunction
+
+    // One VC through a shared buffer streams at its limit over the credit loop
+    static function real stream_rate(int limit, int loop);
+      return limit >= loop ? 1.0 : real'(limit) / real'(loop);
+    endfunction
+
+    // workload
+    task run_workload(bit long_packets);
+      real lowest = 1.0;
+      int  window = 3000;
+
+      if (long_packets)
+        spine.uniform_load(8, 24);
+      else
+        spine.uniform_load(1, 4);
+      wait_edges(long_packets ? 800 : 600);
+      scoreboard.start_window(now + 2, window);
+      wait_edges(window + 2);
+      for (int c = 0; c < 8; c++) begin
+        $display("link_tx%0d: %.4f flits per cycle", c, scoreboard.rate(c));
+        lowest = lower(lowest, scoreboard.rate(c));
+      end
+      if (long_packets) begin
+        $display("FIGURE output_link_rate_long_packets %.4f", lowest);
+      end else begin
+        $display("FIGURE output_link_rate_min %.4f", lowest);
+        if (lowest < 0.9)
+          error($sformatf("lowest output link rate %.4f under uniform load, goal 0.9", lowest));
+      end
+      drain(4000);
+    endtask
+
+    // latency
+    task run_latency();
+      // Credits show at the pin after edge e + 2 on a link and e + 3 on a
+      // channel, for a flit sampled at edge e that leaves without waiting.
+      scoreboard.check_latency = 1;
+      check_credit_timing = 1;
+      for (int c = 0; c < 8; c++) begin
+        spine.link_sender[c].credit_latency = 2;
+        for (int d = 1; d < 8; d++)
+          spine.far_sender[c][d].credit_latency = 3;
+      end
+
+      for (int c = 0; c < 8; c++) begin
+        spine.link_sender[c].add_packet(address_of(row + random.range(1, 7), random.range(0, 7)),
+                                        random.range(0, 1), random.range(1, 4));
+        wait_edges(24);
+        spine.link_sender[c].add_packet(address_of(row, random.range(0, 7)), random.range(0, 1), random.range(1, 4));
+        wait_edges(24);
+      end
+      for (int c = 0; c < 8; c++)
+        for (int d = 1; d < 8; d++) begin
+          spine.far_sender[c][d].add_packet(address_of(row, c), random.range(0, 1), random.range(1, 3));
+          wait_edges(14);
+        end
+      drain(500);
+
+      $display("latency: %0d flits checked", scoreboard.latency_checked);
+      if (scoreboard.latency_checked < 100)
+        error("too few flits reached the latency check");
+      scoreboard.check_latency = 0;
+      check_credit_timing = 0;
+      for (int c = 0; c < 8; c++) begin
+        spine.link_sender[c].credit_latency = 0;
+        for (int d = 1; d < 8; d++)
+          spine.far_sender[c][d].credit_latency = 0;
+      end
+    endtask
+
+    // Full load from one source to one output; offset 0 means link_rx<column>
+    task rate_phase(string name, int column, int offset, int destination, int vc_choice,
+                    real expected, real tolerance);
+      int  port;
+      real rate;
+      real vc_rate [2];
+
+      if (offset > 0) begin
+        spine.far_traffic(column, offset, 1.0, 1, 4, vc_choice);
+        port = column;
+      end else begin
+        spine.link_traffic(column, 1.0, 1, 4, vc_choice);
+        single_destination(column, destination);
+        port = port_of(column, destination);
+      end
+      wait_edges(120);
+      scoreboard.start_window(now + 2, 240);
+      wait_edges(242);
+      rate = scoreboard.rate(port);
+      vc_rate[0] = scoreboard.vc_rate(port, 0);
+      vc_rate[1] = scoreboard.vc_rate(port, 1);
+      $display("%s: %.4f flits per cycle (VC 0 %.4f, VC 1 %.4f), expected %.4f", name, rate, vc_rate[0], vc_rate[1],
+               expected);
+      if (rate < expected - tolerance || rate > expected + tolerance)
+        error($sformatf("%s: %.4f flits per cycle, expected %.4f", name, rate, expected));
+      // with both VCs saturated every buffer alternates between them
+      if (vc_choice == 2 && (vc_rate[0] < 0.4 || vc_rate[1] < 0.4))
+        error($sformatf("%s: the VCs do not alternate (%.4f and %.4f)", name, vc_rate[0], vc_rate[1]));
+      drain(2000);
+    endtask
+
+    task run_stream();
+      int far_row = address_of(row + 3, 5);
+      int here = address_of(row, 7);
+
+      rate_phase("chan_rx3_2 to link_tx3 at the reset limits", 3, 2, 0, 0, stream_rate(COL_DEPTH - 1, 8), 0.012);
+      rate_phase("link_rx0 to link_tx7 at the reset limits", 0, 0, here, 1, 5.0 / 6.0, 0.012);
+      rate_phase("link_rx1 to chan_tx5_3 at the reset limits", 1, 0, far_row, 0, 5.0 / 6.0, 0.012);
+      set_limits(limits_of(6, 6, 7, 7));
+      rate_phase("chan_rx3_2 to link_tx3 at column limit 7", 3, 2, 0, 1, 7.0 / 8.0, 0.012);
+      rate_phase("link_rx1 to chan_tx5_3 at row limit 6, column limit 7", 1, 0, far_row, 0, 7.0 / 8.0, 0.012);
+      rate_phase("link_rx0 to link_tx7 at row limit 6, column limit 7", 0, 0, here, 0, 1.0, 0.005);
+      set_limits(limits_of(6, 6, 3, 3));
+      rate_phase("link_rx0 to link_tx7 at column limit 3", 0, 0, here, 1, 3.0 / 4.0, 0.012);
+      set_limits(LIMIT_FULL);
+      rate_phase("chan_rx3_2 to link_tx3 at the full limits", 3, 2, 0, 0, 1.0, 0.005);
+      rate_phase("link_rx0 to link_tx7 at the full limits", 0, 0, here, 0, 1.0, 0.005);
+      rate_phase("link_rx1 to chan_tx5_3 at the full limits", 1, 0, far_row, 1, 1.0, 0.005);
+      set_limits(LIMIT_RESET);
+    endtask
+
+    task run_both_vcs();
+      rate_phase("both VCs link_rx2 to link_tx5", 2, 0, address_of(row, 5), 2, 1.0, 0.02);
+      rate_phase("both VCs chan_rx6_4 to link_tx6", 6, 4, 0, 2, 1.0, 0.02);
+      rate_phase("both VCs link_rx4 to chan_tx1_5", 4, 0, address_of(row + 5, 1), 2, 1.0, 0.02);
+    endtask
+
+    // resets
+    function flit_t single_flit(int tag, int vc, int destination);
+      return {1'b1, 1'b1, 1'b1, 1'(vc), 6'(tag), 12'(random.next()), 6'(destination)};
+    endfunction
+
+    function void inject(bit channel, int column, int offset, flit_t flit, longint sampled, bit record);
+      injection_t item;
+
+      item.channel = channel;
+      item.column = column;
+      item.offset = offset;
+      item.flit = flit;
+      item.sampled = sampled;
+      item.record = record;
+      injections.push_back(item);
+    endfunction
+
+    // A core reset of `length` cycles. On a link and a channel, a flit
+    // sampled at edge u + 1 must be ignored and one at u + 2 delivered.
+    task core_reset(int length);
+      int link = random.range(0, 7);
+      int column = random.range(0, 7);
+      int offset = random.range(1, 7);
+      int source = xbar_row_model::channel_port(column, offset);
+
+      rst_request = 1;
+      wait_edges(length);
+      rst_request = 0;
+      wait_edges(1);
+      inject(0, link, 0, single_flit(63 - link, 0, random.range(0, 63)), release_edge + 1, 0);
+      inject(1, column, offset, single_flit(source, 1, address_of(row, column)), release_edge + 1, 0);
+      inject(0, link, 0, single_flit(link, 1, random.range(0, 63)), release_edge + 2, 1);
+      inject(1, column, offset, single_flit(source, 0, address_of(row, column)), release_edge + 2, 1);
+    endtask
+
+    // Core reset landing in pclk cycle `cycle` of a transfer
+    task reset_during_transfer(bit write, int cycle);
+      logic [11:0]   address = tile_address(cycle % 8, 1);
+      logic [31:0]   old_value = 32'h2222_2222 + 32'(cycle);
+      logic [31:0]   new_value = 32'h3333_3333 + 32'(cycle);
+      logic [31:0]   reset = reset_value(address);
+      apb_transfer_t item;
+      apb_transfer_t check;
+      longint        setups;
+
+      write_register(address, old_value, 4'hF);
+      setups = apb.setups;
+      fork
+        apb_transfer(write, address, new_value, 4'hF, 0, item);
+        begin
+          while (apb.setups == setups)
+            @(posedge vif.pclk);
+          repeat (cycle) @(posedge vif.pclk);
+          core_reset(64);
+        end
+      join
+      settle();
+
+      if (item.status != APB_OK && item.status != APB_ERROR)
+        error($sformatf("transfer with a core reset in cycle %0d ended as %s", cycle, item.status.name()));
+      apb_transfer(0, address, 0, 0, 0, check);
+      if (check.status != APB_OK) begin
+        error($sformatf("read after a core reset failed (%s)", check.status.name()));
+      end else if (write) begin
+        // a write that completes after the reset may have taken effect on either side of it
+        if (item.status == APB_ERROR && check.read_data !== reset)
+          error($sformatf("failed write in reset cycle %0d left %h, expected %h", cycle, check.read_data, reset));
+        if (item.status == APB_OK && check.read_data !== reset &&
+            !(check.read_data === new_value && item.last_edge >= release_edge + RESET_LATENCY))
+          error($sformatf("write in reset cycle %0d left %h", cycle, check.read_data));
+      end else begin
+        if (check.read_data !== reset)
+          error($sformatf("register %h holds %h after a core reset", address, check.read_data));
+        if (item.status == APB_OK && item.read_data !== old_value && item.read_data !== reset)
+          error($sformatf("read in reset cycle %0d returned %h", cycle, item.read_data));
+      end
+      registers[word_of(address)] = check.read_data;
+    endtask
+
+    // A write starting `cycle` pclk cycles after the core reset ends
+    task transfer_after_reset(int cycle);
+      logic [11:0]   address = tile_address(7 - cycle % 8, 0);
+      logic [31:0]   new_value = 32'h4545_4545 + 32'(cycle);
+      apb_transfer_t item;
+      apb_transfer_t check;
+
+      core_reset(64);
+      while (now < release_edge + RESET_LATENCY)
+        wait_edges(1);
+      repeat (cycle) @(posedge vif.pclk);
+      apb_transfer(1, address, new_value, 4'hF, 0, item);
+      settle();
+      apb_transfer(0, address, 0, 0, 0, check);
+      if (item.status == APB_OK && check.read_data !== new_value)
+        error($sformatf("write %0d cycles after reset completed but left %h", cycle, check.read_data));
+      if (item.status == APB_ERROR && check.read_data !== WEIGHT_RESET)
+        error($sformatf("write %0d cycles after reset failed but left %h", cycle, check.read_data));
+      if (item.status != APB_OK && item.status != APB_ERROR)
+        error($sformatf("write %0d cycles after reset ended as %s", cycle, item.status.name()));
+      registers[word_of(address)] = check.read_data;
+    endtask
+
+    task apb_reset_pulse();
+      @(posedge vif.pclk);
+      apb.reset_request = 1;
+      repeat (2) @(posedge vif.pclk);
+      apb.reset_request = 0;
+    endtask
+
+    // Both resets in the order given by `order`, with a write in progress
+    task both_resets(int order);
+      apb_transfer_t item;
+      longint        setups = apb.setups;
+
+      fork
+        apb_transfer(1, tile_address(order, 1), 32'h5656_5656, 4'hF, 0, item);
+        begin
+          while (apb.setups == setups)
+            @(posedge vif.pclk);
+          case (order)
+            0: begin
+              apb.reset_request = 1;
+              rst_request = 1;
+              repeat (2) @(posedge vif.pclk);
+              apb.reset_request = 0;
+              wait_edges(64);
+              core_reset(1);
+            end
+            1: begin
+              rst_request = 1;
+              wait_edges(20);
+              apb_reset_pulse();
+              wait_edges(60);
+              core_reset(1);
+            end
+            2: begin
+              apb.reset_request = 1;
+              @(posedge vif.pclk);
+              core_reset(64);
+              apb.reset_request = 0;
+            end
+            default: begin
+              rst_request = 1;
+              wait_edges(60);
+              apb.reset_request = 1;
+              core_reset(8);
+              repeat (3) @(posedge vif.pclk);
+              apb.reset_request = 0;
+            end
+          endcase
+        end
+      join
+      if (item.status == APB_HUNG)
+        error($sformatf("transfer hangs with both resets in order %0d", order));
+      settle();
+      read_register(LIMIT_ADDRESS);
+      read_register(tile_address(order, 1));
+    endtask
+
+    task run_resets();
+      apb_transfer_t item;
+      apb_transfer_t check;
+      logic [31:0]   old_value;
+      logic [31:0]   new_value;
+
+      // core reset alone in mid-traffic, at its minimum length
+      spine.uniform_load(1, 4);
+      wait_edges(300);
+      core_reset(64);
+      wait_edges(300);
+      drain(3000);
+      settle();
+      check_counters();
+
+      // APB reset alone in each cycle of a write, with traffic running
+      spine.uniform_load(1, 4);
+      write_register(tile_address(3, 0), 32'h2345_6789, 4'hF);
+      for (int cycle = 1; cycle <= 10; cycle++) begin
+        old_value = registers[2];
+        new_value = old_value ^ 32'h0000_0033;
+        apb_transfer(1, LIMIT_ADDRESS, new_value, 4'hF, cycle, item);
+        apb_transfer(0, LIMIT_ADDRESS, 0, 0, 0, check);
+        if (check.status != APB_OK)
+          error($sformatf("read after the APB reset ended as %s", check.status.name()));
+        if (item.status == APB_ABORTED) begin
+          if (check.read_data !== old_value && check.read_data !== new_value)
+            error($sformatf("aborted write left VC_LIMIT %h", check.read_data));
+          if (check.first_pclk != apb.presetn_rise + 1)
+            error("the transfer after the APB reset did not start in its first cycle");
+        end else if (item.status != APB_OK || check.read_data !== new_value) begin
+          error($sformatf("write before the APB reset ended as %s and left %h", item.status.name(), check.read_data));
+        end
+        registers[2] = check.read_data;
+      end
+      read_register(tile_address(3, 0));
+      write_register(LIMIT_ADDRESS, LIMIT_RESET, 4'hF);
+      drain(3000);
+
+      // core reset in each cycle of a write and of a read
+      for (int cycle = 0; cycle <= 9; cycle++)
+        reset_during_transfer(1, cycle);
+      for (int cycle = 0; cycle <= 9; cycle += 2)
+        reset_during_transfer(0, cycle);
+      for (int cycle = 0; cycle <= 5; cycle++)
+        transfer_after_reset(cycle);
+
+      // both resets, with traffic
+      spine.uniform_load(1, 4);
+      for (int order = 0; order < 4; order++)
+        both_resets(order);
+      wait_edges(200);
+      drain(3000);
+    endtask
+
+    // registers
+    task share_phase(string name, bit far, int first, int second, int column,
+                     logic [31:0] weights, real expected);
+      int  port = column;
+      int  source [2];
+      int  counts [2];
+      real share;
+
+      write_register(tile_address(column, far ? 1 : 0), weights, 4'hF);
+      if (far) begin
+        spine.far_traffic(column, first, 1.0, 1, 1, 1);
+        spine.far_traffic(column, second, 1.0, 1, 1, 1);
+        source[0] = xbar_row_model::channel_port(column, first);
+        source[1] = xbar_row_model::channel_port(column, second);
+      end else begin
+        spine.link_traffic(first, 1.0, 1, 1, 0);
+        spine.link_traffic(second, 1.0, 1, 1, 0);
+        single_destination(first, address_of(row, column));
+        single_destination(second, address_of(row, column));
+        source[0] = first;
+        source[1] = second;
+      end
+      wait_edges(200);
+      scoreboard.start_window(now + 2, 480);
+      wait_edges(482);
+      counts[0] = scoreboard.window_source_flits[port][source[0]];
+      counts[1] = scoreboard.window_source_flits[port][source[1]];
+      share = real'(counts[0]) / real'(counts[0] + counts[1] > 0 ? counts[0] + counts[1] : 1);
+      $display("%s: %0d and %0d flits, share %.4f, expected %.4f", name, counts[0], counts[1], share, expected);
+      if (share < expected - 0.03 || share > expected + 0.03)
+        error($sformatf("%s: share %.4f, expected %.4f", name, share, expected));
+      drain(2000);
+      write_register(tile_address(column, far ? 1 : 0), WEIGHT_RESET, 4'hF);
+    endtask
+
+    task run_registers();
+      logic [11:0]   unmapped [] = '{12'h00C, 12'h010, 12'h0FC, 12'h110, 12'h11C, 12'h1F0, 12'h1FC, 12'h200, 12'h7FC, 12'hFFC};
+      logic [11:0]   aliases [] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A};
+      logic [31:0]   value;
+      apb_transfer_t item;
+
+      // reset values; paddr[1:0] and pprot are ignored
+      foreach (aliases[i])
+        read_register(aliases[i]);
+      check_configuration();
+      check_counters();
+
+      // unmapped and read-only
+      foreach (unmapped[i]) begin
+        read_register(unmapped[i]);
+        write_register(unmapped[i], random.next(), 4'hF);
+      end
+      write_register(ID_ADDRESS, 32'hFFFF_FFFF, 4'hF);
+      write_register(ROW_ADDRESS, 32'hFFFF_FFFF, 4'hF);
+      read_register(ID_ADDRESS);
+      read_register(ROW_ADDRESS);
+
+      // VC limits: range, unused bits and byte lanes
+      write_register(LIMIT_ADDRESS, 32'hFFFF_88EE, 4'hF);
+      read_register(LIMIT_ADDRESS);
+      write_register(LIMIT_ADDRESS, 32'h0000_1111, 4'hF);
+      read_register(LIMIT_ADDRESS);
+      for (int field = 0; field < 4; field++) begin
+        int shift = 4 * field;
+        int depth = field < 2 ? ROW_DEPTH : COL_DEPTH;
+
+        write_register(LIMIT_ADDRESS, (LIMIT_RESET & ~(32'hF << shift)), 4'hF);
+        write_register(LIMIT_ADDRESS, (LIMIT_RESET & ~(32'hF << shift)) | (32'(depth + 1) << shift), 4'hF);
+        write_register(LIMIT_ADDRESS, (LIMIT_RESET & ~(32'hF << shift)) | (32'(depth) << shift), 4'hF);
+        read_register(LIMIT_ADDRESS);
+      end
+      write_register(LIMIT_ADDRESS, 32'h0000_0034, 4'b0001);
+      write_register(LIMIT_ADDRESS, 32'h0000_0000, 4'b0010);
+      write_register(LIMIT_ADDRESS, 32'h0000_2500, 4'b0010);
+      write_register(LIMIT_ADDRESS, 32'hFFFF_FFFF, 4'b1100);
+      write_register(LIMIT_ADDRESS, 32'h0000_0000, 4'b0000);
+      read_register(LIMIT_ADDRESS);
+      write_register(LIMIT_ADDRESS, LIMIT_RESET, 4'hF);
+      read_register(LIMIT_ADDRESS);
+
+      // weights
+      for (int c = 0; c < 8; c++)
+        for (int index = 0; index < 2; index++) begin
+          logic [11:0] address = tile_address(c, index);
+
+          value = 32'(random.next()) | 32'h1111_1111;
+          write_register(address, value, 4'hF);
+          if (c == row || c == 7 - row) begin
+            write_register(address, value & ~(32'hF << (4 * random.range(0, 7))), 4'hF);
+            write_register(address, 32'(random.next()) & 32'hF0F0_F0F0, 4'(1 << random.range(0, 3)));
+          end
+          read_register(address);
+        end
+      for (int c = 0; c < 8; c++) begin
+        write_register(tile_address(c, 0), WEIGHT_RESET, 4'hF);
+        write_register(tile_address(c, 1), WEIGHT_RESET, 4'hF);
+      end
+
+      // counters: read back, byte lanes and wrap-around
+      for (int c = 0; c < 8; c++) begin
+        write_register(tile_address(c, 2), random.next(), 4'hF);
+        write_register(tile_address(c, 3), random.next(), 4'(random.range(0, 15)));
+      end
+      check_counters();
+      write_register(tile_address(2, 2), 32'hFFFF_FFFE, 4'hF);
+      write_register(tile_address(4, 3), 32'hFFFF_FFFF, 4'hF);
+      for (int i = 0; i < 3; i++) begin
+        spine.link_sender[2].add_packet(address_of(row, 4), i % 2, 1);
+        wait_edges(8);
+      end
+      drain(200);
+      read_register(tile_address(2, 2));
+      read_register(tile_address(4, 3));
+
+      // counters written while flits arrive in every cycle
+      spine.link_traffic(3, 1.0, 1, 4, 2);
+      single_destination(3, address_of(row, 0));
+      wait_edges(100);
+      write_register(tile_address(3, 2), 32'h1234_0000, 4'hF);
+      write_register(tile_address(0, 3), 32'h0000_5678, 4'hF);
+      read_register(tile_address(3, 2));
+      drain(1000);
+      check_counters();
+
+      // transfers meet the core in reset
+      rst_request = 1;
+      wait_edges(80);
+      read_register(LIMIT_ADDRESS);
+      write_register(LIMIT_ADDRESS, 32'h0000_3333, 4'hF);
+      read_register(tile_address(5, 2));
+      write_register(tile_address(6, 0), 32'h2222_2222, 4'hF);
+      rst_request = 0;
+      settle();
+      read_register(LIMIT_ADDRESS);
+      read_register(tile_address(6, 0));
+      read_register(tile_address(5, 1));
+      read_register(tile_address(5, 2));
+      read_register(tile_address(2, 3));
+
+      // weighted round robin of a column output and of an output port
+      share_phase("row buffers 1 and 4 at weights 3 and 1", 0, 1, 4, 6, 32'h1111_1131, 0.75);
+      share_phase("column buffers 2 and 6 at weights 1 and 3", 1, 2, 6, 2, 32'h1311_1111, 0.25);
+      share_phase("row buffers 7 and 0 at weights 2 and 5", 0, 7, 0, 3, 32'h2111_1115, 2.0 / 7.0);
+    endtask
+
+    // limits
+    task run_limits();
+      int target = address_of(row + 2, 4);
+
+      // lowered below the occupancy in mid-traffic, then limit 1
+      for (int c = 0; c < 6; c++) begin
+        spine.link_traffic(c, 1.0, 1, 4, c < 4 ? 0 : 2);
+        single_destination(c, target);
+      end
+      wait_edges(300);
+      set_limits(32'h0000_7255);
+      wait_edges(300);
+      set_limits(32'h0000_7211);
+      wait_edges(300);
+      set_limits(32'h0000_1111);
+      wait_edges(300);
+      set_limits(LIMIT_FULL);
+      wait_edges(200);
+      set_limits(32'h0000_1811);
+      wait_edges(200);
+      set_limits(LIMIT_RESET);
+      drain(4000);
+
+      // VC 1 keeps a packet open with no slot held while VC 0 streams into
+      // a slow far row at the full limits: the last slot stays with VC 1
+      set_limits(LIMIT_FULL);
+      spine.far_receiver[5][3].delay_min = 24;
+      spine.far_receiver[5][3].delay_max = 24;
+      spine.link_traffic(1, 1.0, 1, 4, 0);
+      single_destination(1, address_of(row + 3, 5));
+      wait_edges(150);
+      for (int k = 0; k < 16; k++) begin
+        logic [23:0] data = k == 0 ? {6'd2, 12'(random.next()), 6'(address_of(row + 3, 5))} : 24'(random.next());
+
+        inject(0, 2, 0, {1'b1, k == 0, k == 15, 1'b1, data}, now + 3, 1);
+        wait_edges(40);
+      end
+      drain(2000);
+      spine.far_receiver[5][3].delay_min = 4;
+      spine.far_receiver[5][3].delay_max = 4;
+      set_limits(LIMIT_RESET);
+
+      // A partner withholds VC 0 credits until a VC 1 packet arrives. VC 0
+      // fills the buffers on the paths of both VC 1 packets.
+      spine.link_receiver[6].withhold = 1;
+      for (int c = 0; c < 4; c++) begin
+        spine.link_traffic(c, 1.0, 1, 4, 0);
+        single_destination(c, address_of(row, 6));
+      end
+      for (int d = 1; d < 4; d++)
+        spine.far_traffic(6, d, 1.0, 1, 4, 0);
+      wait_edges(400);
+      spine.link_sender[0].add_packet(address_of(row, 6), 1, 3);
+      spine.far_sender[6][1].add_packet(address_of(row, 6), 1, 2);
+      for (int i = 0; i < 600 && spine.link_receiver[6].withhold; i++)
+        wait_edges(1);
+      if (spine.link_receiver[6].withhold)
+        error("VC 1 packet blocked behind VC 0 at the reset limits: the row hangs");
+      drain(4000);
+    endtask
+
+    // random traffic, limits and weights
+    task program_random();
+      logic [31:0] limits = limits_of(random.range(1, ROW_DEPTH), random.range(1, ROW_DEPTH),
+                                      random.range(1, COL_DEPTH), random.range(1, COL_DEPTH));
+
+      set_limits(limits);
+      for (int c = 0; c < 8; c++) begin
+        logic [31:0] weights [2];
+
+        foreach (weights[i])
+          for (int j = 0; j < 8; j++)
+            weights[i][4*j +: 4] = 4'(random.range(1, 15));
+        write_register(tile_address(c, 0), weights[0], 4'hF);
+        write_register(tile_address(c, 1), weights[1], 4'hF);
+      end
+    endtask
+
+    task random_traffic();
+      for (int c = 0; c < 8; c++) begin
+        int pattern = random.range(0, 3);
+        int shortest = random.range(1, 3);
+        int port = random.range(0, 63);
+
+        spine.link_traffic(c, 0.25 * random.range(1, 4), shortest, shortest + random.range(0, 6), random.range(0, 2));
+        spine.link_sender[c].destinations.delete();
+        for (int p = 0; p < 64; p++)
+          if (pattern == 0 || (pattern == 1 && p == port) || (pattern == 2 && p / 8 == row) ||
+              (pattern == 3 && p % 8 == port % 8))
+            spine.link_sender[c].destinations.push_back(p);
+        spine.link_receiver[c].delay_min = random.range(1, 4);
+        spine.link_receiver[c].delay_max = spine.link_receiver[c].delay_min + random.range(0, 16);
+        for (int d = 1; d < 8; d++) begin
+          shortest = random.range(1, 4);
+          if (random.range(0, 3) > 0)
+            spine.far_traffic(c, d, 0.05 * random.range(0, 6), shortest, shortest + random.range(0, 4), random.range(0, 2));
+          spine.far_receiver[c][d].delay_min = 4;
+          spine.far_receiver[c][d].delay_max = 4 + random.range(0, 10);
+        end
+      end
+    endtask
+
+    task run_random();
+      program_random();
+      random_traffic();
+      wait_edges(700);
+      program_random();
+      wait_edges(700);
+      if (seed % 2 == 1) begin
+        core_reset(random.range(64, 160));
+        settle();
+        program_random();
+        random_traffic();
+        wait_edges(800);
+      end
+      drain(6000);
+    endtask
+
+    task run();
+      // both resets from time zero, released together
+      wait_edges(70);
+      rst_request = 0;
+      apb.reset_request = 0;
+      settle();
+
+      case (name)
+        "workload":     run_workload(0);
+        "long_packets": run_workload(1);
+        "latency":      run_latency();
+        "stream":       run_stream();
+        "both_vcs":     run_both_vcs();
+        "resets":       run_resets();
+        "registers":    run_registers();
+        "limits":       run_limits();
+        "random":       run_random();
+        default:        error($sformatf("unknown test %s", name));
+      endcase
+
+      settle();
+      if (name == "workload" || name == "registers" || name == "random") begin
+        check_counters();
+      end else begin
+        read_register(tile_address(row, 2));
+        read_register(tile_address(row, 3));
+        read_register(tile_address(7 - row, 2));
+        read_register(tile_address(7 - row, 3));
+      end
+      if (name == "random")
+        check_configuration();
+      else
+        read_register(LIMIT_ADDRESS);
+      wait_edges(20);
+    endtask
+
+  endclass
+
+endpackage

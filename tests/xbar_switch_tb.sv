@@ -1,0 +1,460 @@
+// Eight rows joined at the spine under uniform random full load
+module xbar_switch_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import xbar_pkg::*;
+  import xbar_ref_pkg::*;
+  import xbar_scoreboard_pkg::*;
+  import xbar_spine_pkg::*;
+
+  localparam int WARMUP = 1000;
+  localparam int WINDOW = 3000;
+
+  logic   clk = 1'b0;
+  logic   pclk = 1'b0;
+  logic   rst_n = 1'b0;
+  real    period_ns = 0.8888;
+  int     seed = 1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8888;
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // switch port 8r + c is link c of row r
+  logic [FLIT_W-1:0] link_rx_flit [64];
+  logic [1:0]        link_rx_credit [64];
+  logic [FLIT_W-1:0] link_tx_flit [64];
+  logic [1:0]        link_tx_credit [64];
+
+  // chan_tx<c>_<d> of row r and the credit that row (r + d) mod 8 returns on it
+  wire [FLIT_W-1:0]  chan_flit [8][8][1:7];
+  wire [1:0]         chan_credit [8][8][1:7];
+
+  initial begin
+    foreach (link_rx_flit[p]) begin
+      link_rx_flit[p] = '0;
+      link_tx_credit[p] = '0;
+    end
+  end
+
+  for (genvar r = 0; r < 8; r++) begin : g_row
+    logic [31:0]       prdata;
+    logic              pready;
+    logic              pslverr;
+    logic [CHAINS-1:0] scan_out;
+
+    xbar_row u_row (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .row_id       (3'(r)),
+      .pclk         (pclk),
+      .presetn      (1'b0),
+      .apb_paddr    (12'h0),
+      .apb_psel     (1'b0),
+      .apb_penable  (1'b0),
+      .apb_pwrite   (1'b0),
+      .apb_pprot    (3'h0),
+      .apb_pstrb    (4'h0),
+      .apb_pwdata   (32'h0),
+      .apb_prdata   (prdata),
+      .apb_pready   (pready),
+      .apb_pslverr  (pslverr),
+      .test_mode    (1'b0),
+      .scan_en      (1'b0),
+      .scan_clk0    (1'b0),
+      .scan_clk1    (1'b0),
+      .scan_clk2    (1'b0),
+      .scan_clk3    (1'b0),
+      .scan_in      ('0),
+      .scan_out     (scan_out),
+      .link_rx0_flit    (link_rx_flit[8 * r + 0]),
+      .link_rx0_credit  (link_rx_credit[8 * r + 0]),
+      .link_tx0_flit    (link_tx_flit[8 * r + 0]),
+      .link_tx0_credit  (link_tx_credit[8 * r + 0]),
+      .link_rx1_flit    (link_rx_flit[8 * r + 1]),
+      .link_rx1_credit  (link_rx_credit[8 * r + 1]),
+      .link_tx1_flit    (link_tx_flit[8 * r + 1]),
+      .link_tx1_credit  (link_tx_credit[8 * r + 1]),
+      .link_rx2_flit    (link_rx_flit[8 * r + 2]),
+      .link_rx2_credit  (link_rx_credit[8 * r + 2]),
+      .link_tx2_flit    (link_tx_flit[8 * r + 2]),
+      .link_tx2_credit  (link_tx_credit[8 * r + 2]),
+      .link_rx3_flit    (link_rx_flit[8 * r + 3]),
+      .link_rx3_credit  (link_rx_credit[8 * r + 3]),
+      .link_tx3_flit    (link_tx_flit[8 * r + 3]),
+      .link_tx3_credit  (link_tx_credit[8 * r + 3]),
+      .link_rx4_flit    (link_rx_flit[8 * r + 4]),
+      .link_rx4_credit  (link_rx_credit[8 * r + 4]),
+      .link_tx4_flit    (link_tx_flit[8 * r + 4]),
+      .link_tx4_credit  (link_tx_credit[8 * r + 4]),
+      .link_rx5_flit    (link_rx_flit[8 * r + 5]),
+      .link_rx5_credit  (link_rx_credit[8 * r + 5]),
+      .link_tx5_flit    (link_tx_flit[8 * r + 5]),
+      .link_tx5_credit  (link_tx_credit[8 * r + 5]),
+      .link_rx6_flit    (link_rx_flit[8 * r + 6]),
+      .link_rx6_credit  (link_rx_credit[8 * r + 6]),
+      .link_tx6_flit    (link_tx_flit[8 * r + 6]),
+      .link_tx6_credit  (link_tx_credit[8 * r + 6]),
+      .link_rx7_flit    (link_rx_flit[8 * r + 7]),
+      .link_rx7_credit  (link_rx_credit[8 * r + 7]),
+      .link_tx7_flit    (link_tx_flit[8 * r + 7]),
+      .link_tx7_credit  (link_tx_credit[8 * r + 7]),
+      .chan_tx0_1_flit  (chan_flit[r][0][1]),
+      .chan_tx0_1_credit(chan_credit[r][0][1]),
+      .chan_rx0_1_flit  (chan_flit[(r + 1) % 8][0][7]),
+      .chan_rx0_1_credit(chan_credit[(r + 1) % 8][0][7]),
+      .chan_tx0_2_flit  (chan_flit[r][0][2]),
+      .chan_tx0_2_credit(chan_credit[r][0][2]),
+      .chan_rx0_2_flit  (chan_flit[(r + 2) % 8][0][6]),
+      .chan_rx0_2_credit(chan_credit[(r + 2) % 8][0][6]),
+      .chan_tx0_3_flit  (chan_flit[r][0][3]),
+      .chan_tx0_3_credit(chan_credit[r][0][3]),
+      .chan_rx0_3_flit  (chan_flit[(r + 3) % 8][0][5]),
+      .chan_rx0_3_credit(chan_credit[(r + 3) % 8][0][5]),
+      .chan_tx0_4_flit  (chan_flit[r][0][4]),
+      .chan_tx0_4_credit(chan_credit[r][0][4]),
+      .chan_rx0_4_flit  (chan_flit[(r + 4) % 8][0][4]),
+      .chan_rx0_4_credit(chan_credit[(r + 4) % 8][0][4]),
+      .chan_tx0_5_flit  (chan_flit[r][0][5]),
+      .chan_tx0_5_credit(chan_credit[r][0][5]),
+      .chan_rx0_5_flit  (chan_flit[(r + 5) % 8][0][3]),
+      .chan_rx0_5_credit(chan_credit[(r + 5) % 8][0][3]),
+      .chan_tx0_6_flit  (chan_flit[r][0][6]),
+      .chan_tx0_6_credit(chan_credit[r][0][6]),
+      .chan_rx0_6_flit  (chan_flit[(r + 6) % 8][0][2]),
+      .chan_rx0_6_credit(chan_credit[(r + 6) % 8][0][2]),
+      .chan_tx0_7_flit  (chan_flit[r][0][7]),
+      .chan_tx0_7_credit(chan_credit[r][0][7]),
+      .chan_rx0_7_flit  (chan_flit[(r + 7) % 8][0][1]),
+      .chan_rx0_7_credit(chan_credit[(r + 7) % 8][0][1]),
+      .chan_tx1_1_flit  (chan_flit[r][1][1]),
+      .chan_tx1_1_credit(chan_credit[r][1][1]),
+      .chan_rx1_1_flit  (chan_flit[(r + 1) % 8][1][7]),
+      .chan_rx1_1_credit(chan_credit[(r + 1) % 8][1][7]),
+      .chan_tx1_2_flit  (chan_flit[r][1][2]),
+      .chan_tx1_2_credit(chan_credit[r][1][2]),
+      .chan_rx1_2_flit  (chan_flit[(r + 2) % 8][1][6]),
+      .chan_rx1_2_credit(chan_credit[(r + 2) % 8][1][6]),
+      .chan_tx1_3_flit  (chan_flit[r][1][3]),
+      .chan_tx1_3_credit(chan_credit[r][1][3]),
+      .chan_rx1_3_flit  (chan_flit[(r + 3) % 8][1][5]),
+      .chan_rx1_3_credit(chan_credit[(r + 3) % 8][1][5]),
+      .chan_tx1_4_flit  (chan_flit[r][1][4]),
+      .chan_tx1_4_credit(chan_credit[r][1][4]),
+      .chan_rx1_4_flit  (chan_flit[(r + 4) % 8][1][4]),
+      .chan_rx1_4_credit(chan_credit[(r + 4) % 8][1][4]),
+      .chan_tx1_5_flit  (chan_flit[r][1][5]),
+      .chan_tx1_5_credit(chan_credit[r][1][5]),
+      .chan_rx1_5_flit  (chan_flit[(r + 5) % 8][1][3]),
+      .chan_rx1_5_credit(chan_credit[(r + 5) % 8][1][3]),
+      .chan_tx1_6_flit  (chan_flit[r][1][6]),
+      .chan_tx1_6_credit(chan_credit[r][1][6]),
+      .chan_rx1_6_flit  (chan_flit[(r + 6) % 8][1][2]),
+      .chan_rx1_6_credit(chan_credit[(r + 6) % 8][1][2]),
+      .chan_tx1_7_flit  (chan_flit[r][1][7]),
+      .chan_tx1_7_credit(chan_credit[r][1][7]),
+      .chan_rx1_7_flit  (chan_flit[(r + 7) % 8][1][1]),
+      .chan_rx1_7_credit(chan_credit[(r + 7) % 8][1][1]),
+      .chan_tx2_1_flit  (chan_flit[r][2][1]),
+      .chan_tx2_1_credit(chan_credit[r][2][1]),
+      .chan_rx2_1_flit  (chan_flit[(r + 1) % 8][2][7]),
+      .chan_rx2_1_credit(chan_credit[(r + 1) % 8][2][7]),
+      .chan_tx2_2_flit  (chan_flit[r][2][2]),
+      .chan_tx2_2_credit(chan_credit[r][2][2]),
+      .chan_rx2_2_flit  (chan_flit[(r + 2) % 8][2][6]),
+      .chan_rx2_2_credit(chan_credit[(r + 2) % 8][2][6]),
+      .chan_tx2_3_flit  (chan_flit[r][2][3]),
+      .chan_tx2_3_credit(chan_credit[r][2][3]),
+      .chan_rx2_3_flit  (chan_flit[(r + 3) % 8][2][5]),
+      .chan_rx2_3_credit(chan_credit[(r + 3) % 8][2][5]),
+      .chan_tx2_4_flit  (chan_flit[r][2][4]),
+      .chan_tx2_4_credit(chan_credit[r][2][4]),
+      .chan_rx2_4_flit  (chan_flit[(r + 4) % 8][2][4]),
+      .chan_rx2_4_credit(chan_credit[(r + 4) % 8][2][4]),
+      .chan_tx2_5_flit  (chan_flit[r][2][5]),
+      .chan_tx2_5_credit(chan_credit[r][2][5]),
+      .chan_rx2_5_flit  (chan_flit[(r + 5) % 8][2][3]),
+      .chan_rx2_5_credit(chan_credit[(r + 5) % 8][2][3]),
+      .chan_tx2_6_flit  (chan_flit[r][2][6]),
+      .chan_tx2_6_credit(chan_credit[r][2][6]),
+      .chan_rx2_6_flit  (chan_flit[(r + 6) % 8][2][2]),
+      .chan_rx2_6_credit(chan_credit[(r + 6) % 8][2][2]),
+      .chan_tx2_7_flit  (chan_flit[r][2][7]),
+      .chan_tx2_7_credit(chan_credit[r][2][7]),
+      .chan_rx2_7_flit  (chan_flit[(r + 7) % 8][2][1]),
+      .chan_rx2_7_credit(chan_credit[(r + 7) % 8][2][1]),
+      .chan_tx3_1_flit  (chan_flit[r][3][1]),
+      .chan_tx3_1_credit(chan_credit[r][3][1]),
+      .chan_rx3_1_flit  (chan_flit[(r + 1) % 8][3][7]),
+      .chan_rx3_1_credit(chan_credit[(r + 1) % 8][3][7]),
+      .chan_tx3_2_flit  (chan_flit[r][3][2]),
+      .chan_tx3_2_credit(chan_credit[r][3][2]),
+      .chan_rx3_2_flit  (chan_flit[(r + 2) % 8][3][6]),
+      .chan_rx3_2_credit(chan_credit[(r + 2) % 8][3][6]),
+      .chan_tx3_3_flit  (chan_flit[r][3][3]),
+      .chan_tx3_3_credit(chan_credit[r][3][3]),
+      .chan_rx3_3_flit  (chan_flit[(r + 3) % 8][3][5]),
+      .chan_rx3_3_credit(chan_credit[(r + 3) % 8][3][5]),
+      .chan_tx3_4_flit  (chan_flit[r][3][4]),
+      .chan_tx3_4_credit(chan_credit[r][3][4]),
+      .chan_rx3_4_flit  (chan_flit[(r + 4) % 8][3][4]),
+      .chan_rx3_4_credit(chan_credit[(r + 4) % 8][3][4]),
+      .chan_tx3_5_flit  (chan_flit[r][3][5]),
+      .chan_tx3_5_credit(chan_credit[r][3][5]),
+      .chan_rx3_5_flit  (chan_flit[(r + 5) % 8][3][3]),
+      .chan_rx3_5_credit(chan_credit[(r + 5) % 8][3][3]),
+      .chan_tx3_6_flit  (chan_flit[r][3][6]),
+      .chan_tx3_6_credit(chan_credit[r][3][6]),
+      .chan_rx3_6_flit  (chan_flit[(r + 6) % 8][3][2]),
+      .chan_rx3_6_credit(chan_credit[(r + 6) % 8][3][2]),
+      .chan_tx3_7_flit  (chan_flit[r][3][7]),
+      .chan_tx3_7_credit(chan_credit[r][3][7]),
+      .chan_rx3_7_flit  (chan_flit[(r + 7) % 8][3][1]),
+      .chan_rx3_7_credit(chan_credit[(r + 7) % 8][3][1]),
+      .chan_tx4_1_flit  (chan_flit[r][4][1]),
+      .chan_tx4_1_credit(chan_credit[r][4][1]),
+      .chan_rx4_1_flit  (chan_flit[(r + 1) % 8][4][7]),
+      .chan_rx4_1_credit(chan_credit[(r + 1) % 8][4][7]),
+      .chan_tx4_2_flit  (chan_flit[r][4][2]),
+      .chan_tx4_2_credit(chan_credit[r][4][2]),
+      .chan_rx4_2_flit  (chan_flit[(r + 2) % 8][4][6]),
+      .chan_rx4_2_credit(chan_credit[(r + 2) % 8][4][6]),
+      .chan_tx4_3_flit  (chan_flit[r][4][3]),
+      .chan_tx4_3_credit(chan_credit[r][4][3]),
+      .chan_rx4_3_flit  (chan_flit[(r + 3) % 8][4][5]),
+      .chan_rx4_3_credit(chan_credit[(r + 3) % 8][4][5]),
+      .chan_tx4_4_flit  (chan_flit[r][4][4]),
+      .chan_tx4_4_credit(chan_credit[r][4][4]),
+      .chan_rx4_4_flit  (chan_flit[(r + 4) % 8][4][4]),
+      .chan_rx4_4_credit(chan_credit[(r + 4) % 8][4][4]),
+      .chan_tx4_5_flit  (chan_flit[r][4][5]),
+      .chan_tx4_5_credit(chan_credit[r][4][5]),
+      .chan_rx4_5_flit  (chan_flit[(r + 5) % 8][4][3]),
+      .chan_rx4_5_credit(chan_credit[(r + 5) % 8][4][3]),
+      .chan_tx4_6_flit  (chan_flit[r][4][6]),
+      .chan_tx4_6_credit(chan_credit[r][4][6]),
+      .chan_rx4_6_flit  (chan_flit[(r + 6) % 8][4][2]),
+      .chan_rx4_6_credit(chan_credit[(r + 6) % 8][4][2]),
+      .chan_tx4_7_flit  (chan_flit[r][4][7]),
+      .chan_tx4_7_credit(chan_credit[r][4][7]),
+      .chan_rx4_7_flit  (chan_flit[(r + 7) % 8][4][1]),
+      .chan_rx4_7_credit(chan_credit[(r + 7) % 8][4][1]),
+      .chan_tx5_1_flit  (chan_flit[r][5][1]),
+      .chan_tx5_1_credit(chan_credit[r][5][1]),
+      .chan_rx5_1_flit  (chan_flit[(r + 1) % 8][5][7]),
+      .chan_rx5_1_credit(chan_credit[(r + 1) % 8][5][7]),
+      .chan_tx5_2_flit  (chan_flit[r][5][2]),
+      .chan_tx5_2_credit(chan_credit[r][5][2]),
+      .chan_rx5_2_flit  (chan_flit[(r + 2) % 8][5][6]),
+      .chan_rx5_2_credit(chan_credit[(r + 2) % 8][5][6]),
+      .chan_tx5_3_flit  (chan_flit[r][5][3]),
+      .chan_tx5_3_credit(chan_credit[r][5][3]),
+      .chan_rx5_3_flit  (chan_flit[(r + 3) % 8][5][5]),
+      .chan_rx5_3_credit(chan_credit[(r + 3) % 8][5][5]),
+      .chan_tx5_4_flit  (chan_flit[r][5][4]),
+      .chan_tx5_4_credit(chan_credit[r][5][4]),
+      .chan_rx5_4_flit  (chan_flit[(r + 4) % 8][5][4]),
+      .chan_rx5_4_credit(chan_credit[(r + 4) % 8][5][4]),
+      .chan_tx5_5_flit  (chan_flit[r][5][5]),
+      .chan_tx5_5_credit(chan_credit[r][5][5]),
+      .chan_rx5_5_flit  (chan_flit[(r + 5) % 8][5][3]),
+      .chan_rx5_5_credit(chan_credit[(r + 5) % 8][5][3]),
+      .chan_tx5_6_flit  (chan_flit[r][5][6]),
+      .chan_tx5_6_credit(chan_credit[r][5][6]),
+      .chan_rx5_6_flit  (chan_flit[(r + 6) % 8][5][2]),
+      .chan_rx5_6_credit(chan_credit[(r + 6) % 8][5][2]),
+      .chan_tx5_7_flit  (chan_flit[r][5][7]),
+      .chan_tx5_7_credit(chan_credit[r][5][7]),
+      .chan_rx5_7_flit  (chan_flit[(r + 7) % 8][5][1]),
+      .chan_rx5_7_credit(chan_credit[(r + 7) % 8][5][1]),
+      .chan_tx6_1_flit  (chan_flit[r][6][1]),
+      .chan_tx6_1_credit(chan_credit[r][6][1]),
+      .chan_rx6_1_flit  (chan_flit[(r + 1) % 8][6][7]),
+      .chan_rx6_1_credit(chan_credit[(r + 1) % 8][6][7]),
+      .chan_tx6_2_flit  (chan_flit[r][6][2]),
+      .chan_tx6_2_credit(chan_credit[r][6][2]),
+      .chan_rx6_2_flit  (chan_flit[(r + 2) % 8][6][6]),
+      .chan_rx6_2_credit(chan_credit[(r + 2) % 8][6][6]),
+      .chan_tx6_3_flit  (chan_flit[r][6][3]),
+      .chan_tx6_3_credit(chan_credit[r][6][3]),
+      .chan_rx6_3_flit  (chan_flit[(r + 3) % 8][6][5]),
+      .chan_rx6_3_credit(chan_credit[(r + 3) % 8][6][5]),
+      .chan_tx6_4_flit  (chan_flit[r][6][4]),
+      .chan_tx6_4_credit(chan_credit[r][6][4]),
+      .chan_rx6_4_flit  (chan_flit[(r + 4) % 8][6][4]),
+      .chan_rx6_4_credit(chan_credit[(r + 4) % 8][6][4]),
+      .chan_tx6_5_flit  (chan_flit[r][6][5]),
+      .chan_tx6_5_credit(chan_credit[r][6][5]),
+      .chan_rx6_5_flit  (chan_flit[(r + 5) % 8][6][3]),
+      .chan_rx6_5_credit(chan_credit[(r + 5) % 8][6][3]),
+      .chan_tx6_6_flit  (chan_flit[r][6][6]),
+      .chan_tx6_6_credit(chan_credit[r][6][6]),
+      .chan_rx6_6_flit  (chan_flit[(r + 6) % 8][6][2]),
+      .chan_rx6_6_credit(chan_credit[(r + 6) % 8][6][2]),
+      .chan_tx6_7_flit  (chan_flit[r][6][7]),
+      .chan_tx6_7_credit(chan_credit[r][6][7]),
+      .chan_rx6_7_flit  (chan_flit[(r + 7) % 8][6][1]),
+      .chan_rx6_7_credit(chan_credit[(r + 7) % 8][6][1]),
+      .chan_tx7_1_flit  (chan_flit[r][7][1]),
+      .chan_tx7_1_credit(chan_credit[r][7][1]),
+      .chan_rx7_1_flit  (chan_flit[(r + 1) % 8][7][7]),
+      .chan_rx7_1_credit(chan_credit[(r + 1) % 8][7][7]),
+      .chan_tx7_2_flit  (chan_flit[r][7][2]),
+      .chan_tx7_2_credit(chan_credit[r][7][2]),
+      .chan_rx7_2_flit  (chan_flit[(r + 2) % 8][7][6]),
+      .chan_rx7_2_credit(chan_credit[(r + 2) % 8][7][6]),
+      .chan_tx7_3_flit  (chan_flit[r][7][3]),
+      .chan_tx7_3_credit(chan_credit[r][7][3]),
+      .chan_rx7_3_flit  (chan_flit[(r + 3) % 8][7][5]),
+      .chan_rx7_3_credit(chan_credit[(r + 3) % 8][7][5]),
+      .chan_tx7_4_flit  (chan_flit[r][7][4]),
+      .chan_tx7_4_credit(chan_credit[r][7][4]),
+      .chan_rx7_4_flit  (chan_flit[(r + 4) % 8][7][4]),
+      .chan_rx7_4_credit(chan_credit[(r + 4) % 8][7][4]),
+      .chan_tx7_5_flit  (chan_flit[r][7][5]),
+      .chan_tx7_5_credit(chan_credit[r][7][5]),
+      .chan_rx7_5_flit  (chan_flit[(r + 5) % 8][7][3]),
+      .chan_rx7_5_credit(chan_credit[(r + 5) % 8][7][3]),
+      .chan_tx7_6_flit  (chan_flit[r][7][6]),
+      .chan_tx7_6_credit(chan_credit[r][7][6]),
+      .chan_rx7_6_flit  (chan_flit[(r + 6) % 8][7][2]),
+      .chan_rx7_6_credit(chan_credit[(r + 6) % 8][7][2]),
+      .chan_tx7_7_flit  (chan_flit[r][7][7]),
+      .chan_tx7_7_credit(chan_credit[r][7][7]),
+      .chan_rx7_7_flit  (chan_flit[(r + 7) % 8][7][1]),
+      .chan_rx7_7_credit(chan_credit[(r + 7) % 8][7][1])
+    );
+  end
+
+  // partners of the 64 links
+  xbar_random     random;
+  xbar_ref_model  model;
+  xbar_scoreboard scoreboard;
+  xbar_sender     sender [64];
+  xbar_receiver   receiver [64];
+  longint         edge_index = 0;
+  longint         now = 0;
+  longint         release_edge = 64'h3FFF_FFFF_FFFF_FFFF;
+  bit             running = 0;
+
+  always @(posedge clk)
+    edge_index <= edge_index + 1;
+
+  function automatic void error(string text);
+    scoreboard.error(text);
+  endfunction
+
+  function automatic bit drained();
+    if (model.outstanding != 0)
+      return 0;
+    for (int p = 0; p < 64; p++)
+      if (!sender[p].drained() || !receiver[p].drained())
+        return 0;
+    return 1;
+  endfunction
+
+  // Outputs are taken from edge u + 2 on; partners send nothing sampled before it
+  always @(negedge clk) begin
+    if (running) begin
+      now = edge_index;
+      scoreboard.now = now;
+      for (int p = 0; p < 64; p++) begin
+        flit_t flit;
+        string problem;
+
+        if (now >= release_edge + RESET_LATENCY) begin
+          if ($isunknown(link_rx_credit[p]) || $isunknown(link_tx_flit[p][FLIT_W-1]))
+            error($sformatf("link %0d: unknown valid or credit", p));
+          for (int v = 0; v < 2; v++)
+            if (link_rx_credit[p][v] === 1'b1) begin
+              problem = sender[p].credit(v, now);
+              if (problem != "")
+                error(problem);
+            end
+          if (link_tx_flit[p][FLIT_W-1] === 1'b1) begin
+            problem = receiver[p].receive(link_tx_flit[p], now);
+            if (problem != "")
+              error(problem);
+            scoreboard.seen(p, link_tx_flit[p], now + 1);
+          end
+        end
+        if (now + 1 >= release_edge + RESET_LATENCY) begin
+          flit = sender[p].step(now);
+          if (flit[FLIT_W-1])
+            scoreboard.sent(p, flit, now + 1);
+          link_rx_flit[p] = flit;
+          link_tx_credit[p] = receiver[p].credits(now);
+        end
+      end
+      if (now % 256 == 0)
+        scoreboard.check_age();
+    end
+  end
+
+  initial begin : main
+    real lowest = 1.0;
+    real total = 0.0;
+    int  busiest = 0;
+
+    void'($value$plusargs("seed=%d", seed));
+    random = new(64'(seed));
+    model = new();
+    scoreboard = new(model);
+    for (int p = 0; p < 64; p++) begin
+      sender[p] = new(random, p, 0);
+      receiver[p] = new(random, p, 0);
+      sender[p].enabled = 1;
+      sender[p].rate = 1.0;
+      sender[p].vc_choice = 2;
+      for (int q = 0; q < 64; q++)
+        sender[p].destinations.push_back(q);
+    end
+    running = 1;
+
+    repeat (70) @(negedge clk);
+    rst_n = 1'b1;
+    release_edge = edge_index + 1;
+
+    repeat (WARMUP) @(negedge clk);
+    scoreboard.start_window(edge_index + 2, WINDOW);
+    repeat (WINDOW + 2) @(negedge clk);
+    for (int p = 0; p < 64; p++) begin
+      total += scoreboard.rate(p);
+      if (scoreboard.rate(p) < lowest) begin
+        lowest = scoreboard.rate(p);
+        busiest = p;
+      end
+    end
+    $display("mean output link rate %.4f, lowest %.4f on row %0d link %0d", total / 64.0, lowest, busiest / 8, busiest % 8);
+    $display("FIGURE switch_output_link_rate_min %.4f", lowest);
+
+    for (int p = 0; p < 64; p++)
+      sender[p].stop();
+    for (int i = 0; i < 4000 && !drained(); i++)
+      @(negedge clk);
+    if (!drained())
+      error($sformatf("%0d flits not delivered after draining: %s", model.outstanding, model.oldest(now, -1)));
+    repeat (16) @(negedge clk);
+
+    if (scoreboard.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", scoreboard.errors);
+      $error("switch bench failed");
+    end
+    $finish;
+  end
+
+endmodule
