@@ -209,20 +209,27 @@ FORCE:
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_DIR := build/ci
 
-.PHONY: ci ci_function ci_flow ci_early model
+.PHONY: model
 
 # Protocol models, outside CI (Debian's rumur)
 model:
 	$(MAKE) -C model
 
-.PHONY: ci ci_function ci_flow ci_early
+.PHONY: ci ci_function ci_function_row ci_function_tile ci_flow ci_early
 ci: ci_function ci_flow ci_early
 
-ci_function:
+ci_function: ci_function_row ci_function_tile
+
+ci_function_row:
 	$(PIN) signoff run signoff/$(ROW).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)
+
+ci_function_tile:
 	$(PIN) signoff run signoff/$(TILE).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/$(TILE)
 
 ci_flow: placed check targets targets_bad eqcheck
 
 ci_early: early $(ROW_DIR)/synth.v
 	$(PIN) signoff run signoff/$(ROW).toml --early $(ROW_DIR)/synth.v
+
+# Eight-row switch bench, outside CI
+include tests/switch.mk
