@@ -26,21 +26,29 @@ load_ff = 5.0
 
 [[timing.port]]
 name = "link_*"
-input_ns = [0.0, 0.505]
-output_ns = [0.0, 0.505]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+
+[[timing.port]]
+name = "chan_tx_credit*"
+input_ns = [0.0, 0.525]
 
 [[timing.port]]
 name = "chan_*"
 input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["rowbus_*", "rbcredit_*"]
-input_ns = [0.0, 0.500]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.575]
+output_ns = [0.0, 0.650]
 
 [[timing.port]]
-name = ["cfg_*", "rst_n", "row_id"]
+name = ["cfg_*", "rst_n"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "row_id"
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
