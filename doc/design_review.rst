@@ -8,6 +8,13 @@ cases found later that changed the design. A finding is serious when the row
 would deadlock, lose data or miss a target, and minor otherwise. The fixes
 are in Stord-XBAR interface and Stord-XBAR plan.
 
+The last column names what shows each fix. The ``+test`` runs of the row
+testbench, with random seeds 1 to 3 besides them, pass in the sign-off bench
+check at both levels. The protocol models pass under ``make model`` in about
+3 minutes, and their old rule and full-depth limits with a withholding
+consumer deadlock as expected. Checks marked planned or open have not passed
+yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 12 30 8 28 22
@@ -27,8 +34,7 @@ are in Stord-XBAR interface and Stord-XBAR plan.
      - A VC is refused the last free slot only while the other VC holds no
        slot in that buffer and is active there. The sender counts a slot
        from the flit's send to its credit.
-     - ``model/credit.m`` (make model) with the two-buffer case,
-       ``+test=both_vcs``
+     - ``model/credit.m`` with the two-buffer case, ``+test=both_vcs``
    * - R2, ``scan_en`` cannot be timed in capture
      - The four group edges lie 1.25 ns apart, so a 2 ns input budget from
        any one reference clock misses setup at some group by about 1.1 ns or
@@ -37,8 +43,8 @@ are in Stord-XBAR interface and Stord-XBAR plan.
      - ``scan_en`` is registered once on ``scan_clk3`` by a non-scan flop
        qualified by ``test_mode``, every group sees a change at its next
        edge, and the port is timed against ``scan_clk3``.
-     - Sign-off ``slack`` in capture at SS and FF, flat timing run (planned),
-       scan load-capture-unload simulation (planned)
+     - Capture-mode timing at SS and FF, flat timing run, scan
+       load-capture-unload simulation (all planned)
    * - R3, reset stated at the pin
      - ``rst_n`` reaches the tiles through registers, so a tile can still send
        a flit and a credit after the pin goes low. A flit sent in the first
@@ -60,8 +66,8 @@ are in Stord-XBAR interface and Stord-XBAR plan.
      - The workload is defined with uniform destinations over 64 ports, a
        random VC per packet and lengths of 1 to 4 flits. Long packets are
        measured and reported, not held to 0.9.
-     - ``+test=workload`` (``output_link_rate_min``, sign-off goal at least
-       0.9), ``+test=long_packets``
+     - ``+test=workload`` (``output_link_rate_min`` 0.991, goal at least
+       0.9), ``+test=long_packets`` (0.944)
    * - R5, ``COL_DEPTH`` chosen to match an instance count
      - A tile slightly over 26,000 instances at depth 8 moves the depth to
        7, where one VC from a far row no longer streams at full rate. A tile
@@ -69,9 +75,11 @@ are in Stord-XBAR interface and Stord-XBAR plan.
        of 16.
      - serious
      - None to the rule, because the depth is the lever on size and any
-       value from 6 to 12 is accepted. The interface states the far-row
-       rate at the chosen depth, and the chain count follows the flop count.
-     - First synthesis record in runs/ (planned), ``+test=stream``
+       value from 6 to 12 is accepted. Depth 10 came nearest. At its reset
+       limit one VC from a far row streams at full rate, and a tile needs
+       17 chains.
+     - Tile trial placements and the choice of COL_DEPTH (runs/),
+       ``+test=stream``
    * - R6, port budgets charged with insertion delay
      - Counted from the ``clk`` pin, 275 to 450 ps of insertion delay makes
        every ``chan_tx`` and ``link_tx`` output miss by 40 to 250 ps, and
@@ -79,16 +87,15 @@ are in Stord-XBAR interface and Stord-XBAR plan.
      - serious
      - Budgets count from the mean clock arrival at the port registers. The
        links stay unretimed.
-     - Sign-off ``sdc``, ``clocks`` and ``slack`` in func at SS and FF, flat
-       timing run (planned)
+     - Sign-off ``sdc``, ``clocks`` and ``slack`` in func at SS and FF (open
+       while the row top closes, see runs/), flat timing run (planned)
    * - R7, an 84 um tile is too small
      - 84 x 84 um at 52% gives 3,669 um2, which leaves 0.074 um2 a cell
        after the scan flops, less than the muxes that the tile is made of.
      - serious
-     - The tile is about 90 x 90 um as a first estimate and is sized from
-       the first synthesis's cell area. The row length follows.
-     - Sign-off ``placement``, utilization and channel-width scripts
-       (planned)
+     - The floorplan sizes the tile from its synthesized cell area at 52%,
+       now 92.3 um square. The row length follows.
+     - ``make targets`` (utilization 0.519 after the scan swap)
    * - R8, a VC limit of 0
      - With VC1's limit at 0, a VC1 head waits forever, counts as active,
        and holds VC0 to 5/6 through that row buffer. A VC1 packet in
@@ -116,7 +123,8 @@ are in Stord-XBAR interface and Stord-XBAR plan.
      - serious
      - An eight-row RTL switch run measures ``output_link_rate_min`` over
        all 64 links.
-     - Eight-row switch run (make switch-sim)
+     - Eight-row switch run, ``make switch-sim`` (lowest link 0.837, mean
+       0.908 over 3,000 cycles, below 0.9, open)
    * - C3, capture one scan cycle late
      - The registered ``scan_en`` delays capture by one scan cycle, which
        neither the chain description nor the shift-only scan simulation

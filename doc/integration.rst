@@ -5,8 +5,10 @@ The switch uses eight copies of the same hardened row, one for each row
 r = 0 to 7, with every row's south edge on the central spine. Inside a row,
 tile c owns switch port 8r + c, which is the destination that a head flit
 names in ``data[5:0]``. The copies differ only in their ``row_id`` strap and
-in where the spine connects them. The ports and registers are specified in
-Stord-XBAR interface, and the floorplan and clocking in Stord-XBAR plan.
+in where the spine connects them. A row measures about 835 x 180 um in the
+current floorplan, and the delivered LEF gives the final outline. The ports
+and registers are specified in Stord-XBAR interface, and the floorplan and
+clocking in Stord-XBAR plan.
 
 Row strap
 ---------
@@ -42,6 +44,12 @@ netlist serves every row. The spine joins ``chan_tx<c>_<d>`` of row r to
 The links ``link_rx<c>`` and ``link_tx<c>`` of row r go to the link layer of
 switch port 8r + c. The channel of a tile to its own row stays inside the
 tile and has no pins.
+
+The row registers each ``link_tx<c>_credit`` pulse at its tile's pin and
+sends against the credit from the second cycle after it samples the pulse.
+The credit loop through the link partner is therefore one cycle longer than
+with the credit used at once, and the partner's 16 slots per VC must cover
+that loop for the link to stream at one flit a cycle.
 
 All links and channels sit on the south edge in the spine owner's order. From
 west to east come the groups d = 1, 2, 3 and 4, then the links, then d = 5, 6
@@ -116,7 +124,9 @@ so the chip's APB decoder gives each row its own ``apb_psel`` and a 4 KB
 window. ``apb_pprot`` is ignored, ``apb_pstrb`` selects the byte lanes of a
 write, and ``apb_pslverr`` reports an error. A transfer takes 5 to 9
 ``pclk`` cycles, because every access crosses into the ``clk`` domain. While
-the core is in reset a transfer completes with ``apb_pslverr``. The APB
+the core is in reset a transfer completes with ``apb_pslverr``. Every tile
+takes its limits and weights from registers beside it, so a new limit or
+weight applies within three ``clk`` cycles after its write. The APB
 ports and ``presetn`` have a 4 ns budget on ``pclk``. The register map is in
 Stord-XBAR interface, section Registers.
 
@@ -136,25 +146,27 @@ the row to the scan clocks, the ``pclk`` logic included.
    * - ``scan_clk0``
      - 5 ns
      - 0
-     - 0: row top, tiles 0 and 1
+     - 0: row top, tiles 0 and 1, chains 0 to 49
    * - ``scan_clk1``
      - 5 ns
      - 1.25 ns
-     - 1: tiles 2 and 3
+     - 1: tiles 2 and 3, chains 50 to 83
    * - ``scan_clk2``
      - 5 ns
      - 2.5 ns
-     - 2: tiles 4 and 5
+     - 2: tiles 4 and 5, chains 84 to 117
    * - ``scan_clk3``
      - 5 ns
      - 3.75 ns
-     - 3: tiles 6 and 7
+     - 3: tiles 6 and 7, chains 118 to 151
 
-The row has 144 chains (``scan_in[143:0]``, ``scan_out[143:0]``), none longer
-than 400 flops, and each chain stays inside one group. Each chain's
-``scan_in`` and ``scan_out`` are timed against its group's scan clock with a
-2 ns budget. The chain description gives every chain's ports, group, length,
-flop order and inversions.
+The row has 152 chains (``scan_in[151:0]``, ``scan_out[151:0]``), none longer
+than 400 flops, and each chain stays inside one group. Chains 0 to 15 are the
+row top's, and chain k of tile c (k = 0 to 16) is on ``scan_in[16 + 17c + k]``
+and ``scan_out[16 + 17c + k]``. The longest chain now holds 386 flops. Each
+chain's ``scan_in`` and ``scan_out`` are timed against its group's scan clock
+with a 2 ns budget. The chain description gives every chain's ports, group,
+length, flop order and inversions.
 
 ``scan_en`` is registered on the rising edge of ``scan_clk3`` before it
 reaches the chains, and its 2 ns budget counts against ``scan_clk3``. A value
@@ -197,12 +209,12 @@ Power
 -----
 
 The row takes power only on M8 and M9, from the chip's bumps on a 45 um pitch
-over the block. It has no supply pins on other layers and no pins on its north
-and east edges. The M9 straps are laid out on the 45 um bump pitch, so every
-copy must be placed at the same offset to the bump grid. The row's static
-drop budget (1.4% in the row and 1.0% in each tile at the workload's power) is
-counted from the bumps, so the drop in the bumps and the package belongs to
-the chip.
+over the block, VDD and VSS in a checkerboard. It has no supply pins on other
+layers and no pins on its north and east edges. The M9 straps are laid out on
+the 45 um bump pitch, so every copy must be placed at the same offset to the
+bump grid. The row's static drop budget (1.4% in the row and 1.0% in each
+tile at the workload's power) is counted from the bumps, so the drop in the
+bumps and the package belongs to the chip.
 
 Hand-off views
 --------------
@@ -228,7 +240,7 @@ Hand-off views
    * - SDC
      - The constraints of the func, shift and capture modes as signed off.
    * - Chain description
-     - For each of the 144 chains its ports, group and scan clock, length,
+     - For each of the 152 chains its ports, group and scan clock, length,
        flop order and inversions, together with the ``scan_en`` timing and
        the capture order above.
 

@@ -51,10 +51,10 @@ buffers and the output port near the south edge.
        the credits of the seven outgoing column channels.
    * - ``xbar_output_port``
      - 1
-     - Eight column buffers of ``COL_DEPTH`` flits, shared by both VCs, one
-       per row offset. Arbitrates them onto the output link in one cycle with
-       the same ownership rule, and keeps 16 credits per VC toward the link
-       partner.
+     - Eight column buffers of ``COL_DEPTH`` (10) flits, shared by both VCs,
+       one per row offset. Arbitrates them onto the output link in one cycle
+       with the same ownership rule, and keeps 16 credits per VC toward the
+       link partner, whose returned credits it registers at the pin.
 
 The subswitch is the hardest unit and is written first. Clock gates sit
 behind ``xbar_clock_gate`` (the kit's ICG, with ``scan_en`` on its test
@@ -81,25 +81,29 @@ Row top
        tile i), next to the row-bus stage.
    * - Channel retiming
      - An out stage and an in stage for each of the 112 channels and their
-       credits, each placed at its spine pin.
+       credits, each placed between its tile and its spine pin.
    * - Register file
      - APB4 slave on ``pclk``, with a four-phase request and acknowledge
        into the ``clk`` domain, where the registers live: ID, row strap, VC
        limits, the weights of every tile, and a received and a sent flit
        counter for every link.
+   * - Tile feeds
+     - One ``u_tile_feed<c>`` beside the west edge of each tile, with the
+       tile's first reset stage and a registered copy of its VC limits and
+       weights.
    * - Reset and clocks
-     - The two-register ``rst_n`` pipeline, the clock muxes, the
-       ``scan_en`` register and tie-offs.
+     - The two-register ``rst_n`` pipeline of the row top's own logic, the
+       clock muxes, the ``scan_en`` register and tie-offs.
 
 Pipeline and credit loops
 -------------------------
 
 The two credit loops set the pipeline. A shared buffer streams one VC at one
-flit a cycle only if it has as many slots as its loop has cycles, so the loop
-lengths below are exactly the buffer depths. Edges are counted from the launch
-of a flit at edge 0.
+flit a cycle only if that VC may hold as many slots as its loop has cycles.
+The row buffer's 6 slots match its loop, and the column buffer's 10 slots
+exceed its loop of 8. Edges are counted from the launch of a flit at edge 0.
 
-.. list-table:: Row-buffer loop (6 slots)
+.. list-table:: Row-buffer loop (6 cycles)
    :header-rows: 1
    :widths: 8 92
 
@@ -120,7 +124,7 @@ of a flit at edge 0.
    * - 6
      - Next flit launched.
 
-.. list-table:: Column-buffer loop (8 slots)
+.. list-table:: Column-buffer loop from a far row (8 cycles)
    :header-rows: 1
    :widths: 8 92
 
@@ -144,6 +148,12 @@ of a flit at edge 0.
      - Credit register in tile c, and the column output is allocated.
    * - 8
      - Next flit launched.
+
+The column buffer of the tile's own row (d = 0) is fed inside the tile,
+without the row top's stages, so its loop takes 4 cycles. The tile registers
+``link_tx_credit`` at its pin and sends against a returned credit from the
+second cycle after it is sampled, which makes the loop through the link
+partner one cycle longer than first planned.
 
 Without contention the latencies are exact, and each is within the
 specification's limit. Column allocation and output arbitration take one
@@ -184,6 +194,12 @@ are random. Packets longer than the buffering on one path (about 14 flits)
 block their input VC until they own the output, so a long-packet run is
 measured and reported but not held to 0.9.
 
+The row testbench reaches 0.991 on its lowest link, but its spine model
+supplies seven eighths of each output's traffic. The eight-row switch run,
+which loads every row's own input side as well, measured 0.837 on its lowest
+link and 0.908 on average over a 3,000-cycle window. The requirement is
+therefore not yet met.
+
 Both shared buffers follow the reservation rule and the VC limits of
 Stord-XBAR interface, section Reservation rule and VC limits. The limits reset
 to the depth minus one, so that one VC can never take the last slot from the
@@ -205,19 +221,45 @@ at full rate once the limit reaches the loop length.
      - 1.0
    * - Column buffer, from a far row
      - 8
-     - 7
-     - 7/8
+     - 9
+     - 1.0
+     - 1.0
+   * - Column buffer, own row (d = 0)
+     - 4
+     - 9
+     - 1.0
      - 1.0
 
 Sizes and the column buffer depth
 ---------------------------------
 
-A tile is estimated at 26,000 placed instances and the row top at 14,000,
-which gives 8 x 26,000 + 14,000 = 222,000 for the row. Flops are about half
-of the cell area. The tile's storage follows from the depths and the flit
-width, and the control around it is an estimate until the first synthesis.
+The plan estimated a tile at 26,000 placed instances and the row top at
+14,000, which gives 8 x 26,000 + 14,000 = 222,000 for the row. ``COL_DEPTH``
+is the one parameter that moves the size much, since each step adds 216 flops
+of storage to a tile. Any depth from 6 to 12 was accepted, and the first
+synthesis set it to the depth that brings the tile nearest 26,000 placed
+instances, counting what the trial placement adds to the synthesized cells.
 
-.. list-table:: Tile flops at ``COL_DEPTH`` = 8
+.. list-table:: Trial placements of the tile
+   :header-rows: 1
+
+   * - ``COL_DEPTH``
+     - Placed instances
+   * - 8
+     - 23,587
+   * - 10
+     - 25,900
+   * - 11
+     - about 26,500
+
+Depth 10 came nearest and was taken (Tile trial placements and the choice of
+COL_DEPTH). Its reset limit of 9 exceeds the 8-cycle loop, so one VC from a
+far row streams at the full rate without reprogramming. The timing rework
+that followed added a few flops, and the latest tile places at 26,507
+instances. The row top's placed size is not settled while its timing is
+being closed.
+
+.. list-table:: Tile flops at ``COL_DEPTH`` = 10, from synthesis
    :header-rows: 1
    :widths: 70 30
 
@@ -227,16 +269,17 @@ width, and the control around it is an estimate until the first synthesis.
      - 832
    * - Row buffers, 8 x 6 flits x 30 bits (flit with row offset, no valid)
      - 1,440
-   * - Column buffers, 8 x 8 flits x 27 bits
-     - 1,728
-   * - Link registers, row-bus register, seven column output registers
-     - 290
+   * - Column buffers, 8 x 10 flits x 27 bits
+     - 2,160
+   * - Link registers, link credit register, row-bus register, eight column
+       output registers
+     - 320
    * - Pointers, order, credits, ownership, arbiters, configuration
-     - about 1,200 to 2,000 (estimate)
+     - 1,810
    * - Total
-     - about 5,500 to 6,300
+     - 6,562
 
-.. list-table:: Row top flops
+.. list-table:: Row top flops, from synthesis
    :header-rows: 1
    :widths: 70 30
 
@@ -250,20 +293,13 @@ width, and the control around it is an estimate until the first synthesis.
      - 128
    * - Registers: limits 14, weights 512, counters 512
      - 1,038
-   * - APB front end, handshake, reset pipeline
-     - about 200 (estimate)
+   * - Tile feeds, 8 x (14 limit + 64 weight + 1 reset)
+     - 632
+   * - APB front end, handshake, counter events, reset pipeline, ``scan_en``
+       register
+     - 361
    * - Total
-     - about 5,000
-
-``COL_DEPTH`` is 8 in this plan, and any depth from 6 to 12 is accepted. It is
-the one parameter that moves the size much, since each step adds 216 flops of
-storage to a tile. At the first synthesis it is set, within that range, to the
-depth that brings the tile nearest 26,000 placed instances (the synthesized
-count plus what the trial placement adds). The choice and its figures are
-recorded in runs/. Below 8 a single VC from a far row cannot fill the 8-cycle
-loop, and at depth D it streams at (D - 1)/8 with the reset limit and D/8 at
-full depth. From depth 9 up the reset limit already streams at full rate.
-The interface states the rates at the chosen depth.
+     - 5,823
 
 Clocks and modes
 ----------------
@@ -349,35 +385,40 @@ most 400 flops and stays inside one stagger group, which in practice means
 inside one tile or inside the row top. No chain crosses a group, so no lockup
 latch is needed. A chain that did cross would need one.
 
-The chain count follows the flop count. Sixteen chains hold up to 6,400 flops,
-which covers the tile estimate above with chains of about 350 to 400 flops,
-and covers the row top's 5,000 with chains of about 310. The row has
-16 + 8 x 16 = 144 chains at ``COL_DEPTH`` 8. A deeper column buffer can push a
-tile past 6,400 flops (about 18 chains at depth 12), and the scan ports then
-grow with it. Loading the longest chain takes at most 400 scan cycles, or
-2 us at 200 MHz. The chain description for the test team lists each chain's
-ports, group, length, order and inversions, and the capture order of the
-groups.
+The chain count follows the flop count. A tile's 6,562 flops need 17
+chains, the longest of 386 flops, and the row top's 5,822 scan flops fill 16
+chains of at most 364. The row has 16 + 8 x 17 = 152 chains. Chains 0 to 15
+are the row top's, and chain k of tile c is chain 16 + 17c + k. Loading the
+longest chain takes 386 scan cycles, or 1.93 us at 200 MHz. The chain
+description for the test team lists each chain's ports, group, length, order
+and inversions, and the capture order of the groups.
 
 Floorplan
 ---------
 
 The row is a long rectangle with its south edge on the switch's central
 spine. The tiles are placed in a line from west to east, tile 0 at the west
-end.
+end. The strips, the west end and the channels were chosen by trial
+floorplans and placements of the row top (Row top first placements). The APB
+front end and the register file are fenced in the west end, because the
+placer otherwise pulled the register file into the south strip that the
+channel bundles need.
 
 .. code-block:: text
 
    +------+-----------------------------------------------------------+
-   |      | north strip: row-bus and credit stages, feeds      ~20 um |
+   |      | north strip: row-bus and credit stages, feeds       28 um |
    | west +--------+----+--------+----+-- ... --+----+--------+-------+
-   | end  | tile 0 |chan| tile 1 |chan|         |chan| tile 7 | ~90 um
-   |~30 um|        |10um|        |    |         |    |        |       |
+   | end  | tile 0 |chan| tile 1 |chan|         |chan| tile 7 | ~92 um
+   |30 um |        |10um|        |    |         |    |        |       |
    |      +--------+----+--------+----+-- ... --+----+--------+-------+
-   |      | south strip: channel retiming, lengthwise bundles  ~60 um |
+   |      | south strip: channel retiming, lengthwise bundles 60.5 um |
    +------+-----------------------------------------------------------+
             d=1    d=2    d=3    d=4  | links |  d=5    d=6    d=7
                                  clk, rst_n, row_id
+
+Each size is snapped up to the grid that keeps every tile pin on a track of
+the row.
 
 .. list-table::
    :header-rows: 1
@@ -387,44 +428,49 @@ end.
      - Size
      - Contents
    * - Tiles 0 to 7
-     - about 90 x 90 um, set from the first synthesis
+     - 92.3 x 92.3 um, sized by the floorplan from the netlist
      - Row-bus pins on the north edge, link and channel pins on the south
        edge, clock, reset, strap, configuration and scan pins on the west
        edge.
    * - Channels between tiles
-     - 10 um, 12 um at most
-     - Clock muxes, reset and configuration feeds into the tile's west edge.
+     - 10.0 to 10.3 um, 12 um at most
+     - Clock muxes, and the tile feeds whose reset and configuration enter
+       the tile's west edge.
    * - North strip
-     - about 20 um
+     - 28.1 um
      - Row-bus and credit stages near the middle, scan and configuration
        feeds.
    * - South strip
-     - about 60 um
-     - Channel retiming at the spine pins, and the bundles that run
-       lengthwise from each tile to its spine groups.
+     - 60.5 um
+     - Channel retiming between the tiles and the spine pins, and the
+       bundles that run lengthwise from each tile to its spine groups.
    * - West end
-     - about 30 um
-     - APB front end, register file and counters, APB and scan pins.
+     - 30.2 um
+     - APB front end, register file and counters in a fence, APB and scan
+       pins.
 
 Tile outline
 ~~~~~~~~~~~~
 
 The tile is square, with side sqrt(A / 0.52), where A is the cell area of the
-synthesized tile plus what placement adds (buffers, hold cells, taps). Until
-the first synthesis we estimate A from the flop count. A scan flop
-(``SDFHx1``) is 0.36 um2 and the muxes and gates around it average about
-0.10 um2. With 6,000 flops, A = 6,000 x 0.36 + 20,000 x 0.10 = 4,160 um2, so
-the tile needs 4,160 / 0.52 = 8,000 um2, or about 90 x 90 um. The first
-synthesis replaces the estimate, and the row length and the lengthwise runs
-follow from it.
+synthesized tile with every flop swapped for its scan twin. The floorplan
+computes it from the netlist. The latest tile has A = 4,228.5 um2, which
+gives a core of 90.2 x 90.2 um and, with its 1.08 um margins, a die of
+92.3 x 92.3 um. Placement adds buffers, hold cells and taps, so the placed
+tile fills 54.1% of its core against 52% after the scan swap. It meets
+timing at SS in func with ideal clocks, with a worst slack of +6.2 ps.
 
 Row length and height
 ~~~~~~~~~~~~~~~~~~~~~
 
-With 90 um tiles the row is 30 + 8 x 90 + 7 x 10 = 820 um long, and 834 um
-with channels at their 12 um limit. It is 20 + 90 + 60 = 170 um high. The
-middle of the tiles (between tiles 3 and 4) falls at 425 um from the west
-edge, which is also the middle of the pin span on the south edge.
+The tile pitch is the tile's width plus a channel of about 10 um, snapped up
+to the grid, so the row's length follows the tile. The floorplan trials ran
+on the depth-8 tile of 86.9 um, at a 97.2 um pitch, with a row of
+799.7 x 175.5 um under 72 bumps. The depth-10 tile abstract of 91.5 um gives
+a 101.5 um pitch and a row of 834.5 x 180.1 um under 76 bumps. The reworked
+tile is about 0.9 um wider and adds about 8 um to the length and 1 um to the
+height. The middle of the tiles (between tiles 3 and 4) falls at 431 um from
+the west edge, which is also the middle of the pin span on the south edge.
 
 South strip height
 ~~~~~~~~~~~~~~~~~~
@@ -468,16 +514,15 @@ horizontal layers and the share of each that the power grid leaves are these.
 We plan to fill no more than 60% of these with the bundles, because the
 retiming cells, their pin access and the turns into the pins need the rest.
 That gives 34 tracks per um of height, so the 1,920 wires need
-1,920 / 34 = 57 um, and the strip is planned at 60 um.
+1,920 / 34 = 57 um. The strip is 60 um, or 60.5 um on the grid.
 
 The north strip is checked the same way. On each side of the stages about 550
 row-bus and credit wires pass (272 broadcast, 152 into the stage and 128
 credits), which would need 16 um. The configuration and scan feeds of tiles 4
-to 7 add about 400 wires (270 configuration, 128 scan), so at 20 um the strip
-fills about 84% of its usable tracks. That is well above the fill we allow in
-the south strip, so the first trial route of the row top checks this strip
-first. If it overflows there, the strip grows toward 28 um and the row toward
-180 um.
+to 7 add about 400 wires (270 configuration, 136 scan), so a 20 um strip
+fills about 85% of its usable tracks. The trial placements found 20 um
+crowded along the whole strip, and at 28 um the same wires fill about 60%,
+the fill we allow in the south strip.
 
 Pins
 ~~~~
@@ -509,11 +554,11 @@ its west end and ends with ``chan_rx7_1_credit[1]``. Each group holds
 d = 4 group and the links.
 
 The south edge carries 56 x 30 + 56 x 30 + 8 x 60 = 3,840 link and channel
-pins on about 790 um east of the west end, one every 0.21 um. They are
+pins on about 800 um east of the west end, one every 0.21 um. They are
 placed on the vertical layers M3, M5 and M7 in turn, so each layer carries a
 pin every 0.62 um, which is about 17 M3 tracks, 13 M5 tracks or 10 M7 tracks
-and leaves room for the strip's vertical wiring between them. The 384 APB
-and test pins on the 170 um west edge are one every 0.44 um, on M4 and M6.
+and leaves room for the strip's vertical wiring between them. The 400 APB
+and test pins on the 180 um west edge are one every 0.45 um, on M4 and M6.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -574,8 +619,9 @@ and horizontal straps on M6. A tile's grid ends on M6, and its abstract
 offers the M6 straps as its power pins. The row top builds the same rails and
 straps in its strips, channels and west end. Vertical M7 straps run over the
 whole row and tie the tiles' and the row top's M6 down to M8 and M9, which are
-fed from bumps on a 45 um pitch over the block. The M9 straps lie on the bump
-pitch, so every row must sit at the same offset to the bump grid.
+fed from bumps on a 45 um pitch over the block, VDD and VSS in a
+checkerboard. The M9 straps lie on the bump pitch, so every row must sit at
+the same offset to the bump grid.
 
 Static drop must stay within 3% per rail at 1.25 times the power of the
 testbench's full-load run. Since static drop scales with current, that is
@@ -641,43 +687,65 @@ charged to the ports.
      - 2 ns
      - 2.975 ns
 
-The channels are retimed at their pins, so 374 ps is ample there. The links
-are not retimed. A link register in tile 0 is about 400 um from its pin in
-the link group, and the 355 ps budget leaves 533 ps (509 ps after the
-uncertainty) for the register's clock-to-output, the tile's own path and the
-row's wire to the pin.
+The channels are retimed in the row top, and the 374 ps covers the run from
+each out stage to its pin. The links are not retimed. A link register in
+tile 0 is about 400 um from its pin in the link group, and the 355 ps budget
+leaves 533 ps (509 ps after the uncertainty) for the register's
+clock-to-output, the tile's own path and the row's wire to the pin.
 
-The tile's budgets follow from the row's. Each covers what lies outside the
-tile, and the tile keeps the rest of the cycle after 25 ps of uncertainty.
+The first row placements measured the row's wires at about 0.7 to 0.9 ps/um
+at SS from the placement estimate, not the 0.3 ps/um that the first budgets
+assumed (Row top first placements). The tile therefore gives the row as much
+of each cross-row path as its own logic allows. Every tile output leaves a
+register at the pin, and the link inputs, ``link_tx_credit`` included, meet
+one there. Each tile takes its first reset stage and its configuration from
+registers beside it (``u_tile_feed<c>``), so a new limit or weight applies
+within three cycles of the write, and the reset latency stays 2. Each budget
+covers what lies outside the tile, and the tile keeps the rest of the cycle
+after 25 ps of uncertainty.
 
 .. list-table:: Tile ports
    :header-rows: 1
-   :widths: 20 12 48 20
+   :widths: 24 12 44 20
 
    * - Ports
      - Budget
      - Outside the tile
      - Left in the tile
-   * - ``link_*``
-     - 505 ps
-     - The row's 355 ps plus 150 ps for the row's wire to the pin, about
-       400 um from tile 0
-     - 359 ps
-   * - ``chan_*``
+   * - Every output, ``link_rx_flit``, ``link_tx_credit``
+     - 650 ps
+     - The row's wire to the next stage, or for a link the row's 355 ps plus
+       295 ps of wire to the pin
+     - 214 ps
+   * - ``rowbus_rx``, ``rbcredit_rx``
+     - 575 ps
+     - The run from the row-bus or credit stage near the middle, up to
+       about 400 um
+     - 289 ps
+   * - ``chan_rx_flit``
      - 600 ps
-     - The lengthwise run to the retiming stage at the spine pin, up to
-       about 750 um
+     - The run from the channel's in stage
      - 264 ps
-   * - ``rowbus_*``, ``rbcredit_*``
-     - 500 ps
-     - The run to the row-bus or credit stage near the middle, up to about
-       400 um
-     - 364 ps
-   * - ``cfg_*``, ``rst_n``, ``row_id``
+   * - ``chan_tx_credit``
+     - 525 ps
+     - The run from the credit's in stage
+     - 339 ps
+   * - ``cfg_*``, ``rst_n``
+     - 300 ps
+     - The tile feed beside the west edge
+     - 564 ps
+   * - ``row_id``
      - 400 ps
-     - The register file, the reset pipeline and the strap
+     - The strap from the row's pins
      - 464 ps
 
-From the kit's layer resistance and capacitance we estimate buffered M4 to M6
-wire at about 0.3 ps per um at SS, so the 400 um link run needs about 120 ps
-of its 150 ps. The flat timing run across both levels checks these splits.
+At 0.7 to 0.9 ps/um the 400 um link run from tile 0 takes 280 to 360 ps of
+its 295 ps, so the link path has at best 15 ps to spare and may miss by up
+to 65 ps. The flat timing run across both levels checks these splits.
+
+The row top's placed timing is open, see runs/. Its placements so far used
+the tile views from before the tile registered ``link_tx_credit`` at its
+pin. They still miss on the long runs to the end tiles, which carry the
+links and their credits, the row bus and the channel credits. A few weights
+from the register file to the far tile feeds and some channel out stages to
+their pins miss as well.
