@@ -121,7 +121,7 @@ TILE_VIEWS := $(ROW_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(ROW_VI
 .PHONY: row tile_views row_synth row_floorplan row_scan row_pdn row_global row_stitch row_placed
 .PHONY: row_route_check row_pictures row_pin_order row_early row_design row_clean
 
-row: row_placed row_pin_order
+row: row_placed row_route_check row_pin_order
 
 tile_views: $(TILE_VIEWS)
 row_synth: $(ROW_DIR)/synth.v

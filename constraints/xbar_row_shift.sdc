@@ -22,9 +22,9 @@ set_case_analysis 1 [get_ports scan_en]
 source [file join [file dirname [info script]] xbar_row_ports.sdc]
 
 # scan chains by stagger group
-# Chains 0 to 15 are the row top's and 16 + 16 t to 31 + 16 t those of tile t.
+# Chains 0 to 15 are the row top's and 16 + 17 t to 32 + 17 t those of tile t.
 # Group 0 holds the row top and tiles 0 and 1, and each later group two tiles.
-foreach {clock first last} {scan_clk0 0 47 scan_clk1 48 79 scan_clk2 80 111 scan_clk3 112 143} {
+foreach {clock first last} {scan_clk0 0 49 scan_clk1 50 83 scan_clk2 84 117 scan_clk3 118 151} {
   set outside [at_mean_arrival $clock]
   for {set chain $first} {$chain <= $last} {incr chain} {
     set_input_delay {*}$outside -max 2000 [get_ports "scan_in\[$chain\]"]

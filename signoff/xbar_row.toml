@@ -99,7 +99,7 @@ reason = "the strap is tied for each row and stable before rst_n rises"
 
 [power]
 mode = "func"
-# 72 bumps on a 45 um pitch from the die's lower left corner at 22.5 um, VDD where column
+# 76 bumps on a 45 um pitch from the die's lower left corner at 22.5 um, VDD where column
 # plus row is even; each bump feeds the two M9 straps of its net under its 16 um pad.
 sources.VDD = [
   ["M9", 28.500, 22.500],
@@ -174,6 +174,8 @@ sources.VDD = [
   ["M9", 785.500, 67.500],
   ["M9", 793.500, 157.500],
   ["M9", 785.500, 157.500],
+  ["M9", 830.500, 22.500],
+  ["M9", 830.500, 112.500],
 ]
 sources.VSS = [
   ["M9", 24.500, 67.500],
@@ -248,4 +250,6 @@ sources.VSS = [
   ["M9", 781.500, 22.500],
   ["M9", 789.500, 112.500],
   ["M9", 781.500, 112.500],
+  ["M9", 826.500, 67.500],
+  ["M9", 826.500, 157.500],
 ]

@@ -18,11 +18,12 @@ proc read_kit {} {
 }
 
 proc read_timing {} {
-  global sdc platform_dir m8_resistance m9_resistance
+  global sdc platform_dir m8_resistance m9_resistance wire_resistance wire_capacitance
   read_sdc $sdc
   source $platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
   set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
+  set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
 }
 
 # The tiles, west to east
@@ -84,4 +85,18 @@ proc log_figures {stage {extra ""}} {
     puts $log $line
     close $log
   }
+}
+
+# The worst setup paths by start and end point, one an endpoint, worst first
+proc write_worst_paths {file} {
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 60 -endpoint_path_count 1] {
+    lappend worst [list [sta::time_sta_ui [$path slack]] \
+      [get_full_name [[$path startpoint] pin]] [get_full_name [[$path endpoint] pin]]]
+  }
+  set report [open $file w]
+  foreach entry [lsort -real -index 0 $worst] {
+    puts $report [format "%8.1f  %-50s %s" {*}$entry]
+  }
+  close $report
 }

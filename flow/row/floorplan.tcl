@@ -277,21 +277,147 @@ foreach {name pin} {core clk apb pclk} {
   fix_cell [$block findInst u_clock_mux_$name.u_invert] [lindex [$mux getLocation] 0] $y
 }
 
-# west end
-# The APB front end and the register file keep to the west end, beside their pins. The
-# link flit counts reach them registered at the pins, and the configuration leaves them
-# registered for every tile.
-set west_region [odb::dbRegion_create $block west_end]
-odb::dbBox_create $west_region $margin $margin [expr {$tile_x - [db_units $tile_halo]}] [expr {$die_height - $margin}]
-set west_group [odb::dbGroup_create $west_region west_end]
-foreach inst [$block getInsts] {
-  foreach unit $west_end_units {
-    if {[string match $unit.* [$inst getName]]} {
-      $west_group addInst $inst
+# Keeps the cells whose names match the patterns, and are in no region yet, inside a box
+proc fence {name patterns box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL"} {
+      continue
+    }
+    set cell [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $cell]} {
+        $group addInst $inst
+        break
+      }
+    }
+  }
+  if {![llength [$group getInsts]]} {
+    error "$name: no cell matches $patterns"
+  }
+  return [llength [$group getInsts]]
+}
+
+# tile feeds
+# Each tile's feed keeps to the channel west of the tile, level with the reset and
+# configuration pins on the tile's west edge. Tile 0's takes a strip of the west end as wide.
+set feed_top 0
+foreach mterm [$master getMTerms] {
+  if {[regexp {^(rst_n|row_id|cfg_)} [$mterm getName]]} {
+    foreach shape [[lindex [$mterm getMPins] 0] getGeometry] {
+      set feed_top [expr {max($feed_top, [$shape yMax])}]
     }
   }
 }
-puts "west end: [llength [$west_group getInsts]] cells of $west_end_units"
+set feed_width [expr {$channel_width - 2 * [db_units $tile_halo]}]
+set index 0
+foreach tile $tiles {
+  lassign [$tile getLocation] x y
+  set east [expr {$x - [db_units $tile_halo]}]
+  set cells [fence tile_feed$index $tile_feed_unit$index.* [list [expr {$east - $feed_width}] $y $east [expr {$y + $feed_top}]]]
+  puts "tile feed $index: $cells cells in the channel west of the tile"
+  incr index
+}
+
+# channel mouths
+# The channels above the feeds and clock muxes are left to the wires between the strips,
+# since repair buffers crowded into the mouths below the middle stages. Their taps go too.
+set mouth_bottom [expr {$margin + [snap_up [expr {$tile_y + $feed_top + [db_units $mouth_gap] - $margin}] $row_height]}]
+set mouth_taps 0
+foreach tile $tiles {
+  lassign [$tile getLocation] x y
+  set east [expr {$x - [db_units $tile_halo]}]
+  set mouth [list [expr {$east - $feed_width}] $mouth_bottom $east [expr {$y + $tile_height}]]
+  odb::dbBlockage_create $block {*}$mouth
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_WELLTAP"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] >= [lindex $mouth 0] && [$box xMax] <= [lindex $mouth 2] && [$box yMin] >= [lindex $mouth 1] && [$box yMax] <= [lindex $mouth 3]} {
+      odb::dbInst_destroy $inst
+      incr mouth_taps
+    }
+  }
+}
+puts "channel mouths: $mouth_taps taps taken out"
+
+# row-bus and credit stages
+# They keep to the north strip over the middle of the tiles, so that no tile is more than
+# half a row away from them.
+set middle [expr {($tile_x + $tiles_end) / 2}]
+set half [expr {[db_units $middle_width] / 2}]
+set north [expr {$tile_y + $tile_height + [db_units $tile_halo]}]
+set cells [fence middle_stages [lmap unit $middle_units { string cat $unit .* }] [list [expr {$middle - $half}] $north [expr {$middle + $half}] [expr {$die_height - $margin}]]]
+puts "row-bus and credit stages: $cells cells over the middle"
+
+# channel stages
+# The stages that drive the spine's pins keep to a band of the south strip in front of their
+# channel's pins, since the far row takes most of their cycle. The stages that the pins drive
+# are left free to settle between pin and tile.
+lassign $channel_stage_band band_low band_high
+set channel_cells 0
+for {set tile 0} {$tile < $count} {incr tile} {
+  foreach offset {1 2 3 4 5 6 7} {
+    set xs {}
+    foreach bus [list chan_tx${tile}_${offset}_flit chan_tx${tile}_${offset}_credit chan_rx${tile}_${offset}_flit chan_rx${tile}_${offset}_credit] {
+      foreach name [bits $bus] {
+        lappend xs [lindex [pin_centre $name] 0]
+      }
+    }
+    set xs [lsort -integer $xs]
+    set patterns [list u_chan_tx${tile}_$offset.fields_q* u_chan_tx${tile}_$offset.valid_q* u_chan_rx${tile}_$offset.credit_q*]
+    incr channel_cells [fence channel${tile}_$offset $patterns \
+      [list [lindex $xs 0] [expr {$margin + [db_units $band_low]}] [lindex $xs end] [expr {$margin + [db_units $band_high]}]]]
+  }
+}
+puts "channel stages: $channel_cells cells in front of their pins"
+
+# tile weights
+# A tile's weights would reach a far tile's feed from the west end across 700 um, so they
+# stand in the north strip halfway between the west end and the feed, and the VC limits,
+# which every feed takes, with the last tile's. The register file reads them back from there.
+set west_east [expr {$tile_x - [db_units $tile_halo] - $feed_width}]
+set weights_half [expr {[db_units $weights_width] / 2}]
+set index 0
+foreach tile $tiles {
+  set feed [expr {[lindex [$tile getLocation] 0] - [db_units $tile_halo] - $feed_width / 2}]
+  set centre [expr {($west_east + $feed) / 2}]
+  if {$centre - $weights_half > $west_east} {
+    set patterns [list [format {u_regfile.g_tile\[%d\].g_weight*} $index]]
+    if {$index == [llength $tiles] - 1} {
+      lappend patterns u_regfile.row_limit* u_regfile.col_limit* u_regfile.u_gate_row_limit.* u_regfile.u_gate_col_limit.*
+    }
+    set cells [fence weights$index $patterns [list [expr {$centre - $weights_half}] $north [expr {$centre + $weights_half}] [expr {$die_height - $margin}]]]
+    puts "tile $index weights: $cells cells at [format %.1f [microns $centre]] um"
+  }
+  incr index
+}
+
+# reset pipeline and link counts
+# The reset pipeline stands over the rst_n pin in the middle of the south edge, half a row
+# from its farthest flops. The link flits are counted through registers halfway between the
+# link pins and the counters in the west end. Both keep just above the channel stages.
+proc above_band {x size} {
+  global margin band_high
+  lassign $size width height
+  set bottom [expr {$margin + [db_units $band_high]}]
+  list [expr {$x - [db_units $width] / 2}] $bottom [expr {$x + [db_units $width] / 2}] [expr {$bottom + [db_units $height]}]
+}
+set cells [fence reset u_reset.* [above_band [lindex [pin_centre rst_n] 0] $reset_box]]
+puts "reset pipeline: $cells cells over the rst_n pin"
+set links [lsort -integer [lmap name [bits link_rx0_flit] { lindex [pin_centre $name] 0 }]]
+set x [expr {([lindex $links 0] + $west_east) / 2}]
+set cells [fence link_counts {rx_flit* tx_flit*} [above_band $x $count_box]]
+puts "link count registers: $cells cells at [format %.1f [microns $x]] um"
+
+# west end
+# The APB front end and the rest of the register file keep to the west end, beside their pins.
+set cells [fence west_end [lmap unit $west_end_units { string cat $unit .* }] [list $margin $margin $west_east [expr {$die_height - $margin}]]]
+puts "west end: $cells cells of $west_end_units"
 
 source scripts/check_row_floorplan.tcl
 save_stage floorplan

@@ -11,3 +11,5 @@ global_route -allow_congestion
 estimate_parasitics -global_routing
 log_figures routed $congestion
 report_checks -path_delay max -group_path_count 20 -format end > $results/routed_endpoints.txt
+report_checks -path_delay max -group_path_count 5 > $results/routed_paths.txt
+write_worst_paths $results/routed_worst.txt

@@ -16,12 +16,22 @@ set channel 10.0
 set channel_limit 12.0
 set tile_halo 1.08
 set west_end_units {u_apb u_regfile}
+set tile_feed_unit u_tile_feed
+set middle_units {u_row_bus u_credit_stage}
+set middle_width 40.0
+set weights_width 10.0
+set channel_stage_band {4.0 20.0}
+set reset_box {10.0 10.0}
+set count_box {10.0 10.0}
+set mouth_gap 3.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 set south_pin_layers {M3 M5 M7}
 set west_pin_layers {M4 M6}
 
 # scan
+set scan_chains 16
+set scan_sizes {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 set scan_enable_register u_scan_enable.scan_en_q
 
 # power grid: M1 and M2 rails and M5 and M6 straps as in the tile, then M7 to M9 over the whole row
@@ -38,6 +48,12 @@ set m8_m9_cut_pitch 0.114
 # M8 and M9 have no resistance in the kit's RC settings; these are the extraction rules' values.
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
+
+# Placement estimates take the row's signal wires at 24 ohm and 0.24 fF a micron, as the global
+# routes and the extraction rules gave its long wires. With the kit's 32 ohm and 0.17 fF the
+# placement read 80 to 150 ps better than the routes. Units are the kit's, kohm and fF.
+set wire_resistance 0.024
+set wire_capacitance 0.24
 
 # placement
 set place_density 0.60
