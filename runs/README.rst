@@ -1,0 +1,118 @@
+Runs
+====
+
+One line a run that decided something, newest last. Slack is setup slack at
+SS in func with ideal clocks unless a line says otherwise. Hold, overflow and
+DRC wait for the clock trees and routing, which no run has reached yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 11 9 10 7 9 6 12 13
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - 04:08 first tile RTL
+     - tile
+     - placed
+     - -94.1
+     - -1,730.8
+     - 
+     - 
+     - 
+     - 3,930
+     - Tile trial placements
+   * - 05:25 credit input 450 ps
+     - tile
+     - placed
+     - +22.9
+     - 0
+     - 
+     - 
+     - 
+     - 3,933
+     - Tile trial placements
+   * - 05:30 COL_DEPTH 10
+     - tile
+     - placed
+     - +11.1
+     - 0
+     - 
+     - 
+     - 
+     - 4,325
+     - Tile trial placements
+   * - 06:27 short input paths
+     - tile
+     - placed
+     - +6.2
+     - 0
+     - 
+     - 
+     - 
+     - 4,403
+     - Tile trial placements
+   * - 04:36 row B, north strip 28 um
+     - row top
+     - placed, trial global route
+     - -258.4
+     - -23,200.7
+     - 
+     - 10% of the die over 100%
+     - 
+     - 7,301
+     - Row top first placements
+   * - 04:52 row as B, first make row
+     - row top
+     - placed, trial global route
+     - -288.6
+     - -15,142.3
+     - 
+     - 11% over 100%
+     - 
+     - 7,232
+     - Row top first placements
+   * - 05:54 tile feeds
+     - row top
+     - placed
+     - -180.7
+     - -4,497.7
+     - 
+     - 
+     - 
+     - 7,400
+     - Row top first placements
+   * - 07:37 row fences and wire values
+     - row top
+     - placed, trial global route
+     - -47.0
+     - -80.8
+     - -11 (ideal clocks)
+     - 8% over 100%
+     - 
+     - 8,865
+     - Row top placed timing, second round
+   * - 07:51 global placement's buffers removed
+     - row top
+     - placed, trial global route
+     - +19.9 (routes +55.7)
+     - 0
+     - 
+     - 13% over 100%
+     - 
+     - 7,773
+     - Row top placed timing, second round
+
+Records
+-------
+
+* Tile trial placements and the choice of COL_DEPTH
+* Row top first placements
+* Row top placed timing, second round
