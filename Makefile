@@ -228,7 +228,7 @@ ci_function_tile:
 
 ci_flow: placed check targets targets_bad eqcheck
 
-ci_early: early $(ROW_DIR)/synth.v
+ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 	$(PIN) signoff run signoff/$(ROW).toml --early $(ROW_DIR)/synth.v
 
 # Eight-row switch bench, outside CI
