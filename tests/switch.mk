@@ -10,6 +10,7 @@ SWITCH_BENCH = $(wildcard tb/cells/*.sv) tb/xbar_ref_model.sv tb/xbar_scoreboard
 switch-sim: $(SWITCH_BUILD)/Vxbar_switch_tb
 	$(SWITCH_BUILD)/Vxbar_switch_tb +period_ns=0.8888 | tee $(SWITCH_BUILD)/switch.log
 	grep -q "^BENCH PASS" $(SWITCH_BUILD)/switch.log
+	awk '$$1 == "FIGURE" && $$2 == "switch_output_link_rate_min" { found = 1; if ($$3 < 0.9) { print "switch_output_link_rate_min " $$3 " is under 0.9"; exit 1 } } END { if (!found) exit 1 }' $(SWITCH_BUILD)/switch.log
 
 $(SWITCH_BUILD)/Vxbar_switch_tb: $(SWITCH_RTL) $(SWITCH_BENCH)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --threads $(SWITCH_THREADS) -j $(SWITCH_THREADS) \
