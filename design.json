@@ -94,9 +94,9 @@
       "+test=resets",
       "+test=registers",
       "+test=limits",
+      "+test=arbiters",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

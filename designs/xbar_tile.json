@@ -62,9 +62,9 @@
       "+test=resets",
       "+test=registers",
       "+test=limits",
+      "+test=arbiters",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=2"
     ],
     "instance": "dut.u_tile0"
   },

@@ -577,6 +577,7 @@ module xbar_row_tb;
       "resets":       row = 1;
       "registers":    row = 4;
       "limits":       row = 3;
+      "arbiters":     row = 6;
       default:        row = seed % 8;
     endcase
     void'($value$plusargs("row_id=%d", row));

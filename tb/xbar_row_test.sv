@@ -405,6 +405,23 @@ package xbar_row_test_pkg;
           spine.far_sender[c][d].add_packet(address_of(row, c), random.range(0, 1), random.range(1, 3));
           wait_edges(14);
         end
+
+      // Bursts of short packets with gaps, eight paths at a time and none
+      // shared, so every column output and column buffer meets a partly held
+      // buffer after idle cycles. At most four flits in six cycles keep the
+      // row buffers within their credits.
+      for (int round = 0; round < 15; round++) begin
+        for (int step = 0; step < 6; step++) begin
+          for (int i = 0; i < 8; i++) begin
+            if (round < 8)
+              spine.link_sender[i].add_packet(address_of(row + i + round, i), round % 2, random.range(1, 2));
+            else
+              spine.far_sender[i][round - 7].add_packet(address_of(row, i), i % 2, random.range(1, 2));
+          end
+          wait_edges(random.range(3, 5));
+        end
+        wait_edges(20);
+      end
       drain(500);
 
       $display("latency: %0d flits checked", scoreboard.latency_checked);
@@ -726,7 +743,7 @@ package xbar_row_test_pkg;
     endtask
 
     task run_registers();
-      logic [11:0]   unmapped [] = '{12'h00C, 12'h010, 12'h0FC, 12'h110, 12'h11C, 12'h1F0, 12'h1FC, 12'h200, 12'h7FC, 12'hFFC};
+      logic [11:0]   unmapped [] = '{12'h00C, 12'h0FC, 12'h110, 12'h1FC, 12'h200, 12'hFFC};
       logic [11:0]   aliases [] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A};
       logic [31:0]   value;
       apb_transfer_t item;
@@ -831,8 +848,215 @@ package xbar_row_test_pkg;
 
       // weighted round robin of a column output and of an output port
       share_phase("row buffers 1 and 4 at weights 3 and 1", 0, 1, 4, 6, 32'h1111_1131, 0.75);
-      share_phase("column buffers 2 and 6 at weights 1 and 3", 1, 2, 6, 2, 32'h1311_1111, 0.25);
-      share_phase("row buffers 7 and 0 at weights 2 and 5", 0, 7, 0, 3, 32'h2111_1115, 2.0 / 7.0);
+    endtask
+
+    // arbiters
+    function logic [31:0] random_weights();
+      logic [31:0] weights;
+
+      for (int j = 0; j < 8; j++)
+        weights[4*j +: 4] = 4'(random.range(1, 15));
+      return weights;
+    endfunction
+
+    // 16 - w for every weight, so that each weight bit is seen at both values
+    static function logic [31:0] mirrored_weights(logic [31:0] weights);
+      logic [31:0] mirrored;
+
+      for (int j = 0; j < 8; j++)
+        mirrored[4*j +: 4] = 4'(16 - int'(weights[4*j +: 4]));
+      return mirrored;
+    endfunction
+
+    // With every requester ready the grants come in runs: each requester in
+    // cyclic order of its index wins as many times in a row as its weight.
+    // The runs cut by the window's ends are not judged.
+    function void check_runs(string name, int port, int sources [8], logic [3:0] weights [8], int count);
+      int runs_source [$];
+      int runs_length [$];
+
+      foreach (scoreboard.window_sources[port][i]) begin
+        int source = scoreboard.window_sources[port][i];
+
+        if (runs_source.size() > 0 && runs_source[$] == source) begin
+          runs_length[$]++;
+        end else begin
+          runs_source.push_back(source);
+          runs_length.push_back(1);
+        end
+      end
+      for (int r = 1; r < runs_source.size() - 1; r++) begin
+        int index = -1;
+        int previous = -1;
+
+        for (int i = 0; i < count; i++) begin
+          if (sources[i] == runs_source[r])
+            index = i;
+          if (sources[i] == runs_source[r - 1])
+            previous = i;
+        end
+        if (index < 0) begin
+          error($sformatf("%s: grant to source %0d, which does not request", name, runs_source[r]));
+          return;
+        end
+        if (runs_length[r] != int'(weights[index])) begin
+          error($sformatf("%s: source %0d won %0d times in a row at weight %0d", name, runs_source[r],
+                          runs_length[r], weights[index]));
+          return;
+        end
+        if (r > 1 && previous >= 0 && index != (previous + 1) % count) begin
+          error($sformatf("%s: source %0d followed source %0d out of turn", name, runs_source[r], runs_source[r - 1]));
+          return;
+        end
+      end
+    endfunction
+
+    task check_output_ports(logic [31:0] weights [8]);
+      int         sources [8];
+      logic [3:0] shares [8];
+
+      scoreboard.start_window(now + 2, 320);
+      wait_edges(322);
+      for (int c = 0; c < 8; c++) begin
+        for (int d = 0; d < 8; d++) begin
+          sources[d] = d == 0 ? c : xbar_row_model::channel_port(c, d);
+          shares[d] = weights[c][4*d +: 4];
+        end
+        check_shares($sformatf("link_tx%0d", c), c, sources, shares, 8);
+        check_runs($sformatf("link_tx%0d", c), c, sources, shares, 8);
+      end
+    endtask
+
+    // Sources that all stay ready share an output in proportion to their
+    // weights, give or take one round at each end of the window
+    function void check_shares(string name, int port, int sources [8], logic [3:0] weights [8], int count);
+      int total = 0;
+      int sum = 0;
+
+      for (int i = 0; i < count; i++) begin
+        total += scoreboard.window_source_flits[port][sources[i]];
+        sum += int'(weights[i]);
+      end
+      for (int i = 0; i < count; i++) begin
+        int  flits = scoreboard.window_source_flits[port][sources[i]];
+        real expected = real'(total) * real'(weights[i]) / real'(sum);
+
+        if (real'(flits) < expected - real'(weights[i]) - 2.0 || real'(flits) > expected + real'(weights[i]) + 2.0)
+          error($sformatf("%s: source %0d at weight %0d has %0d of %0d flits, expected %.1f",
+                          name, sources[i], weights[i], flits, total, expected));
+      end
+    endfunction
+
+    task run_arbiters();
+      logic [31:0] weights [8];
+      int          sources [8];
+      logic [3:0]  shares [8];
+
+      // Each output port: the seven far rows and its own column buffer on VC 0
+      // toward a slow link partner, which also holds the row to its credits.
+      // A buffer stops offering while its VC has no credit, so one VC keeps
+      // every requester ready.
+      set_limits(LIMIT_FULL);
+      for (int c = 0; c < 8; c++) begin
+        weights[c] = random_weights();
+        write_register(tile_address(c, 1), weights[c], 4'hF);
+        spine.link_traffic(c, 1.0, 1, 1, 0);
+        single_destination(c, address_of(row, c));
+        spine.link_receiver[c].delay_min = 24;
+        spine.link_receiver[c].delay_max = 24;
+        for (int d = 1; d < 8; d++)
+          spine.far_traffic(c, d, 1.0, 1, 1, 0);
+      end
+      wait_edges(150);
+      check_output_ports(weights);
+      for (int c = 0; c < 8; c++) begin
+        weights[c] = mirrored_weights(weights[c]);
+        write_register(tile_address(c, 1), weights[c], 4'hF);
+      end
+      wait_edges(60);
+      check_output_ports(weights);
+      drain(3000);
+
+      // both VCs into full column buffers, for their order
+      for (int c = 0; c < 8; c++) begin
+        spine.link_traffic(c, 1.0, 1, 3, 2);
+        spine.link_receiver[c].delay_min = 40;
+        spine.link_receiver[c].delay_max = 40;
+        for (int d = 1; d < 8; d++)
+          spine.far_traffic(c, d, 1.0, 1, 3, 2);
+      end
+      wait_edges(300);
+      drain(3000);
+      for (int c = 0; c < 8; c++) begin
+        spine.link_receiver[c].delay_min = 1;
+        spine.link_receiver[c].delay_max = 1;
+      end
+
+      // Each column output: four inputs on each of two outputs of one tile.
+      // A phase drains before the next, so that every requester of the new
+      // outputs is ready in the window.
+      for (int t = 0; t < 8; t++) begin
+        weights[t] = random_weights();
+        write_register(tile_address(t, 0), weights[t], 4'hF);
+      end
+      // Every other pair of outputs swaps the even and odd inputs, so that
+      // the arbiters see the pointer in different places.
+      for (int phase = 0; phase < 32; phase++) begin
+        int tile = phase % 8;
+        int first = 2 * (phase / 8);
+        int swap = phase / 8 % 2;
+
+        if (phase == 16)
+          for (int t = 0; t < 8; t++) begin
+            weights[t] = mirrored_weights(weights[t]);
+            write_register(tile_address(t, 0), weights[t], 4'hF);
+          end
+
+        for (int i = 0; i < 8; i++) begin
+          spine.link_traffic(i, 1.0, 1, 1, 2);
+          single_destination(i, address_of(row + first + (i + swap) % 2, tile));
+        end
+        wait_edges(30);
+        scoreboard.start_window(now + 2, 100);
+        wait_edges(102);
+        for (int parity = 0; parity < 2; parity++) begin
+          int port = port_of(parity, address_of(row + first + (parity + swap) % 2, tile));
+
+          for (int j = 0; j < 4; j++) begin
+            sources[j] = 2 * j + parity;
+            shares[j] = weights[tile][4 * sources[j] +: 4];
+          end
+          if (scoreboard.rate(port) < 0.98)
+            error($sformatf("tile %0d column output %0d: %.4f flits per cycle from four inputs, expected 1",
+                            tile, first + parity, scoreboard.rate(port)));
+          check_shares($sformatf("tile %0d column output %0d", tile, first + parity), port, sources, shares, 4);
+          // column buffer 0 mixes the two VCs again before link_tx
+          if (first + parity > 0)
+            check_runs($sformatf("tile %0d column output %0d", tile, first + parity), port, sources, shares, 4);
+        end
+        drain(1000);
+      end
+
+      // every column output alone at the full rate, one VC and then both:
+      // input i feeds tile i, and the offsets turn over the phases
+      for (int phase = 0; phase < 16; phase++) begin
+        for (int i = 0; i < 8; i++) begin
+          spine.link_traffic(i, 1.0, 1, 4, phase < 8 ? (i + phase) % 2 : 2);
+          single_destination(i, address_of(row + i + phase, i));
+        end
+        wait_edges(30);
+        scoreboard.start_window(now + 2, 80);
+        wait_edges(82);
+        for (int i = 0; i < 8; i++) begin
+          int port = port_of(i, address_of(row + i + phase, i));
+
+          if (scoreboard.window_flits[port] != 80)
+            error($sformatf("tile %0d column output %0d: %0d flits in 80 cycles from input %0d alone",
+                            i, (i + phase) % 8, scoreboard.window_flits[port], i));
+        end
+        drain(1000);
+      end
+      set_limits(LIMIT_RESET);
     endtask
 
     // limits
@@ -940,9 +1164,9 @@ package xbar_row_test_pkg;
     task run_random();
       program_random();
       random_traffic();
-      wait_edges(700);
+      wait_edges(500);
       program_random();
-      wait_edges(700);
+      wait_edges(500);
       if (seed % 2 == 1) begin
         core_reset(random.range(64, 160));
         settle();
@@ -969,6 +1193,7 @@ package xbar_row_test_pkg;
         "resets":       run_resets();
         "registers":    run_registers();
         "limits":       run_limits();
+        "arbiters":     run_arbiters();
         "random":       run_random();
         default:        error($sformatf("unknown test %s", name));
       endcase

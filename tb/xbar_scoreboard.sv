@@ -23,6 +23,7 @@ package xbar_scoreboard_pkg;
     int            window_flits [PORTS];
     int            window_vc_flits [PORTS][2];
     int            window_source_flits [PORTS][PORTS];
+    int            window_sources [PORTS][$];
 
     // edges that counted a flit on each link, since the last core reset
     longint        rx_stamps [8][$];
@@ -56,6 +57,7 @@ package xbar_scoreboard_pkg;
         window_vc_flits[o] = '{0, 0};
         for (int s = 0; s < model.ports; s++)
           window_source_flits[o][s] = 0;
+        window_sources[o].delete();
       end
     endfunction
 
@@ -113,6 +115,7 @@ package xbar_scoreboard_pkg;
         window_flits[destination]++;
         window_vc_flits[destination][flit_vc(flit)]++;
         window_source_flits[destination][source]++;
+        window_sources[destination].push_back(source);
       end
     endfunction
 
