@@ -11,7 +11,7 @@ shift 2
 work=$(realpath "$results")/eqcheck
 rm -rf "$work"
 mkdir -p "$work/in"
-libs=$(tclsh <<< 'source flow/settings.tcl; puts [join $slow_libs " "]')
+libs=$(tclsh <<< 'source flow/settings.tcl; puts [join $layout_libs " "]')
 lib_words=$(for lib in $libs; do printf -- '--lib %s ' "$lib"; done)
 lib_list=$(for lib in $libs; do printf "'%s', " "$lib"; done)
 
