@@ -2,21 +2,23 @@
 
 include tools/tools.mk
 
+PYTHON_EXE ?= /opt/eda/bin/python3
+
 TILE := xbar_tile
 TILE_DIR := build/$(TILE)
 TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TILE).json"))["files"]))')
-TILE_SDC := constraints/$(TILE)_func.sdc
-TILE_SDC_FILES := $(TILE_SDC) constraints/$(TILE)_ports.sdc
+TILE_SDC := constraints/$(TILE)_layout.sdc
+TILE_SDC_FILES := $(TILE_SDC) constraints/$(TILE)_func.sdc constraints/$(TILE)_ports.sdc
 RUN_LOG := build/flow/runs.txt
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
 LAYPNR_STAGE = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) RUN_LOG=$(RUN_LOG) $(LAYPNR_RUN)
 
-.PHONY: all tile synth floorplan scan pdn global stitch placed eqcheck early check targets targets_bad clean FORCE
+.PHONY: all tile synth floorplan scan pdn global stitch placed cts routed gds eqcheck early check targets targets_bad clean FORCE
 
 all: tile row
 
-tile: placed
+tile: gds
 
 synth: $(TILE_DIR)/synth.v
 floorplan: $(TILE_DIR)/floorplan.odb
@@ -25,6 +27,9 @@ pdn: $(TILE_DIR)/pdn.odb
 global: $(TILE_DIR)/global.odb
 stitch: $(TILE_DIR)/stitched.odb
 placed: $(TILE_DIR)/placed.odb
+cts: $(TILE_DIR)/cts.odb
+routed: $(TILE_DIR)/routed.odb
+gds: $(TILE_DIR)/final.gds
 
 # Content stamps
 # A stamp holds the sums of a stage's inputs and is rewritten only when they
@@ -36,6 +41,8 @@ INPUTS_pdn = flow/pdn.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/scan.odb
 INPUTS_global = flow/global.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/pdn.odb
 INPUTS_stitched = flow/stitch.tcl scripts/scan_stitch.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/global.odb
 INPUTS_placed = flow/detail.tcl tools/hooks/detail.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/stitched.odb
+INPUTS_cts = flow/cts.tcl tools/hooks/cts.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/placed.odb
+INPUTS_routed = flow/route.tcl tools/hooks/route.tcl tools/hooks/routed.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/cts.odb
 
 .SECONDEXPANSION:
 $(TILE_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
@@ -66,6 +73,22 @@ $(TILE_DIR)/stitched.odb: $(TILE_DIR)/stamps/stitched.sum
 
 $(TILE_DIR)/placed.odb: $(TILE_DIR)/stamps/placed.sum
 	$(LAYPNR_STAGE) flow/detail.tcl > $(TILE_DIR)/detail.log 2>&1
+
+$(TILE_DIR)/cts.odb: $(TILE_DIR)/stamps/cts.sum
+	$(LAYPNR_STAGE) flow/cts.tcl > $(TILE_DIR)/cts.log 2>&1
+
+$(TILE_DIR)/routed.odb: $(TILE_DIR)/stamps/routed.sum
+	$(LAYPNR_STAGE) flow/route.tcl > $(TILE_DIR)/route.log 2>&1
+
+# GDS: the routed DEF with the cells' layouts
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_GDS = $(foreach flavour,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_MERGE = $(PIN) $(PYTHON_EXE) scripts/gds_merge.py --tech $(KIT_DIR)/KLayout/asap7.lyt
+
+$(TILE_DIR)/final.gds: $(TILE_DIR)/routed.odb scripts/gds_merge.py
+	$(GDS_MERGE) $(foreach lef,$(KIT_LEFS),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	  --top $(TILE) $(TILE_DIR)/routed.def $@ > $(TILE_DIR)/gds.log 2>&1
 
 # checks
 eqcheck: $(TILE_DIR)/placed.odb
@@ -104,24 +127,25 @@ ROW := xbar_row
 ROW_DIR := build/$(ROW)
 ROW_VIEWS := $(ROW_DIR)/views
 ROW_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-ROW_SDC := constraints/$(ROW)_func.sdc
-ROW_SDC_FILES := $(ROW_SDC) constraints/$(ROW)_ports.sdc
+ROW_SDC := constraints/$(ROW)_layout.sdc
+ROW_SYNTH_SDC := constraints/$(ROW)_func.sdc
+ROW_SDC_FILES := $(ROW_SDC) $(ROW_SYNTH_SDC) constraints/$(ROW)_ports.sdc
 ROW_RUN_LOG := build/rowflow/runs.txt
 ROW_COMMON := flow/row/common.tcl flow/row/settings.tcl $(FLOW_COMMON)
 ROW_STAGE = TOP=$(ROW) RESULTS=$(ROW_DIR) SDC=$(ROW_SDC) VIEWS=$(ROW_VIEWS) RUN_LOG=$(ROW_RUN_LOG) $(LAYPNR_RUN)
 ROW_PICTURE = VIEWS=$(ROW_VIEWS) QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/row/picture.tcl
 
-# The tile's views come from its latest database: placed now, routed later.
-TILE_VIEW_STAGE ?= placed
+# The tile's views come from its routed database.
+TILE_VIEW_STAGE ?= routed
 TILE_VIEW_DB := $(TILE_DIR)/$(TILE_VIEW_STAGE).odb
 TILE_VIEW_STAGE_VARS = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) STAGE=$(TILE_VIEW_STAGE) VIEWS=$(ROW_VIEWS)
 TILE_CORNERS := SS TT FF
 TILE_VIEWS := $(ROW_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(ROW_VIEWS)/$(TILE)_$(corner).lib)
 
-.PHONY: row tile_views row_synth row_floorplan row_scan row_pdn row_global row_stitch row_placed
+.PHONY: row tile_views row_synth row_floorplan row_scan row_pdn row_global row_stitch row_placed row_cts row_routed row_gds
 .PHONY: row_route_check row_pictures row_pin_order row_early row_design row_clean
 
-row: row_placed row_route_check row_pin_order
+row: row_gds row_pin_order
 
 tile_views: $(TILE_VIEWS)
 row_synth: $(ROW_DIR)/synth.v
@@ -131,6 +155,9 @@ row_pdn: $(ROW_DIR)/pdn.odb
 row_global: $(ROW_DIR)/global.odb
 row_stitch: $(ROW_DIR)/stitched.odb
 row_placed: $(ROW_DIR)/placed.odb
+row_cts: $(ROW_DIR)/cts.odb
+row_routed: $(ROW_DIR)/routed.odb
+row_gds: $(ROW_DIR)/final.gds
 
 $(ROW_VIEWS)/$(TILE).lef: $(TILE_VIEW_DB) flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
@@ -148,6 +175,8 @@ ROW_INPUTS_pdn = flow/row/pdn.tcl scripts/check_pin_straps.tcl $(ROW_COMMON) $(R
 ROW_INPUTS_global = flow/row/global.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/pdn.odb
 ROW_INPUTS_stitched = flow/row/stitch.tcl scripts/row_scan_stitch.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/global.odb
 ROW_INPUTS_placed = flow/row/detail.tcl tools/hooks/detail.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/stitched.odb
+ROW_INPUTS_cts = flow/row/cts.tcl tools/hooks/cts.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/placed.odb
+ROW_INPUTS_routed = flow/row/route.tcl tools/hooks/route.tcl tools/hooks/routed.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/cts.odb
 
 $(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -157,7 +186,7 @@ $(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
 # synthesis of the row top, the tiles as hardened blocks
 $(ROW_DIR)/synth.v: $(ROW_DIR)/stamps/synth.sum
 	@mkdir -p $(@D) $(dir $(ROW_RUN_LOG))
-	RUN_LOG=$(ROW_RUN_LOG) $(GATESYN_RUN) tools/synth_row.tcl $(ROW) $(ROW_DIR) $(ROW_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1
+	RUN_LOG=$(ROW_RUN_LOG) $(GATESYN_RUN) tools/synth_row.tcl $(ROW) $(ROW_DIR) $(ROW_SYNTH_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1
 
 # layout stages
 $(ROW_DIR)/floorplan.odb: $(ROW_DIR)/stamps/floorplan.sum
@@ -177,6 +206,18 @@ $(ROW_DIR)/stitched.odb: $(ROW_DIR)/stamps/stitched.sum
 
 $(ROW_DIR)/placed.odb: $(ROW_DIR)/stamps/placed.sum
 	$(ROW_STAGE) flow/row/detail.tcl > $(ROW_DIR)/detail.log 2>&1
+
+$(ROW_DIR)/cts.odb: $(ROW_DIR)/stamps/cts.sum
+	$(ROW_STAGE) flow/row/cts.tcl > $(ROW_DIR)/cts.log 2>&1
+
+$(ROW_DIR)/routed.odb: $(ROW_DIR)/stamps/routed.sum
+	$(ROW_STAGE) flow/row/route.tcl > $(ROW_DIR)/route.log 2>&1
+
+# GDS: the routed row with the cells' layouts and the tile's GDS in each tile
+$(ROW_DIR)/final.gds: $(ROW_DIR)/routed.odb $(TILE_DIR)/final.gds scripts/gds_merge.py
+	$(GDS_MERGE) $(foreach lef,$(KIT_LEFS) $(ROW_VIEWS)/$(TILE).lef,--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS) $(TILE_DIR)/final.gds,--gds $(gds)) \
+	  --top $(ROW) $(ROW_DIR)/routed.def $@ > $(ROW_DIR)/gds.log 2>&1
 
 # checks and pictures
 row_route_check: $(ROW_DIR)/placed.odb tools/hooks/route_check.tcl

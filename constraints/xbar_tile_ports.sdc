@@ -25,6 +25,12 @@ set_load 5 [all_outputs]
 # reset come from the tile's feed registers beside its west edge and get
 # 300 ps. row_id comes from the row's pins and gets 400 ps. Scan ports get
 # 2 ns in shift and capture, as at the row's pins.
+#
+# The column channels, the row bus and the configuration come from the row's
+# registers, whose clock the row balances against the tile's mean, so they
+# arrive no sooner than 20 ps after it: a register's fastest clock-to-output
+# and a short wire. The links and row_id come from the row's pins and may
+# arrive with the clock.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -37,17 +43,18 @@ set_output_delay {*}$outside -min 0 [get_ports {link_tx_flit* link_rx_credit*}]
 # column channels
 set_input_delay {*}$outside -max 600 [get_ports {chan_rx_flit*}]
 set_input_delay {*}$outside -max 525 [get_ports {chan_tx_credit*}]
-set_input_delay {*}$outside -min 0 [get_ports {chan_rx_flit* chan_tx_credit*}]
+set_input_delay {*}$outside -min 20 [get_ports {chan_rx_flit* chan_tx_credit*}]
 set_output_delay {*}$outside -max 650 [get_ports {chan_tx_flit* chan_rx_credit*}]
 set_output_delay {*}$outside -min 0 [get_ports {chan_tx_flit* chan_rx_credit*}]
 
 # row bus and row-buffer credits
 set_input_delay {*}$outside -max 575 [get_ports {rowbus_rx* rbcredit_rx*}]
-set_input_delay {*}$outside -min 0 [get_ports {rowbus_rx* rbcredit_rx*}]
+set_input_delay {*}$outside -min 20 [get_ports {rowbus_rx* rbcredit_rx*}]
 set_output_delay {*}$outside -max 650 [get_ports {rowbus_tx* rbcredit_tx*}]
 set_output_delay {*}$outside -min 0 [get_ports {rowbus_tx* rbcredit_tx*}]
 
 # configuration, reset and row index
 set_input_delay {*}$outside -max 300 [get_ports {cfg_* rst_n}]
 set_input_delay {*}$outside -max 400 [get_ports {row_id*}]
-set_input_delay {*}$outside -min 0 [get_ports {cfg_* rst_n row_id*}]
+set_input_delay {*}$outside -min 20 [get_ports {cfg_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {row_id*}]

@@ -6,28 +6,34 @@ set results $::env(RESULTS)
 set sdc $::env(SDC)
 
 proc read_kit {} {
-  global tech_lef cell_lefs slow_libs dont_use
+  global tech_lef cell_lefs layout_libs dont_use
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
-  foreach lib $slow_libs {
+  foreach lib $layout_libs {
     read_liberty $lib
   }
   set_dont_use $dont_use
 }
 
-proc read_timing {} {
-  global sdc platform_dir
+# Port budgets follow the clock tree once it stands, so the constraints are read after the flag.
+proc read_timing {{tree 0}} {
+  global sdc platform_dir clock_wire_layer
+  set ::clock_tree_built $tree
   read_sdc $sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
 }
 
 proc open_stage {name} {
-  global results signal_layers clock_layers
+  global results signal_layers clock_layers tree_stages
   read_kit
   read_db $results/$name.odb
-  read_timing
+  read_timing [expr {$name in $tree_stages}]
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
 

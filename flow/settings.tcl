@@ -5,16 +5,26 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set flavours {R L}
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set cell_lefs [lmap flavour $flavours { file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
+
+# Synthesis maps to RVT and LVT. Layout repair may take SLVT cells too, whose share
+# of the instances the specification bounds.
+set layout_flavours {R L SL}
+set cell_lefs [lmap flavour $layout_flavours { file join $platform_dir lef asap7sc7p5t_28_${flavour}_1x_220121a.lef }]
 
 # Only the slow corner is read. RVT comes first, since the first library sets the units.
-set slow_libs {}
-foreach flavour $flavours {
-  lappend slow_libs $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
-  foreach group {INVBUF SIMPLE AO OA} {
-    lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+proc slow_corner_libs {flavours} {
+  global lib_dir
+  set libs {}
+  foreach flavour $flavours {
+    lappend libs $lib_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+    foreach group {INVBUF SIMPLE AO OA} {
+      lappend libs {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_*.lib.gz]
+    }
   }
+  return $libs
 }
+set slow_libs [slow_corner_libs $flavours]
+set layout_libs [slow_corner_libs $layout_flavours]
 
 # Flops must map to DFFHQNx1, whose scan twin is SDFHx1, so every other flop,
 # latch and scan cell is barred. The x1p and xp cells crowd M1 and M2.
@@ -52,3 +62,21 @@ set m6_strap {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # placement
 set place_density 0.62
 set port_buffer BUFx2_ASAP7_75t_R
+
+# clock tree
+# The kit's clock wire estimate is 51 ohm a micron, and the tree routes on M4 to M6 at about 19.
+set clock_wire_layer M5
+set tree_stages {cts routed final}
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_max_skew 30
+set hold_margin 10
+
+# routing
+# Each flavour gets its own fillers, since the placer fills each implant apart.
+set filler_cells {}
+foreach flavour $layout_flavours {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$flavour
+  }
+}

@@ -13,7 +13,7 @@ foreach lef $cell_lefs {
 
 # Only this corner's libraries are read. With several corners in one session every
 # view gets the slow corner's clock-to-output, which hides hold at the row.
-foreach lib $slow_libs {
+foreach lib $layout_libs {
   read_liberty [string map [list _SS_ _${corner}_] $lib]
 }
 read_db $results/$::env(STAGE).odb
@@ -31,6 +31,8 @@ foreach file [glob constraints/${top}_*.sdc] {
   close $in
   close $out
 }
+set routed [expr {$::env(STAGE) in $tree_stages}]
+set ::clock_tree_built $routed
 read_sdc $views/[file tail $sdc]
 source $platform_dir/setRC.tcl
 
@@ -38,5 +40,10 @@ source $platform_dir/setRC.tcl
 # shift paths. The row holds the pin constant in its functional mode.
 unset_case_analysis [get_ports scan_en]
 
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${top}_$corner -cell_name $top $views/${top}_$corner.lib

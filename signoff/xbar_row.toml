@@ -7,7 +7,8 @@ related_clocks = [["scan_clk0", "scan_clk1", "scan_clk2", "scan_clk3"]]
 
 [files]
 synth = "build/xbar_row/synth.v"
-def = "build/xbar_row/placed.def"
+def = "build/xbar_row/routed.def"
+gds = "build/xbar_row/final.gds"
 
 [[mode]]
 name = "func"
@@ -51,10 +52,11 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# the tile, hardened, by the views of its latest database
+# the tile, hardened, by the views of its routed database
 [[macro]]
 name = "xbar_tile"
 lef = "build/xbar_row/views/xbar_tile.lef"
+gds = "build/xbar_tile/final.gds"
 lib = { slow = "build/xbar_row/views/xbar_tile_SS.lib", typical = "build/xbar_row/views/xbar_tile_TT.lib", fast = "build/xbar_row/views/xbar_tile_FF.lib" }
 
 [[inserted]]

@@ -4,7 +4,8 @@ design = "designs/xbar_tile.json"
 
 [files]
 synth = "build/xbar_tile/synth.v"
-def = "build/xbar_tile/placed.def"
+def = "build/xbar_tile/routed.def"
+gds = "build/xbar_tile/final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +19,8 @@ sdc = ["constraints/xbar_tile_shift.sdc"]
 name = "capture"
 sdc = ["constraints/xbar_tile_capture.sdc"]
 
-# ports: the row's driver and load everywhere, and budgets from the row floorplan
+# ports: the row's driver and load everywhere, and budgets from the row floorplan; inputs
+# from the row's registers arrive at least 20 ps after the clock
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
@@ -31,21 +33,21 @@ output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = "chan_tx_credit*"
-input_ns = [0.0, 0.525]
+input_ns = [0.020, 0.525]
 
 [[timing.port]]
 name = "chan_*"
-input_ns = [0.0, 0.600]
+input_ns = [0.020, 0.600]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["rowbus_*", "rbcredit_*"]
-input_ns = [0.0, 0.575]
+input_ns = [0.020, 0.575]
 output_ns = [0.0, 0.650]
 
 [[timing.port]]
 name = ["cfg_*", "rst_n"]
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 
 [[timing.port]]
 name = "row_id"
@@ -66,7 +68,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = "scan_en"
 modes = ["capture"]
-input_ns = [0.0, 2.0]
+input_ns = [0.0, 4.4]
 
 [[inserted]]
 hold = { scan_en = 0 }

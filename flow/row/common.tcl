@@ -4,23 +4,28 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 proc read_kit {} {
-  global tech_lef cell_lefs tile_lef slow_libs tile_lib dont_use
+  global tech_lef cell_lefs tile_lef layout_libs tile_lib dont_use
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
   read_lef $tile_lef
-  foreach lib $slow_libs {
+  foreach lib $layout_libs {
     read_liberty $lib
   }
   read_liberty $tile_lib
   set_dont_use $dont_use
 }
 
-proc read_timing {} {
-  global sdc platform_dir m8_resistance m9_resistance wire_resistance wire_capacitance
+proc read_timing {{tree 0}} {
+  global sdc platform_dir m8_resistance m9_resistance wire_resistance wire_capacitance clock_wire_layer
+  set ::clock_tree_built $tree
   read_sdc $sdc
+  if {$tree} {
+    set_propagated_clock [all_clocks]
+  }
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
   set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 0
   set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 0
   set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance

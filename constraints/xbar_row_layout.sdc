@@ -1,0 +1,16 @@
+# xbar_row layout: the functional and the test clocks at once, times in ps
+
+source [file join [file dirname [info script]] xbar_row_func.sdc]
+
+# test clocks
+# The layout times both modes in one session: the clock muxes pass the functional
+# and the scan clocks, which never run together, and the scan enable register
+# reaches every stagger group on the scan clocks.
+unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports scan_en]
+unset_disable_timing -from B1 -to Y [get_cells u_clock_mux_*.u_and_or]
+set_clock_groups -physically_exclusive -group {clk pclk} -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
+
+# scan enable, registered on scan_clk3 before it reaches the chains
+set_input_delay -clock scan_clk3 -max 2000 [get_ports scan_en]
+set_input_delay -clock scan_clk3 -min 0 [get_ports scan_en]

@@ -1,0 +1,34 @@
+# Global route with repair, detailed route, fillers
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage cts
+stage_hook route
+
+global_route -congestion_report_file $results/route_congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+log_figures global_route
+
+detailed_route -output_drc $results/route_drc.rpt
+stage_hook routed
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+log_figures routed
+report_checks -path_delay max -group_path_count 20 -format end > $results/routed_endpoints.txt
+report_checks -path_delay max -group_path_count 5 > $results/routed_paths.txt
+report_checks -path_delay min -group_path_count 5 > $results/routed_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/routed_electrical.txt
+report_clock_skew > $results/routed_skew.txt
+save_stage routed
