@@ -1,0 +1,2 @@
+# laypnr: the row top's reset register may be copied near its far loads
+set_opt_config -copy_registers reset
