@@ -12,5 +12,6 @@ unset_disable_timing -from B1 -to Y [get_cells u_clock_mux_*.u_and_or]
 set_clock_groups -physically_exclusive -group {clk pclk} -group {scan_clk0 scan_clk1 scan_clk2 scan_clk3}
 
 # scan enable, registered on scan_clk3 before it reaches the chains
-set_input_delay -clock scan_clk3 -max 2000 [get_ports scan_en]
-set_input_delay -clock scan_clk3 -min 0 [get_ports scan_en]
+set outside_scan_clk3 [at_mean_arrival scan_clk3]
+set_input_delay {*}$outside_scan_clk3 -max 2000 [get_ports scan_en]
+set_input_delay {*}$outside_scan_clk3 -min 0 [get_ports scan_en]

@@ -5,14 +5,17 @@ set top $::env(TOP)
 set results $::env(RESULTS)
 set sdc $::env(SDC)
 
+# The layout is timed at the slow and the fast corner together, so that hold repair sees both.
 proc read_kit {} {
   global tech_lef cell_lefs layout_libs dont_use
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
   }
+  define_corners slow fast
   foreach lib $layout_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
   }
   set_dont_use $dont_use
 }

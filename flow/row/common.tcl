@@ -10,10 +10,13 @@ proc read_kit {} {
     read_lef $lef
   }
   read_lef $tile_lef
+  define_corners slow fast
   foreach lib $layout_libs {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+    read_liberty -corner fast [string map {_SS_ _FF_} $lib]
   }
-  read_liberty $tile_lib
+  read_liberty -corner slow $tile_lib
+  read_liberty -corner fast [string map {_SS.lib _FF.lib} $tile_lib]
   set_dont_use $dont_use
 }
 

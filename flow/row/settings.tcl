@@ -25,7 +25,7 @@ set reset_box {10.0 10.0}
 set count_box {10.0 10.0}
 set mouth_gap 3.0
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 set south_pin_layers {M3 M5 M7}
 set west_pin_layers {M4 M6}
 
@@ -57,3 +57,8 @@ set wire_capacitance 0.24
 
 # placement
 set place_density 0.60
+
+# clock tree
+# The row's trunks run 400 um from the middle of the south edge to each end, on the
+# upper layers, with a repeater every 80 um rather than every few rows.
+set clock_buffer_distance 80
