@@ -174,9 +174,9 @@ ROW_INPUTS_scan = flow/row/scan.tcl scripts/row_scan_swap.tcl $(ROW_COMMON) $(RO
 ROW_INPUTS_pdn = flow/row/pdn.tcl scripts/check_pin_straps.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/scan.odb
 ROW_INPUTS_global = flow/row/global.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/pdn.odb
 ROW_INPUTS_stitched = flow/row/stitch.tcl scripts/row_scan_stitch.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/global.odb
-ROW_INPUTS_placed = flow/row/detail.tcl tools/hooks/detail.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/stitched.odb
+ROW_INPUTS_placed = flow/row/detail.tcl tools/hooks/detail.tcl tools/hooks/row_detail.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/stitched.odb
 ROW_INPUTS_cts = flow/row/cts.tcl tools/hooks/cts.tcl tools/hooks/row_cts.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/placed.odb
-ROW_INPUTS_routed = flow/row/route.tcl tools/hooks/route.tcl tools/hooks/routed.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/cts.odb
+ROW_INPUTS_routed = flow/row/route.tcl tools/hooks/route.tcl tools/hooks/row_route.tcl tools/hooks/routed.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/cts.odb
 
 $(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -274,3 +274,7 @@ ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 
 # Eight-row switch bench, outside CI
 include tests/switch.mk
+
+# Scan chains, scan and reset simulation, and the project's own layout checks
+include tests/scan.mk
+include tests/checks.mk

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage stitched
 stage_hook detail
+stage_hook row_detail
 
 # Timing-driven global placement leaves some 30,000 buffers, 5,000 of them back to back. All
 # but those at the ports go before repair, which buffers the long wires anew.

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage cts
 stage_hook route
+stage_hook row_route
 
 global_route -congestion_report_file $results/route_congestion.rpt
 estimate_parasitics -global_routing
