@@ -364,9 +364,49 @@ grant.
 
 An APB transfer takes the setup phase, then wait states with ``apb_pready``
 low while the access crosses into the ``clk`` domain through a four-phase
-request and acknowledge, then one access cycle with ``apb_pready`` high. It
-takes from 5 to 9 ``pclk`` cycles. Accesses are performed in the order of the
-transfers.
+request and acknowledge, then one access cycle with ``apb_pready`` high.
+Accesses are performed in the order of the transfers.
+
+Let edge q be the first ``clk`` edge that samples the request high. The
+access is captured at edge q + 2 and decoded at edge q + 3, and a write takes
+effect at edge q + 4. A read takes each tile's registers as they stand after
+edge q + 3 into a register beside that tile at edge q + 4, and collects these
+into the read data at edge q + 5, when the acknowledge rises. A counter read
+therefore includes every flit counted up to edge q + 3. The read data are
+gathered in these two steps because the registers of the eight tiles lie
+along the whole row, too far apart to be combined within one ``clk`` cycle.
+
+Edge q comes at most one ``clk`` cycle after the request rises, so the
+acknowledge rises at most 5.4 ns after it, within the ``pclk`` cycle that
+follows the setup phase. The length of a transfer is therefore set on the
+``pclk`` side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Transfer
+     - ``pclk`` cycles
+   * - Core out of reset, setup phase after at least one idle cycle
+     - 5
+   * - Core out of reset, setup phase directly after the access cycle of the
+       previous transfer
+     - 6
+   * - Core in reset for the whole transfer, completed with ``apb_pslverr``
+     - 5
+   * - Core seen entering or leaving reset during the transfer
+     - 5 to 8
+
+A transfer of 5 cycles takes the setup phase, the cycle in which the ``clk``
+side raises the acknowledge, two cycles through the synchronizer into
+``pclk``, and the access cycle. The request falls at the start of the access cycle and the
+acknowledge follows it within three ``clk`` cycles, but the APB front end sees
+it low only at the second ``pclk`` edge after the access cycle. A setup phase
+that follows at once therefore waits one cycle more. While the front end sees
+the core in reset it holds the request back, and it fails the transfer at the
+end of its fourth cycle, so that a failed transfer takes 5 cycles like the
+shortest normal one. When it sees the core leave reset before then, the
+request rises up to three cycles late and the transfer takes up to 8 cycles,
+and so does a transfer whose core enters reset after its request has risen.
 
 Resets
 ------

@@ -1,8 +1,10 @@
 // Register file of the row in the clk domain, with the clk side of the APB handshake.
 // A rising request, seen through a synchronizer while out of reset, captures the held
-// access, which is decoded in the next cycle and performed in the one after, when the
-// acknowledge rises. Configuration registers sit behind one clock gate per byte lane, and
-// a flit counter adds the flit of the cycle to a value written in that cycle.
+// access, which is decoded in the next cycle and performed in the one after. A read
+// registers each tile's value beside that tile's registers as it is performed, and those
+// values are collected in the next cycle, when the acknowledge rises. Configuration
+// registers sit behind one clock gate per byte lane, and a flit counter adds the flit of
+// the cycle to a value written in that cycle.
 module xbar_regfile
   import xbar_pkg::*;
 (
@@ -54,6 +56,7 @@ module xbar_regfile
   logic                          hold_write;
   logic                          decode_valid;
   logic                          perform_valid;
+  logic                          collect_valid;
 
   logic                          global_page;
   logic                          tile_page;
@@ -78,6 +81,11 @@ module xbar_regfile
   logic [1:0]                    write_vc;
   logic [TILES-1:0][3:0][3:0]    write_tile;
   logic                          perform_error;
+  logic                          collect_id;
+  logic                          collect_row;
+  logic                          collect_vc;
+  logic                          collect_error;
+  logic [TILES-1:0][31:0]        tile_read;
   logic [31:0]                   read_value;
 
   logic [1:0]                    vc_enable;
@@ -125,9 +133,11 @@ module xbar_regfile
     if (!rst_n) begin
       decode_valid <= 1'b0;
       perform_valid <= 1'b0;
+      collect_valid <= 1'b0;
     end else begin
       decode_valid <= start;
       perform_valid <= decode_valid;
+      collect_valid <= perform_valid;
     end
   end
 
@@ -192,19 +202,50 @@ module xbar_regfile
     end
   end
 
+  // Each tile's registers are read into a register of its own, which the placer keeps
+  // beside them, so that the OR across the row has a cycle to itself. A counter thus
+  // returns its value in the cycle the access is performed, a cycle before the acknowledge.
+  for (genvar c = 0; c < TILES; c++) begin : g_read
+    logic [31:0] value;
+
+    always_comb begin
+      value = '0;
+      for (int r = 0; r < 4; r++) begin
+        value |= {32{read_tile[c][r]}} & tile_value[c][r];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      tile_read[c] <= value;
+    end
+  end
+
+  // collected access
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      collect_id <= 1'b0;
+      collect_row <= 1'b0;
+      collect_vc <= 1'b0;
+      collect_error <= 1'b0;
+    end else begin
+      collect_id <= read_id;
+      collect_row <= read_row;
+      collect_vc <= read_vc;
+      collect_error <= perform_error;
+    end
+  end
+
   // read data
   assign vc_value = {16'd0, col_limit, 1'b0, row_limit[5:3], 1'b0, row_limit[2:0]};
   assign row_value = {12'd0, 4'(COL_DEPTH), 4'd0, 4'(ROW_DEPTH), 5'd0, row_id};
 
   always_comb begin
     read_value = '0;
-    read_value |= {32{read_id}} & ID_VALUE;
-    read_value |= {32{read_row}} & row_value;
-    read_value |= {32{read_vc}} & vc_value;
+    read_value |= {32{collect_id}} & ID_VALUE;
+    read_value |= {32{collect_row}} & row_value;
+    read_value |= {32{collect_vc}} & vc_value;
     for (int c = 0; c < TILES; c++) begin
-      for (int r = 0; r < 4; r++) begin
-        read_value |= {32{read_tile[c][r]}} & tile_value[c][r];
-      end
+      read_value |= tile_read[c];
     end
   end
 
@@ -213,16 +254,16 @@ module xbar_regfile
     if (!rst_n) begin
       acknowledge <= 1'b0;
       acknowledge_error <= 1'b0;
-    end else if (perform_valid) begin
+    end else if (collect_valid) begin
       acknowledge <= 1'b1;
-      acknowledge_error <= perform_error;
+      acknowledge_error <= collect_error;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (perform_valid) begin
+    if (collect_valid) begin
       acknowledge_rdata <= read_value;
     end
   end
