@@ -379,7 +379,8 @@ puts "channel stages: $channel_cells cells in front of their pins"
 # tile weights
 # A tile's weights would reach a far tile's feed from the west end across 700 um, so they
 # stand in the north strip halfway between the west end and the feed, and the VC limits,
-# which every feed takes, with the last tile's. The register file reads them back from there.
+# which every feed takes, with the last tile's. The register file reads each tile's registers
+# into a register of its own beside them, and collects those at the west end.
 set west_east [expr {$tile_x - [db_units $tile_halo] - $feed_width}]
 set weights_half [expr {[db_units $weights_width] / 2}]
 set index 0
@@ -388,6 +389,10 @@ foreach tile $tiles {
   set centre [expr {($west_east + $feed) / 2}]
   if {$centre - $weights_half > $west_east} {
     set patterns [list [format {u_regfile.g_tile\[%d\].g_weight*} $index]]
+    # the tile's read register, bits 32 i to 32 i + 31 of tile_read
+    for {set bit [expr {32 * $index}]} {$bit < 32 * ($index + 1)} {incr bit} {
+      lappend patterns [format {u_regfile.tile_read\[%d\]*} $bit]
+    }
     if {$index == [llength $tiles] - 1} {
       lappend patterns u_regfile.row_limit* u_regfile.col_limit* u_regfile.u_gate_row_limit.* u_regfile.u_gate_col_limit.*
     }
