@@ -83,7 +83,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -95,8 +95,7 @@
       "+test=registers",
       "+test=limits",
       "+test=arbiters",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

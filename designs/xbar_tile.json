@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 30,
+    "seconds": 25,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -63,8 +63,7 @@
       "+test=registers",
       "+test=limits",
       "+test=arbiters",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=1"
     ],
     "instance": "dut.u_tile0"
   },

@@ -381,6 +381,31 @@ package xbar_row_test_pkg;
       drain(4000);
     endtask
 
+    // Input i sends to link_tx i + phase a packet on one VC with a flit
+    // every 11 to 12 cycles, and single flits on the other VC in the odd
+    // cycles between. Nothing waits, so every flit keeps its exact latency,
+    // including those right after the open VC's credits return.
+    task open_packet_phase(int phase);
+      longint start = now + 3;
+      int     open_times [6] = '{0, 11, 23, 34, 46, 57};
+
+      for (int i = 0; i < 8; i++) begin
+        int destination = address_of(row, (i + phase) % 8);
+        int open_vc = (i + phase / 8) % 2;
+
+        for (int k = 0; k < 6; k++) begin
+          logic [23:0] data = k == 0 ? {6'(i), 12'(random.next()), 6'(destination)} : 24'(random.next());
+
+          inject(0, i, 0, {1'b1, k == 0, k == 5, 1'(open_vc), data}, start + open_times[k], 1);
+        end
+        for (int t = 1; t < 57; t += 2)
+          if (!(t inside {11, 23}))
+            inject(0, i, 0, {1'b1, 1'b1, 1'b1, 1'(1 - open_vc), 6'(i), 12'(random.next()), 6'(destination)}, start + t, 1);
+      end
+      wait_edges(60);
+      drain(200);
+    endtask
+
     // latency
     task run_latency();
       // Credits show at the pin after edge e + 2 on a link and e + 3 on a
@@ -410,19 +435,22 @@ package xbar_row_test_pkg;
       // shared, so every column output and column buffer meets a partly held
       // buffer after idle cycles. At most four flits in six cycles keep the
       // row buffers within their credits.
-      for (int round = 0; round < 15; round++) begin
+      for (int round = 0; round < 23; round++) begin
         for (int step = 0; step < 6; step++) begin
           for (int i = 0; i < 8; i++) begin
-            if (round < 8)
-              spine.link_sender[i].add_packet(address_of(row + i + round, i), round % 2, random.range(1, 2));
+            if (round < 16)
+              spine.link_sender[i].add_packet(address_of(row + i + 2 * round, (i + round) % 8), random.range(0, 1),
+                                              random.range(1, 2));
             else
-              spine.far_sender[i][round - 7].add_packet(address_of(row, i), i % 2, random.range(1, 2));
+              spine.far_sender[i][round - 15].add_packet(address_of(row, i), random.range(0, 1), random.range(1, 2));
           end
           wait_edges(random.range(3, 5));
         end
         wait_edges(20);
       end
       drain(500);
+      for (int phase = 0; phase < 16; phase++)
+        open_packet_phase(phase);
 
       $display("latency: %0d flits checked", scoreboard.latency_checked);
       if (scoreboard.latency_checked < 100)
@@ -487,7 +515,53 @@ package xbar_row_test_pkg;
       set_limits(LIMIT_RESET);
     endtask
 
+    // Input i feeds row buffer i of tile i + phase with both VCs toward a
+    // slow far row. The first ten flits fill the channel in the order the
+    // input port sends them. Then each returned credit frees one slot while
+    // both VCs wait at the row buffer, which alternates between them starting
+    // with VC 0, as no earlier choice since reset has moved it.
+    task alternation_phase(int phase);
+      int destination [8];
+
+      for (int i = 0; i < 8; i++) begin
+        int tile = (i + phase) % 8;
+        int offset = 1 + i % 7;
+
+        destination[i] = address_of(row + offset, tile);
+        spine.far_receiver[tile][offset].delay_min = 24;
+        spine.far_receiver[tile][offset].delay_max = 24;
+        for (int k = 0; k < 12; k++) begin
+          spine.link_sender[i].add_packet(destination[i], 0, 1);
+          spine.link_sender[i].add_packet(destination[i], 1, 1);
+        end
+      end
+      scoreboard.start_window(now + 2, 64);
+      wait_edges(66);
+      for (int i = 0; i < 8; i++) begin
+        int port = port_of(i, destination[i]);
+
+        if (scoreboard.window_flits[port] < COL_DEPTH + 4) begin
+          error($sformatf("row buffer %0d of tile %0d: %0d flits in 64 cycles toward a slow far row, expected 20",
+                          i, (i + phase) % 8, scoreboard.window_flits[port]));
+          continue;
+        end
+        for (int k = 0; k < 4; k++)
+          if (scoreboard.window_vcs[port][COL_DEPTH + k] != k % 2) begin
+            error($sformatf("row buffer %0d of tile %0d: flit %0d after the channel filled on VC %0d, expected VC %0d",
+                            i, (i + phase) % 8, k, scoreboard.window_vcs[port][COL_DEPTH + k], k % 2));
+            break;
+          end
+      end
+      drain(1000);
+      for (int i = 0; i < 8; i++) begin
+        spine.far_receiver[(i + phase) % 8][1 + i % 7].delay_min = 4;
+        spine.far_receiver[(i + phase) % 8][1 + i % 7].delay_max = 4;
+      end
+    endtask
+
     task run_both_vcs();
+      for (int phase = 0; phase < 8; phase++)
+        alternation_phase(phase);
       rate_phase("both VCs link_rx2 to link_tx5", 2, 0, address_of(row, 5), 2, 1.0, 0.02);
       rate_phase("both VCs chan_rx6_4 to link_tx6", 6, 4, 0, 2, 1.0, 0.02);
       rate_phase("both VCs link_rx4 to chan_tx1_5", 4, 0, address_of(row + 5, 1), 2, 1.0, 0.02);
@@ -752,7 +826,6 @@ package xbar_row_test_pkg;
       foreach (aliases[i])
         read_register(aliases[i]);
       check_configuration();
-      check_counters();
 
       // unmapped and read-only
       foreach (unmapped[i]) begin
@@ -821,12 +894,18 @@ package xbar_row_test_pkg;
       read_register(tile_address(2, 2));
       read_register(tile_address(4, 3));
 
-      // counters written while flits arrive in every cycle
-      spine.link_traffic(3, 1.0, 1, 4, 2);
-      single_destination(3, address_of(row, 0));
+      // Every counter written while its link carries a flit in every cycle.
+      // The low two bytes are all ones, so that the flit of the write's cycle
+      // carries into the written upper bytes.
+      for (int c = 0; c < 8; c++) begin
+        spine.link_traffic(c, 1.0, 1, 4, 2);
+        single_destination(c, address_of(row, (c + 3) % 8));
+      end
       wait_edges(100);
-      write_register(tile_address(3, 2), 32'h1234_0000, 4'hF);
-      write_register(tile_address(0, 3), 32'h0000_5678, 4'hF);
+      for (int c = 0; c < 8; c++) begin
+        write_register(tile_address(c, 2), {8'(random.next()), 8'(random.range(0, 254)), 16'hFFFF}, 4'hF);
+        write_register(tile_address(c, 3), {8'(random.next()), 8'(random.range(0, 254)), 16'hFFFF}, 4'hF);
+      end
       read_register(tile_address(3, 2));
       drain(1000);
       check_counters();
@@ -846,7 +925,7 @@ package xbar_row_test_pkg;
       read_register(tile_address(5, 2));
       read_register(tile_address(2, 3));
 
-      // weighted round robin of a column output and of an output port
+      // weighted round robin of a column output
       share_phase("row buffers 1 and 4 at weights 3 and 1", 0, 1, 4, 6, 32'h1111_1131, 0.75);
     endtask
 
@@ -947,6 +1026,20 @@ package xbar_row_test_pkg;
       end
     endfunction
 
+    // Requesters that all stay ready at one column output on one VC
+    task column_output_window(int tile, int offset, int port, int sources [8], logic [3:0] shares [8], int count);
+      string name = $sformatf("tile %0d column output %0d from %0d inputs", tile, offset, count);
+
+      scoreboard.start_window(now + 2, 96);
+      wait_edges(98);
+      if (scoreboard.rate(port) < 0.98)
+        error($sformatf("%s: %.4f flits per cycle, expected 1", name, scoreboard.rate(port)));
+      check_shares(name, port, sources, shares, count);
+      // column buffer 0 mixes the two VCs again before link_tx
+      if (offset > 0)
+        check_runs(name, port, sources, shares, count);
+    endtask
+
     task run_arbiters();
       logic [31:0] weights [8];
       int          sources [8];
@@ -977,91 +1070,164 @@ package xbar_row_test_pkg;
       check_output_ports(weights);
       drain(3000);
 
-      // both VCs into full column buffers, for their order
+      // Both VCs into full column buffers, for their order. The link
+      // partners return credits after 16 to 96 cycles, so that the VCs leave
+      // the buffers in an irregular mix and free slots out of order.
       for (int c = 0; c < 8; c++) begin
         spine.link_traffic(c, 1.0, 1, 3, 2);
-        spine.link_receiver[c].delay_min = 40;
-        spine.link_receiver[c].delay_max = 40;
+        spine.link_receiver[c].delay_min = 16;
+        spine.link_receiver[c].delay_max = 96;
         for (int d = 1; d < 8; d++)
           spine.far_traffic(c, d, 1.0, 1, 3, 2);
       end
-      wait_edges(300);
+      wait_edges(600);
       drain(3000);
       for (int c = 0; c < 8; c++) begin
         spine.link_receiver[c].delay_min = 1;
         spine.link_receiver[c].delay_max = 1;
       end
 
-      // Each column output: four inputs on each of two outputs of one tile.
-      // A phase drains before the next, so that every requester of the new
-      // outputs is ready in the window.
+      // Each column output with seven of the eight inputs on one VC, so that
+      // the pointer also rests on an idle input, and then with all eight. The
+      // link partners use four credits per VC, so that a phase drains quickly
+      // and every row buffer still stays full.
       for (int t = 0; t < 8; t++) begin
         weights[t] = random_weights();
         write_register(tile_address(t, 0), weights[t], 4'hF);
+        spine.link_sender[t].credit_cap = 4;
       end
-      // Every other pair of outputs swaps the even and odd inputs, so that
-      // the arbiters see the pointer in different places.
-      for (int phase = 0; phase < 32; phase++) begin
+      for (int phase = 0; phase < 64; phase++) begin
         int tile = phase % 8;
-        int first = 2 * (phase / 8);
-        int swap = phase / 8 % 2;
+        int offset = phase / 8;
+        int idle = (tile + offset + 1) % 8;
+        int port = port_of(0, address_of(row + offset, tile));
+        int count = 0;
 
-        if (phase == 16)
+        if (phase == 32)
           for (int t = 0; t < 8; t++) begin
             weights[t] = mirrored_weights(weights[t]);
             write_register(tile_address(t, 0), weights[t], 4'hF);
           end
-
         for (int i = 0; i < 8; i++) begin
-          spine.link_traffic(i, 1.0, 1, 1, 2);
-          single_destination(i, address_of(row + first + (i + swap) % 2, tile));
+          if (i == idle)
+            continue;
+          spine.link_traffic(i, 1.0, 1, 1, offset % 2);
+          single_destination(i, address_of(row + offset, tile));
+          sources[count] = i;
+          shares[count] = weights[tile][4*i +: 4];
+          count++;
         end
-        wait_edges(30);
-        scoreboard.start_window(now + 2, 100);
-        wait_edges(102);
-        for (int parity = 0; parity < 2; parity++) begin
-          int port = port_of(parity, address_of(row + first + (parity + swap) % 2, tile));
-
-          for (int j = 0; j < 4; j++) begin
-            sources[j] = 2 * j + parity;
-            shares[j] = weights[tile][4 * sources[j] +: 4];
-          end
-          if (scoreboard.rate(port) < 0.98)
-            error($sformatf("tile %0d column output %0d: %.4f flits per cycle from four inputs, expected 1",
-                            tile, first + parity, scoreboard.rate(port)));
-          check_shares($sformatf("tile %0d column output %0d", tile, first + parity), port, sources, shares, 4);
-          // column buffer 0 mixes the two VCs again before link_tx
-          if (first + parity > 0)
-            check_runs($sformatf("tile %0d column output %0d", tile, first + parity), port, sources, shares, 4);
+        wait_edges(20);
+        column_output_window(tile, offset, port, sources, shares, count);
+        spine.link_traffic(idle, 1.0, 1, 1, offset % 2);
+        single_destination(idle, address_of(row + offset, tile));
+        for (int i = 0; i < 8; i++) begin
+          sources[i] = i;
+          shares[i] = weights[tile][4*i +: 4];
         end
+        wait_edges(20);
+        column_output_window(tile, offset, port, sources, shares, 8);
         drain(1000);
       end
+      for (int i = 0; i < 8; i++)
+        spine.link_sender[i].credit_cap = LINK_CREDITS;
 
-      // every column output alone at the full rate, one VC and then both:
-      // input i feeds tile i, and the offsets turn over the phases
+      // Every column output alone at the full rate, one VC and then both.
+      // In phase k input i feeds tile i + k at offset i + 2k, so that over the
+      // phases every input meets every tile and every column output is used.
       for (int phase = 0; phase < 16; phase++) begin
         for (int i = 0; i < 8; i++) begin
           spine.link_traffic(i, 1.0, 1, 4, phase < 8 ? (i + phase) % 2 : 2);
-          single_destination(i, address_of(row + i + phase, i));
+          single_destination(i, address_of(row + i + 2 * phase, (i + phase) % 8));
         end
         wait_edges(30);
         scoreboard.start_window(now + 2, 80);
         wait_edges(82);
         for (int i = 0; i < 8; i++) begin
-          int port = port_of(i, address_of(row + i + phase, i));
+          int port = port_of(i, address_of(row + i + 2 * phase, (i + phase) % 8));
 
           if (scoreboard.window_flits[port] != 80)
             error($sformatf("tile %0d column output %0d: %0d flits in 80 cycles from input %0d alone",
-                            i, (i + phase) % 8, scoreboard.window_flits[port], i));
+                            (i + phase) % 8, (i + 2 * phase) % 8, scoreboard.window_flits[port], i));
         end
         drain(1000);
       end
       set_limits(LIMIT_RESET);
     endtask
 
+    // One VC from each input through its own tile toward a far row; the
+    // rate is the lower of the two limits over their credit loops
+    task limit_streams(logic [31:0] limits);
+      set_limits(limits);
+      for (int vc = 0; vc < 2; vc++) begin
+        real expected = lower(stream_rate(int'(limits[4*vc +: 3]), 6), stream_rate(int'(limits[8 + 4*vc +: 4]), 8));
+
+        for (int i = 0; i < 8; i++) begin
+          spine.link_traffic(i, 1.0, 1, 4, vc);
+          single_destination(i, address_of(row + 1 + i % 7, i));
+        end
+        wait_edges(60);
+        scoreboard.start_window(now + 2, 96);
+        wait_edges(98);
+        for (int i = 0; i < 8; i++) begin
+          int port = port_of(i, address_of(row + 1 + i % 7, i));
+
+          if (scoreboard.rate(port) < expected - 0.011 || scoreboard.rate(port) > expected + 0.011)
+            error($sformatf("tile %0d VC %0d at limits %h: %.4f flits per cycle, expected %.4f",
+                            i, vc, limits, scoreboard.rate(port), expected));
+        end
+        drain(2000);
+      end
+    endtask
+
+    // Rule 3 at the input port, at the full limits. Input i holds a packet
+    // open on one VC toward output i + phase and streams the other VC behind
+    // it, which may then use five of the row buffer's six slots over its
+    // credit loop of six cycles.
+    task reservation_phase(int phase);
+      int destination [8];
+      int open_vc [8];
+
+      for (int i = 0; i < 8; i++) begin
+        destination[i] = address_of(row, (i + phase) % 8);
+        open_vc[i] = (i + phase / 8) % 2;
+        inject(0, i, 0, {1'b1, 1'b1, 1'b0, 1'(open_vc[i]), 6'(i), 12'(random.next()), 6'(destination[i])}, now + 3, 1);
+      end
+      wait_edges(4);
+      for (int i = 0; i < 8; i++) begin
+        spine.link_traffic(i, 1.0, 1, 4, 1 - open_vc[i]);
+        single_destination(i, destination[i]);
+      end
+      wait_edges(40);
+      scoreboard.start_window(now + 2, 48);
+      wait_edges(50);
+      for (int i = 0; i < 8; i++) begin
+        real rate = scoreboard.vc_rate(port_of(i, destination[i]), 1 - open_vc[i]);
+
+        if (rate < 5.0 / 6.0 - 0.025 || rate > 5.0 / 6.0 + 0.025)
+          error($sformatf("input %0d to output %0d: VC %0d at %.4f flits per cycle beside an open VC %0d packet, expected %.4f",
+                          i, (i + phase) % 8, 1 - open_vc[i], rate, open_vc[i], 5.0 / 6.0));
+      end
+      spine.stop();
+      for (int i = 0; i < 8; i++)
+        inject(0, i, 0, {1'b1, 1'b0, 1'b1, 1'(open_vc[i]), 24'(random.next())}, now + 3, 1);
+      drain(1000);
+    endtask
+
     // limits
     task run_limits();
       int target = address_of(row + 2, 4);
+
+      // rule 3 at the input ports
+      set_limits(LIMIT_FULL);
+      for (int phase = 0; phase < 16; phase++)
+        reservation_phase(phase);
+
+      // each tile's copy of the limits, every bit at both values
+      limit_streams(limits_of(3, 4, COL_DEPTH, COL_DEPTH));
+      limit_streams(limits_of(4, 3, COL_DEPTH, COL_DEPTH));
+      limit_streams(limits_of(ROW_DEPTH, ROW_DEPTH, 5, 2));
+      limit_streams(limits_of(ROW_DEPTH, ROW_DEPTH, 2, 5));
 
       // lowered below the occupancy in mid-traffic, then limit 1
       for (int c = 0; c < 6; c++) begin

@@ -24,6 +24,7 @@ package xbar_scoreboard_pkg;
     int            window_vc_flits [PORTS][2];
     int            window_source_flits [PORTS][PORTS];
     int            window_sources [PORTS][$];
+    int            window_vcs [PORTS][$];
 
     // edges that counted a flit on each link, since the last core reset
     longint        rx_stamps [8][$];
@@ -58,6 +59,7 @@ package xbar_scoreboard_pkg;
         for (int s = 0; s < model.ports; s++)
           window_source_flits[o][s] = 0;
         window_sources[o].delete();
+        window_vcs[o].delete();
       end
     endfunction
 
@@ -116,6 +118,7 @@ package xbar_scoreboard_pkg;
         window_vc_flits[destination][flit_vc(flit)]++;
         window_source_flits[destination][source]++;
         window_sources[destination].push_back(source);
+        window_vcs[destination].push_back(flit_vc(flit));
       end
     endfunction
 

@@ -45,6 +45,7 @@ package xbar_spine_pkg;
     int         depth;
     int         limit [2];
     int         credit_delay;
+    int         credit_cap;
     int         held [2];
     int         outstanding [2];
     longint     credit_ready [2][$];
@@ -73,6 +74,7 @@ package xbar_spine_pkg;
       depth = shared_buffer ? COL_DEPTH : LINK_CREDITS;
       limit = '{depth - 1, depth - 1};
       credit_delay = shared_buffer ? 4 : 0;
+      credit_cap = depth;
       enabled = 0;
       rate = 0.0;
       min_length = 1;
@@ -162,7 +164,7 @@ package xbar_spine_pkg;
       if (waiting[vc].size() == 0)
         return 0;
       if (!shared)
-        return held[vc] < depth;
+        return held[vc] < credit_cap;
       free = depth - held[0] - held[1];
       if (free <= 0 || held[vc] >= limit[vc])
         return 0;
