@@ -1,4 +1,4 @@
-# Stord-XBAR: the tile and the row from RTL through detailed placement, their checks and sign-off
+# Stord-XBAR: the tile and the row from RTL to GDS, their checks and sign-off
 
 include tools/tools.mk
 
@@ -223,10 +223,11 @@ $(ROW_DIR)/final.gds: $(ROW_DIR)/routed.odb $(TILE_DIR)/final.gds scripts/gds_me
 row_route_check: $(ROW_DIR)/placed.odb tools/hooks/route_check.tcl
 	$(ROW_STAGE) flow/row/route_check.tcl > $(ROW_DIR)/route_check.log 2>&1
 
-row_pictures: $(ROW_DIR)/placed.odb
+row_pictures: $(ROW_DIR)/routed.odb
 	@mkdir -p build/rowflow
 	DEF=$(ROW_DIR)/pdn.def IMAGE=build/rowflow/pdn $(ROW_PICTURE) > build/rowflow/picture_pdn.log 2>&1
 	DEF=$(ROW_DIR)/placed.def IMAGE=build/rowflow/placed $(ROW_PICTURE) > build/rowflow/picture_placed.log 2>&1
+	WIRES=1 DEF=$(ROW_DIR)/routed.def IMAGE=build/rowflow/routed $(ROW_PICTURE) > build/rowflow/picture_routed.log 2>&1
 
 row_pin_order: $(ROW_DIR)/placed.odb
 	python3 scripts/check_pin_order.py $(ROW_DIR)/placed.def tests/fixtures/spine_pin_order.csv
@@ -245,8 +246,8 @@ row_clean:
 
 FORCE:
 
-# Continuous integration: function checks at both levels, the tile through placement with its gates,
-# equivalence of the placed tile, and the early sign-off of both levels.
+# Continuous integration: function checks at both levels, the tile through routing with its gates,
+# equivalence of the placed tile, the early sign-off of both levels, and the routed tile's own checks.
 FUNCTION_CHECKS ?= lock,design,bench,mutants
 CI_DIR := build/ci
 
@@ -256,8 +257,8 @@ CI_DIR := build/ci
 model:
 	$(MAKE) -C model
 
-.PHONY: ci ci_function ci_function_row ci_function_tile ci_flow ci_early
-ci: ci_function ci_flow ci_early
+.PHONY: ci ci_function ci_function_row ci_function_tile ci_flow ci_early ci_checks
+ci: ci_function ci_flow ci_early ci_checks
 
 ci_function: ci_function_row ci_function_tile
 
@@ -271,6 +272,21 @@ ci_flow: placed check targets targets_bad eqcheck
 
 ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 	$(PIN) signoff run signoff/$(ROW).toml --early $(ROW_DIR)/synth.v
+
+# The routed tile's own checks, its scan simulation, the reset simulation and their failing inputs
+ci_checks: $(TILE_DIR)/routed.odb
+	$(MAKE) check_skew_tile_func check_skew_tile_shift check_utilization scan_sim_tile scan_rules_bad reset_sim reset_sim_bad
+
+# Release: both levels from RTL to GDS, the whole sign-off of each, one at a time, then the
+# project's own checks on the routed databases. Each sign-off run empties its folder.
+.PHONY: signoff
+signoff: gds row_gds
+	-$(PIN) signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) > build/signoff/$(TILE).log 2>&1
+	-$(PIN) signoff run signoff/$(ROW).toml --out build/signoff/$(ROW) > build/signoff/$(ROW).log 2>&1
+	$(MAKE) -k checks scan_checks > build/signoff/checks.log 2>&1; echo "checks exit $$?" >> build/signoff/checks.log
+	grep -h "^SIGNOFF\|^checks exit" build/signoff/$(TILE).log build/signoff/$(ROW).log build/signoff/checks.log
+	grep -q "^SIGNOFF PASS" build/signoff/$(TILE).log && grep -q "^SIGNOFF PASS" build/signoff/$(ROW).log
+	grep -q "^checks exit 0" build/signoff/checks.log
 
 # Eight-row switch bench, outside CI
 include tests/switch.mk

@@ -17,11 +17,19 @@ set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 
-# Cells smaller than a pixel are not drawn, so the whole row needs 0.15 um a pixel.
+# Cells smaller than a pixel are not drawn, so the whole row needs 0.15 um a pixel. Routed
+# stages show their signal wires on M4 to M7 as well.
 gui::set_display_controls "Layers/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/*" visible true
-save_image -area [list 0 0 $width $height] -resolution 0.15 $image.png
+if {[info exists ::env(WIRES)]} {
+  foreach layer {M4 M5 M6 M7} {
+    gui::set_display_controls "Layers/$layer" visible true
+  }
+  gui::set_display_controls "Nets/Signal" visible true
+}
+set resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.15}]
+save_image -area [list 0 0 $width $height] -resolution $resolution $image.png
 
 # power grid on M6 to M9 over the west end and the first two tiles
 gui::set_display_controls "Instances/*" visible false
