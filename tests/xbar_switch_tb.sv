@@ -42,6 +42,22 @@ module xbar_switch_tb;
   wire [FLIT_W-1:0]  chan_flit [8][8][1:7];
   wire [1:0]         chan_credit [8][8][1:7];
 
+  // Stall and occupancy counts over the window, port 8r + c for tile (r, c).
+  // Row buffers and input queues count at their input port, column buffers
+  // and link stalls at their output port.
+  typedef enum int {
+    OUT_SENT, OUT_STARVED, OUT_OWNER, OUT_CREDIT, COLUMN_HELD, OWN_COLUMN_HELD,
+    ROW_HELD, ROW_EMPTY, ROW_ALLOWED, ROW_OWNER, ROW_CREDIT, ROW_LOST, COLUMN_NO_CREDIT,
+    QUEUE_HELD, QUEUE_SEND, QUEUE_EMPTY, QUEUE_ROOM, QUEUE_LIMIT, QUEUE_RESERVED, QUEUE_OTHER_VC,
+    BACKLOG, ACCEPTED, BLOCKED_ON, STATS
+  } stat_e;
+
+  longint stats [64][STATS];
+  int     column_held [64][8];
+  int     row_held [64][8];
+  int     packet_destination [64][2];
+  bit     probing = 0;
+
   initial begin
     foreach (link_rx_flit[p]) begin
       link_rx_flit[p] = '0;
@@ -336,6 +352,38 @@ module xbar_switch_tb;
       .chan_rx7_7_flit  (chan_flit[(r + 7) % 8][7][1]),
       .chan_rx7_7_credit(chan_credit[(r + 7) % 8][7][1])
     );
+
+`define XBAR_PROBE_TILE(c) \
+    always @(negedge clk) \
+      if (running) \
+        probe_tile(r, c, \
+                   u_row.u_tile``c.u_output_port.grant, \
+                   u_row.u_tile``c.u_output_port.head_valid, \
+                   u_row.u_tile``c.u_output_port.link_ready, \
+                   u_row.u_tile``c.column_rx_flit, \
+                   u_row.u_tile``c.rowbus_rx, \
+                   u_row.u_tile``c.grant, \
+                   u_row.u_tile``c.head_route, \
+                   u_row.u_tile``c.allowed, \
+                   u_row.u_tile``c.offer_route, \
+                   u_row.u_tile``c.u_subswitch.credit_ok, \
+                   u_row.u_tile``c.u_input_port.queued, \
+                   u_row.u_tile``c.u_input_port.send, \
+                   u_row.u_tile``c.u_input_port.ready, \
+                   u_row.u_tile``c.u_input_port.column, \
+                   u_row.u_tile``c.u_input_port.room, \
+                   u_row.u_tile``c.u_input_port.below_limit, \
+                   u_row.u_tile``c.u_input_port.count);
+
+    `XBAR_PROBE_TILE(0)
+    `XBAR_PROBE_TILE(1)
+    `XBAR_PROBE_TILE(2)
+    `XBAR_PROBE_TILE(3)
+    `XBAR_PROBE_TILE(4)
+    `XBAR_PROBE_TILE(5)
+    `XBAR_PROBE_TILE(6)
+    `XBAR_PROBE_TILE(7)
+`undef XBAR_PROBE_TILE
   end
 
   // partners of the 64 links
@@ -365,6 +413,181 @@ module xbar_switch_tb;
     return 1;
   endfunction
 
+  // one cycle of tile (r, c)
+  function automatic void probe_tile(int r, int c,
+                                     logic [7:0] out_grant,
+                                     logic [7:0][1:0] out_head_valid,
+                                     logic [1:0] link_ready,
+                                     logic [7:0][FLIT_W-1:0] column_flit,
+                                     logic [8*BUS_RX_W-1:0] rowbus,
+                                     logic [7:0] row_grant,
+                                     logic [7:0][1:0][7:0] head_route,
+                                     logic [7:0][1:0] row_allowed,
+                                     logic [7:0][7:0] offer_route,
+                                     logic [7:0][1:0] column_credit_ok,
+                                     logic [1:0] queued,
+                                     logic [1:0] send,
+                                     logic [1:0] ready,
+                                     logic [1:0][7:0] queue_column,
+                                     logic [7:0] room,
+                                     logic [7:0][1:0] below_limit,
+                                     logic [1:0][4:0] count);
+    int port = 8 * r + c;
+
+    // buffer fills, kept from reset on
+    for (int d = 0; d < 8; d++)
+      column_held[port][d] += int'(column_flit[d][BIT_VALID]) - int'(out_grant[d]);
+    for (int i = 0; i < 8; i++)
+      row_held[8 * r + i][c] += int'(rowbus[BUS_RX_W * i + BUS_RX_W - 1]) - int'(row_grant[i]);
+    if (!probing)
+      return;
+
+    // output link
+    if (|out_grant)
+      stats[port][OUT_SENT]++;
+    else if (out_head_valid == '0)
+      stats[port][OUT_STARVED]++;
+    else begin
+      bit credit_short = 0;
+
+      for (int d = 0; d < 8; d++)
+        for (int v = 0; v < 2; v++)
+          if (out_head_valid[d][v] && !link_ready[v])
+            credit_short = 1;
+      stats[port][credit_short ? OUT_CREDIT : OUT_OWNER]++;
+    end
+    for (int d = 0; d < 8; d++)
+      stats[port][COLUMN_HELD] += column_held[port][d];
+    stats[port][OWN_COLUMN_HELD] += column_held[port][0];
+
+    // row buffers of this tile, by input port
+    for (int i = 0; i < 8; i++) begin
+      int input_port = 8 * r + i;
+
+      stats[input_port][ROW_HELD] += row_held[input_port][c];
+      if (offer_route[i] != '0 && !row_grant[i])
+        stats[input_port][ROW_LOST]++;
+      for (int v = 0; v < 2; v++) begin
+        if (head_route[i][v] == '0) begin
+          stats[input_port][ROW_EMPTY]++;
+        end else if (row_allowed[i][v]) begin
+          stats[input_port][ROW_ALLOWED]++;
+        end else begin
+          int d = $clog2(head_route[i][v]);
+
+          if (!column_credit_ok[d][v]) begin
+            stats[input_port][ROW_CREDIT]++;
+            stats[8 * ((r + d) % 8) + c][BLOCKED_ON]++;
+          end else begin
+            stats[input_port][ROW_OWNER]++;
+          end
+        end
+      end
+    end
+    for (int d = 0; d < 8; d++)
+      for (int v = 0; v < 2; v++)
+        if (!column_credit_ok[d][v])
+          stats[port][COLUMN_NO_CREDIT]++;
+
+    // input queues
+    stats[port][QUEUE_HELD] += count[0] + count[1];
+    stats[port][BACKLOG] += sender[port].backlog();
+    for (int v = 0; v < 2; v++) begin
+      int target = $clog2(queue_column[v]);
+
+      if (!queued[v])
+        stats[port][QUEUE_EMPTY]++;
+      else if (send[v])
+        stats[port][QUEUE_SEND]++;
+      else if (ready[v])
+        stats[port][QUEUE_OTHER_VC]++;
+      else if (!room[target])
+        stats[port][QUEUE_ROOM]++;
+      else if (!below_limit[target][v])
+        stats[port][QUEUE_LIMIT]++;
+      else
+        stats[port][QUEUE_RESERVED]++;
+    end
+  endfunction
+
+  function automatic real per_cycle(longint total);
+    return real'(total) / real'(WINDOW);
+  endfunction
+
+  function automatic real share(stat_e first, stat_e last, stat_e stat);
+    longint part = 0;
+    longint whole = 0;
+
+    for (int p = 0; p < 64; p++) begin
+      for (int s = first; s <= last; s++)
+        whole += stats[p][s];
+      part += stats[p][stat];
+    end
+    return whole == 0 ? 0.0 : real'(part) / real'(whole);
+  endfunction
+
+  function automatic real mean_per_port(stat_e stat);
+    longint total = 0;
+
+    for (int p = 0; p < 64; p++)
+      total += stats[p][stat];
+    return real'(total) / real'(WINDOW) / 64.0;
+  endfunction
+
+  function automatic void report_probes();
+    int order [$];
+    real mean_rate = 0.0;
+    real mean_accepted = 0.0;
+    real covariance = 0.0;
+    real rate_squares = 0.0;
+    real accepted_squares = 0.0;
+
+    $display("PROBE flits held per port: sender %.2f, input queues %.2f, row buffers %.2f, column buffers %.2f (own row %.2f)",
+             mean_per_port(BACKLOG), mean_per_port(QUEUE_HELD), mean_per_port(ROW_HELD),
+             mean_per_port(COLUMN_HELD), mean_per_port(OWN_COLUMN_HELD));
+    $display("PROBE output link cycles: sent %.3f, starved %.3f, owner wait %.3f, link credit wait %.3f",
+             share(OUT_SENT, OUT_CREDIT, OUT_SENT), share(OUT_SENT, OUT_CREDIT, OUT_STARVED),
+             share(OUT_SENT, OUT_CREDIT, OUT_OWNER), share(OUT_SENT, OUT_CREDIT, OUT_CREDIT));
+    $display("PROBE row buffer VC heads: empty %.3f, allowed %.3f, column credit wait %.3f, ownership wait %.3f; offers not granted %.3f a cycle per buffer",
+             share(ROW_EMPTY, ROW_CREDIT, ROW_EMPTY), share(ROW_EMPTY, ROW_CREDIT, ROW_ALLOWED),
+             share(ROW_EMPTY, ROW_CREDIT, ROW_CREDIT), share(ROW_EMPTY, ROW_CREDIT, ROW_OWNER),
+             mean_per_port(ROW_LOST) / 8.0);
+    $display("PROBE column output VCs without column credit: %.3f",
+             mean_per_port(COLUMN_NO_CREDIT) / 16.0);
+    $display("PROBE input queue VC heads: empty %.3f, sent %.3f, lost to other VC %.3f, row buffer full %.3f, VC limit %.3f, reservation %.3f",
+             share(QUEUE_SEND, QUEUE_OTHER_VC, QUEUE_EMPTY), share(QUEUE_SEND, QUEUE_OTHER_VC, QUEUE_SEND),
+             share(QUEUE_SEND, QUEUE_OTHER_VC, QUEUE_OTHER_VC), share(QUEUE_SEND, QUEUE_OTHER_VC, QUEUE_ROOM),
+             share(QUEUE_SEND, QUEUE_OTHER_VC, QUEUE_LIMIT), share(QUEUE_SEND, QUEUE_OTHER_VC, QUEUE_RESERVED));
+
+    // outputs from the lowest rate up
+    for (int p = 0; p < 64; p++)
+      order.push_back(p);
+    order.sort() with (scoreboard.rate(item));
+    for (int p = 0; p < 64; p++) begin
+      mean_rate += scoreboard.rate(p) / 64.0;
+      mean_accepted += per_cycle(stats[p][ACCEPTED]) / 64.0;
+    end
+    for (int p = 0; p < 64; p++) begin
+      real rate = scoreboard.rate(p) - mean_rate;
+      real accepted = per_cycle(stats[p][ACCEPTED]) - mean_accepted;
+
+      covariance += rate * accepted;
+      rate_squares += rate * rate;
+      accepted_squares += accepted * accepted;
+    end
+    $display("PROBE rate against flits accepted for each output: correlation %.3f, accepted sd %.4f, rate sd %.4f",
+             covariance / $sqrt(rate_squares * accepted_squares), $sqrt(accepted_squares / 64.0), $sqrt(rate_squares / 64.0));
+    $display("PROBE output  row link  rate   accepted  starved  owner  credit  column_held  heads_blocked_on_it");
+    foreach (order[k]) begin
+      int p = order[k];
+
+      $display("PROBE output  %3d %4d  %.3f  %.3f     %.3f    %.3f  %.3f   %6.2f       %6.2f",
+               p / 8, p % 8, scoreboard.rate(p), per_cycle(stats[p][ACCEPTED]),
+               per_cycle(stats[p][OUT_STARVED]), per_cycle(stats[p][OUT_OWNER]), per_cycle(stats[p][OUT_CREDIT]),
+               per_cycle(stats[p][COLUMN_HELD]), per_cycle(stats[p][BLOCKED_ON]));
+    end
+  endfunction
+
   // Outputs are taken from edge u + 2 on; partners send nothing sampled before it
   always @(negedge clk) begin
     if (running) begin
@@ -392,8 +615,13 @@ module xbar_switch_tb;
         end
         if (now + 1 >= release_edge + RESET_LATENCY) begin
           flit = sender[p].step(now);
-          if (flit[FLIT_W-1])
+          if (flit[FLIT_W-1]) begin
             scoreboard.sent(p, flit, now + 1);
+            if (flit_head(flit))
+              packet_destination[p][flit_vc(flit)] = flit_destination(flit);
+            if (probing)
+              stats[packet_destination[p][flit_vc(flit)]][ACCEPTED]++;
+          end
           link_rx_flit[p] = flit;
           link_tx_credit[p] = receiver[p].credits(now);
         end
@@ -429,7 +657,10 @@ module xbar_switch_tb;
 
     repeat (WARMUP) @(negedge clk);
     scoreboard.start_window(edge_index + 2, WINDOW);
-    repeat (WINDOW + 2) @(negedge clk);
+    repeat (2) @(negedge clk);
+    probing = 1;
+    repeat (WINDOW) @(negedge clk);
+    probing = 0;
     for (int p = 0; p < 64; p++) begin
       total += scoreboard.rate(p);
       if (scoreboard.rate(p) < lowest) begin
@@ -439,6 +670,7 @@ module xbar_switch_tb;
     end
     $display("mean output link rate %.4f, lowest %.4f on row %0d link %0d", total / 64.0, lowest, busiest / 8, busiest % 8);
     $display("FIGURE switch_output_link_rate_min %.4f", lowest);
+    report_probes();
 
     for (int p = 0; p < 64; p++)
       sender[p].stop();
