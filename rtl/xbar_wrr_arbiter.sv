@@ -96,8 +96,9 @@ module xbar_wrr_arbiter
 
 `ifndef SYNTHESIS
   // Checks start one edge after a reset has acted, as every register is
-  // unknown before it.
-  logic reset_seen;
+  // unknown before it. The flag starts at 0, so that a simulation that fills
+  // registers with random values or ones does not start the checks early.
+  logic reset_seen = 1'b0;
   logic checks_on;
   logic checks_off;
 
