@@ -1,6 +1,5 @@
-# laypnr: the row top's reset register may be copied near its far loads
+# laypnr: the row top's reset register may be copied near its far loads, late long wires
+# get room, and timing stays plain as in placement
+set_signoff_aim -off
 set_opt_config -copy_registers reset
 set_opt_config -wide_late_nets 1
-# No buffering against crosstalk, which no limit asks for: after global routing it took
-# 105,000 buffers among the tiles.
-set_signoff_parts -noise_cures 0 -block_copies 0

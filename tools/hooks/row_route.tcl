@@ -1,5 +1,3 @@
-# laypnr: late long wires keep their room
+# laypnr: late long wires keep their room, and timing stays plain as in placement
+set_signoff_aim -off
 set_opt_config -wide_late_nets 1
-# No buffering against crosstalk, which no limit asks for: after global routing it took
-# 105,000 buffers among the tiles.
-set_signoff_parts -noise_cures 0 -block_copies 0
