@@ -255,3 +255,11 @@ sources.VSS = [
   ["M9", 826.500, 67.500],
   ["M9", 826.500, 157.500],
 ]
+
+# scan chain ends
+[[crossing]]
+scheme = "other"
+from = ["u_apb.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "a chain that ends on an APB register drives its scan_out port, which the tester reads only in shift, when every register of the row top shifts on scan_clk0"

@@ -9,8 +9,7 @@ stage_hook row_cts
 # clk reaches the ten clock muxes from the middle of the south edge, each scan clock its
 # group from the west edge, and pclk the APB front end. The tiles' views carry their own
 # insertion delay, against which the tree balances the row top's registers.
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew \
-  -distance_between_buffers $clock_buffer_distance
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 read_timing 1
 estimate_parasitics -placement

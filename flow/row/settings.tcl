@@ -58,7 +58,3 @@ set wire_capacitance 0.24
 # placement
 set place_density 0.60
 
-# clock tree
-# The row's trunks run 400 um from the middle of the south edge to each end, on the
-# upper layers, with a repeater every 80 um rather than every few rows.
-set clock_buffer_distance 80
