@@ -43,8 +43,11 @@ yet.
      - ``scan_en`` is registered once on ``scan_clk3`` by a non-scan flop
        qualified by ``test_mode``, every group sees a change at its next
        edge, and the port is timed against ``scan_clk3``.
-     - Capture-mode timing at SS and FF, flat timing run, scan
-       load-capture-unload simulation (all planned)
+     - Capture-mode timing at SS and FF: the tile passes in the whole
+       sign-off run, where its ``scan_en`` input is budgeted 600 ps of the
+       stagger; the row's run is recorded in runs/ (First full pass). Scan
+       load-capture-unload simulation on the routed netlists passes at both
+       levels (``make scan_sim``). Flat timing run: open.
    * - R3, reset stated at the pin
      - ``rst_n`` reaches the tiles through registers, so a tile can still send
        a flit and a credit after the pin goes low. A flit sent in the first
@@ -87,15 +90,18 @@ yet.
      - serious
      - Budgets count from the mean clock arrival at the port registers. The
        links stay unretimed.
-     - Sign-off ``sdc``, ``clocks`` and ``slack`` in func at SS and FF (open
-       while the row top closes, see runs/), flat timing run (planned)
+     - Sign-off ``sdc``, ``clocks`` and ``slack`` in func at SS and FF: the
+       tile passes with budgets from the tree's mean arrival; the row top
+       misses on its cross-row wires (runs/, First full pass). Flat timing
+       run: open.
    * - R7, an 84 um tile is too small
      - 84 x 84 um at 52% gives 3,669 um2, which leaves 0.074 um2 a cell
        after the scan flops, less than the muxes that the tile is made of.
      - serious
      - The floorplan sizes the tile from its synthesized cell area at 52%,
        now 92.3 um square. The row length follows.
-     - ``make targets`` (utilization 0.519 after the scan swap)
+     - ``make check_utilization`` (52.4% after the scan swap, 59.5%
+       routed), and the tile's whole sign-off run, which passes
    * - R8, a VC limit of 0
      - With VC1's limit at 0, a VC1 head waits forever, counts as active,
        and holds VC0 to 5/6 through that row buffer. A VC1 packet in
@@ -124,7 +130,9 @@ yet.
      - An eight-row RTL switch run measures ``output_link_rate_min`` over
        all 64 links.
      - Eight-row switch run, ``make switch-sim`` (lowest link 0.837, mean
-       0.908 over 3,000 cycles, below 0.9, open)
+       0.908 over 3,000 cycles, below 0.9, open). Its probes put the loss on
+       head-of-line blocking at the input VC queues, not on credits or
+       arbitration.
    * - C3, capture one scan cycle late
      - The registered ``scan_en`` delays capture by one scan cycle, which
        neither the chain description nor the shift-only scan simulation
@@ -135,4 +143,6 @@ yet.
        ``scan_en`` changes one scan cycle early and give the capture order
        0, 1, 2, 3. A load, capture and unload simulation runs on the final
        netlist.
-     - Scan load-capture-unload simulation on the final netlist (planned)
+     - Scan load-capture-unload simulation on the routed netlists of both
+       levels (``make scan_sim``, passes; it fails when ``scan_en`` drops one
+       cycle late)

@@ -2,8 +2,9 @@ Runs
 ====
 
 One line a run that decided something, newest last. Slack is setup slack at
-SS in func with ideal clocks unless a line says otherwise. Hold, overflow and
-DRC wait for the clock trees and routing, which no run has reached yet.
+SS in func, with ideal clocks up to placement and the propagated tree after
+it, as the flow reads it, unless a line says otherwise. Hold is the worst
+hold slack over the slow and fast corners, DRC the router's markers left.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,26 @@ DRC wait for the clock trees and routing, which no run has reached yet.
      - 
      - 7,773
      - Row top placed timing, second round
+   * - 12:42 tile, first full pass
+     - tile
+     - routed, GDS
+     - +5.6 (sign-off +15.2)
+     - 0
+     - +1.1 (sign-off +10.3)
+     - none
+     - 0
+     - 4,808
+     - First full pass
+   * - 13:36 row, sign-off aim from placement
+     - row top
+     - routed, GDS
+     - -764.7 (sign-off -360.8)
+     - -763,017
+     - -171.5 (sign-off -260.9)
+     - 2 edges
+     - 0
+     - 7,921
+     - First full pass
 
 Records
 -------
@@ -116,3 +137,4 @@ Records
 * Tile trial placements and the choice of COL_DEPTH
 * Row top first placements
 * Row top placed timing, second round
+* First full pass (clock trees, routing, GDS and sign-off)
