@@ -96,10 +96,10 @@ module xbar_wrr_arbiter
 
 `ifndef SYNTHESIS
   // Checks start one edge after a reset has acted, as every register is
-  // unknown before it. The flag starts at 0, so that a simulation that fills
+  // unknown before it. The flags start at 0, so that a simulation that fills
   // registers with random values or ones does not start the checks early.
   logic reset_seen = 1'b0;
-  logic checks_on;
+  logic checks_on = 1'b0;
   logic checks_off;
 
   always_ff @(posedge clk) begin
