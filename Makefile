@@ -275,7 +275,7 @@ ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 
 # The routed tile's own checks, its scan simulation, the reset simulation and their failing inputs
 ci_checks: $(TILE_DIR)/routed.odb
-	$(MAKE) check_skew_tile_func check_skew_tile_shift check_utilization scan_sim_tile scan_rules_bad reset_sim reset_sim_bad
+	$(MAKE) check_skew_tile_func check_skew_tile_shift check_utilization scan_sim_tile scan_rules_bad reset_sim reset_sim_bad strap_sim_bad
 
 # Release: both levels from RTL to GDS, the whole sign-off of each, one at a time, then the
 # project's own checks on the routed databases. Each sign-off run empties its folder.

@@ -2087,4 +2087,22 @@ module xbar_row
     .cfg_out_weight    (cfg_out_weight)
   );
 
+`ifndef SYNTHESIS
+  // The strap row_id is static: it is stable before rst_n rises and never changes
+  // while the row is out of reset. The constraints rely on it, giving its paths two
+  // clk periods and no hold check, so a simulation that breaks it stops here.
+  logic [2:0] row_id_at_reset;
+  logic       strap_watched = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_id_at_reset <= row_id;
+      strap_watched <= 1'b1;
+    end else if (strap_watched) begin
+      strap_static: assert (row_id === row_id_at_reset)
+        else $error("row_id changed from %0d to %0d while the row is out of reset", row_id_at_reset, row_id);
+    end
+  end
+`endif
+
 endmodule

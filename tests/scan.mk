@@ -10,9 +10,9 @@ SCAN_ROW := xbar_row
 SCAN_ROW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 .PHONY: scan_checks scan_chains scan_rules scan_rules_bad scan_sim scan_sim_tile scan_sim_row scan_sim_bad
-.PHONY: reset_sim reset_sim_bad
+.PHONY: reset_sim reset_sim_bad strap_sim_bad
 
-scan_checks: scan_rules scan_rules_bad scan_sim scan_sim_bad reset_sim reset_sim_bad
+scan_checks: scan_rules scan_rules_bad scan_sim scan_sim_bad reset_sim reset_sim_bad strap_sim_bad
 
 # chains of a saved stage, traced in its database, and its netlist
 $(SCAN_DIR)/%/trace.csv: build/%.odb scripts/chain_report.tcl
@@ -133,3 +133,8 @@ reset_sim_bad: $(foreach case,$(RESET_CASES),$(RESET_DIR)/$(case)/files.f)
 	  ! $(call SIM_RTL,$(RESET_DIR)/$$case/files.f,reset_tb) > $(RESET_DIR)/$$case/sim.log 2>&1 || exit 1; \
 	  grep -q "^FAULT" $(RESET_DIR)/$$case/sim.log || exit 1; \
 	done
+
+# The row's strap assertion must stop the reset bench once row_id changes out of reset.
+strap_sim_bad: $(RESET_DIR)/files.f
+	! $(call SIM_RTL,$<,reset_tb,+strap_change) > $(RESET_DIR)/strap_change.log 2>&1
+	grep -q "row_id changed from 5 to 2 while the row is out of reset" $(RESET_DIR)/strap_change.log

@@ -28,6 +28,7 @@ module reset_tb;
 
   // ports, all inputs known from the start and idle
   logic                 rst_n = 1'b0;
+  logic [2:0]           row_id = 3'd5;
   logic                 presetn = 1'b0;
   logic [11:0]          apb_paddr = '0;
   logic                 apb_psel = 1'b0;
@@ -60,7 +61,7 @@ module reset_tb;
   xbar_row dut (
     .clk                (clk),
     .rst_n              (rst_n),
-    .row_id             (3'd5),
+    .row_id             (row_id),
     .pclk               (pclk),
     .presetn            (presetn),
     .apb_paddr          (apb_paddr),
@@ -424,6 +425,11 @@ module reset_tb;
     wait (clk_edge >= RESET_CYCLES);
     @(negedge clk);
     rst_n = 1'b1;
+    // +strap_change breaks the static strap, which the row's strap_static assertion must catch.
+    if ($test$plusargs("strap_change")) begin
+      repeat (8) @(negedge clk);
+      row_id = 3'd2;
+    end
     wait (first_high_edge >= 0 && clk_edge >= first_high_edge + RESET_LATENCY + WATCH_CYCLES);
 
     // A read of the identifier, set up more than four pclk cycles after edge u + k
