@@ -37,6 +37,8 @@ set_output_delay {*}$outside_clk -min 0 [get_ports {link_tx*_flit* link_rx*_cred
 # reset and strap, from the chip's balanced clock like the links
 set_input_delay {*}$outside_clk -max 355 [get_ports {rst_n row_id*}]
 set_input_delay {*}$outside_clk -min 0 [get_ports {rst_n row_id*}]
+# The static strap keeps a bound of two clk periods (strap_static assertion).
+set_max_delay -ignore_clock_latency 1777.6 -from [get_ports row_id*]
 
 # Scan data does not move in this mode, but the flops and tiles check SI against clk
 # whatever scan_en holds, so the scan ports get the budget of the tiles' configuration.
@@ -49,6 +51,10 @@ set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
 set_multicycle_path -setup 2 -from [get_ports scan_in*]
 # Hold stays on the launch edge.
 set_multicycle_path -hold 1 -from [get_ports scan_in*]
+# scan_in feeds the APB registers' scan inputs too, but pclk and clk are asynchronous and
+# scan data is held in this mode, so these paths are not timed (a crossing, not a path
+# inside one clock).
+set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
 # The same two periods to scan_out.
 set_multicycle_path -setup 2 -to [get_ports scan_out*]
 # Hold stays on the launch edge.

@@ -15,3 +15,16 @@ set_clock_groups -physically_exclusive -group {clk pclk} -group {scan_clk0 scan_
 set outside_scan_clk3 [at_mean_arrival scan_clk3]
 set_input_delay {*}$outside_scan_clk3 -max 2000 [get_ports scan_en]
 set_input_delay {*}$outside_scan_clk3 -min 0 [get_ports scan_en]
+
+# scan ports on their groups' scan clocks, as in shift and capture, beside their clk
+# budgets, so that repair sees the scan clocks' insertion at the chains' ends (hold at
+# the tiles' and the APB registers' scan inputs). Chains as in the shift mode.
+foreach {clock first last} {scan_clk0 0 49 scan_clk1 50 83 scan_clk2 84 117 scan_clk3 118 151} {
+  set outside [at_mean_arrival $clock]
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    set_input_delay {*}$outside -max 2000 -add_delay [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$outside -min 0 -add_delay [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$outside -max 2000 -add_delay [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$outside -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
+  }
+}

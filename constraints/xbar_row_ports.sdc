@@ -13,10 +13,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # row strap
-# row_id is tied for each row and stable before rst_n rises, so its paths keep a
-# bound of two clk periods in place of a budget.
-set_max_delay -ignore_clock_latency 1777.6 -from [get_ports row_id*]
-# Hold does not apply to the static strap.
+# row_id is tied for each row, stable before rst_n rises and never changes out of reset
+# (the row's strap_static assertion), so hold does not apply to it. Each mode bounds
+# its paths in place of a budget.
 set_false_path -hold -from [get_ports row_id*]
 
 source /opt/signoff/sdc.tcl

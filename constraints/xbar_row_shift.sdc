@@ -44,6 +44,9 @@ set_output_delay {*}$outside -max 490 [get_ports {chan_tx*_flit* chan_rx*_credit
 set_output_delay {*}$outside -min 0 [get_ports {chan_tx*_flit* chan_rx*_credit*}]
 set_input_delay {*}$outside -max 355 [get_ports {link_rx*_flit* link_tx*_credit* rst_n row_id*}]
 set_input_delay {*}$outside -min 0 [get_ports {link_rx*_flit* link_tx*_credit* rst_n row_id*}]
+# The static strap (strap_static assertion) reaches every group within one scan period,
+# counted from its port, where the scan clocks' insertion of over 1 ns would eat a budget.
+set_max_delay -ignore_clock_latency 5000 -from [get_ports row_id*]
 set_output_delay {*}$outside -max 355 [get_ports {link_tx*_flit* link_rx*_credit*}]
 set_output_delay {*}$outside -min 0 [get_ports {link_tx*_flit* link_rx*_credit*}]
 set_input_delay {*}$outside -max 2000 [get_ports {apb_p* presetn} -filter "direction == input"]

@@ -108,3 +108,21 @@ proc write_worst_paths {file} {
   }
   close $report
 }
+
+# Sign-off wants a buffer between each port and the logic. Repair removes a buffer that has a
+# port on one side only, so the buffers at the ports are kept from repair once they stand.
+proc keep_port_buffers {} {
+  set kept 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        incr kept
+      }
+    }
+  }
+  puts "port buffers kept from repair: $kept more"
+}
