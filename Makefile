@@ -229,6 +229,11 @@ row_pictures: $(ROW_DIR)/routed.odb
 	DEF=$(ROW_DIR)/placed.def IMAGE=build/rowflow/placed $(ROW_PICTURE) > build/rowflow/picture_placed.log 2>&1
 	WIRES=1 DEF=$(ROW_DIR)/routed.def IMAGE=build/rowflow/routed $(ROW_PICTURE) > build/rowflow/picture_routed.log 2>&1
 
+# the feed points under the bumps, as the grid stage found them, into the row's sign-off configuration
+.PHONY: row_power_sources
+row_power_sources: $(ROW_DIR)/pdn.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(ROW_DIR)/bumps.toml signoff/$(ROW).toml
+
 row_pin_order: $(ROW_DIR)/placed.odb
 	python3 scripts/check_pin_order.py $(ROW_DIR)/placed.def tests/fixtures/spine_pin_order.csv
 

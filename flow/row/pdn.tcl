@@ -60,7 +60,8 @@ check_power_grid -net VSS
 
 source scripts/check_pin_straps.tcl
 
-# Feed points: each bump's centre line on each M9 strap of its net under its pad, for sign-off.
+# Feed points for sign-off: each M9 strap of a bump's net under its pad, at points spread
+# along the pad's length, since the pad lands on the strap over its whole 16 um.
 set pad_half [expr {$bump_pad / 2.0}]
 set points {VDD {} VSS {}}
 foreach bump $bumps {
@@ -73,13 +74,15 @@ foreach bump $bumps {
       set left [expr {[$wire xMin] / double($dbu)}]
       set right [expr {[$wire xMax] / double($dbu)}]
       if {$right > $x - $pad_half && $left < $x + $pad_half && [$wire yMin] <= $y * $dbu && [$wire yMax] >= $y * $dbu} {
-        dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] $y]
+        foreach along $bump_pad_points {
+          dict lappend points $net [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2}] [expr {$y + $along}]]
+        }
       }
     }
   }
 }
 set file [open $results/bumps.toml w]
-puts $file "# [llength $bumps] bumps on a $bump_pitch um pitch, two feed points each"
+puts $file "# [llength $bumps] bumps on a $bump_pitch um pitch, [llength $bump_pad_points] feed points on each strap under a pad"
 foreach net {VDD VSS} {
   puts $file "sources.$net = \[\n  [join [dict get $points $net] ",\n  "],\n\]"
 }

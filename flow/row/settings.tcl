@@ -40,6 +40,8 @@ set m8_strap {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7}
 set bump_pitch 45.0
 set bump_offset 22.5
 set bump_pad 16.0
+# feed points along each strap under a pad, from the bump's centre, in um
+set bump_pad_points {-6.0 -3.0 0.0 3.0 6.0}
 set m9_width 1.6
 set m9_spacing 2.4
 set m6_m7_cut_pitch 0.078
