@@ -1,5 +1,11 @@
 # laypnr: repair on extracted wires, routing again after each round, then mend leftover markers
-repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin 5 -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+# A level's own hook may give setup repair's options in ::routed_repair_args.
+set routed_extract [list -ext_model_file $::platform_dir/rcx_patterns.rules]
+if {[info exists ::routed_repair_args]} {
+  repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin 5 -extract_args $routed_extract -repair_args $::routed_repair_args
+} else {
+  repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin 5 -extract_args $routed_extract
+}
 
 # Nets that the router's markers name, from the database's marker categories
 proc ::marker_nets {} {
