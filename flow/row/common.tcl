@@ -109,20 +109,21 @@ proc write_worst_paths {file} {
   close $report
 }
 
-# Sign-off wants a buffer between each port and the logic. Repair removes a buffer that has a
-# port on one side only, so the buffers at the ports are kept from repair once they stand.
-proc keep_port_buffers {} {
-  set kept 0
+# Sign-off wants a buffer between each port and the logic. Setup repair here takes out no
+# buffer (-skip_buffer_removal), since it would take out those with a port on one side;
+# this counts the ports whose net reaches anything but buffers, unread inputs left out.
+proc ports_without_buffer {} {
+  set missing {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        incr kept
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        lappend missing [$bterm getName]
+        break
       }
     }
   }
-  puts "port buffers kept from repair: $kept more"
+  puts "ports without a buffer: [llength $missing] [lrange $missing 0 19]"
+  return $missing
 }

@@ -17,13 +17,14 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
 estimate_parasitics -placement
 log_figures cts
+ports_without_buffer
 report_clock_skew > $results/cts_skew.txt
 report_clock_latency > $results/cts_latency.txt
 report_checks -path_delay max -group_path_count 5 > $results/cts_paths.txt

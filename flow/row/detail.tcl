@@ -39,7 +39,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 
 # repair on global routes
@@ -47,13 +47,14 @@ detailed_placement
 # averages, so setup is repaired again on their parasitics.
 global_route -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 detailed_placement
 check_placement
 
 # reports
 estimate_parasitics -placement
 log_figures placed
+ports_without_buffer
 report_design_area
 report_checks -path_delay max -group_path_count 20 -format end > $results/placed_endpoints.txt
 report_checks -path_delay max -group_path_count 5 > $results/placed_paths.txt

@@ -10,7 +10,6 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 foreach port {test_mode scan_en} {
   insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_buffer -net_name ${port}_buffered
 }
-keep_port_buffers
 
 global_placement -timing_driven -routability_driven -density $place_density
 

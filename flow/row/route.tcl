@@ -9,7 +9,7 @@ stage_hook row_route
 global_route -congestion_report_file $results/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup
+repair_timing -setup -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
@@ -28,6 +28,7 @@ check_placement
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 log_figures routed
+ports_without_buffer
 report_checks -path_delay max -group_path_count 20 -format end > $results/routed_endpoints.txt
 report_checks -path_delay max -group_path_count 5 > $results/routed_paths.txt
 report_checks -path_delay min -group_path_count 5 > $results/routed_hold_paths.txt

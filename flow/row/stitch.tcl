@@ -4,7 +4,6 @@ source [file join [file dirname [info script]] common.tcl]
 
 open_stage global
 source scripts/row_scan_stitch.tcl
-keep_port_buffers
 
 # the chain's port buffers are new cells
 global_connect
