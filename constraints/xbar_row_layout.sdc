@@ -28,3 +28,11 @@ foreach {clock first last} {scan_clk0 0 49 scan_clk1 50 83 scan_clk2 84 117 scan
     set_output_delay {*}$outside -min 0 -add_delay [get_ports "scan_out\[$chain\]"]
   }
 }
+
+# APB ports on scan_clk0 as in shift and capture, beside their pclk budgets: in test the APB
+# registers take scan_clk0 through pclk's clock mux, whose insertion the ports' hold must meet.
+set outside [at_mean_arrival scan_clk0]
+set_input_delay {*}$outside -max 2000 -add_delay [get_ports {apb_p* presetn} -filter "direction == input"]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports {apb_p* presetn} -filter "direction == input"]
+set_output_delay {*}$outside -max 2000 -add_delay [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$outside -min 0 -add_delay [get_ports {apb_prdata* apb_pready apb_pslverr}]
