@@ -142,7 +142,7 @@ TILE_VIEW_STAGE_VARS = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) STAGE=$(T
 TILE_CORNERS := SS TT FF
 TILE_VIEWS := $(ROW_VIEWS)/$(TILE).lef $(foreach corner,$(TILE_CORNERS),$(ROW_VIEWS)/$(TILE)_$(corner).lib)
 
-.PHONY: row tile_views row_synth row_floorplan row_scan row_pdn row_global row_stitch row_placed row_cts row_routed row_gds
+.PHONY: row tile_views row_synth row_floorplan row_scan row_pdn row_global row_stitch row_placed row_cts row_routed row_eco row_gds
 .PHONY: row_route_check row_pictures row_pin_order row_early row_design row_clean
 
 row: row_gds row_pin_order
@@ -157,6 +157,7 @@ row_stitch: $(ROW_DIR)/stitched.odb
 row_placed: $(ROW_DIR)/placed.odb
 row_cts: $(ROW_DIR)/cts.odb
 row_routed: $(ROW_DIR)/routed.odb
+row_eco: $(ROW_DIR)/final.odb
 row_gds: $(ROW_DIR)/final.gds
 
 $(ROW_VIEWS)/$(TILE).lef: $(TILE_VIEW_DB) flow/abstract.tcl $(FLOW_COMMON)
@@ -177,6 +178,7 @@ ROW_INPUTS_stitched = flow/row/stitch.tcl scripts/row_scan_stitch.tcl $(ROW_COMM
 ROW_INPUTS_placed = flow/row/detail.tcl tools/hooks/detail.tcl tools/hooks/row_detail.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/stitched.odb
 ROW_INPUTS_cts = flow/row/cts.tcl tools/hooks/cts.tcl tools/hooks/row_cts.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/placed.odb
 ROW_INPUTS_routed = flow/row/route.tcl tools/hooks/route.tcl tools/hooks/row_route.tcl tools/hooks/routed.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/cts.odb
+ROW_INPUTS_final = flow/row/eco.tcl tools/hooks/row_eco.tcl tools/hooks/eco.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/routed.odb
 
 $(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
@@ -213,21 +215,25 @@ $(ROW_DIR)/cts.odb: $(ROW_DIR)/stamps/cts.sum
 $(ROW_DIR)/routed.odb: $(ROW_DIR)/stamps/routed.sum
 	$(ROW_STAGE) flow/row/route.tcl > $(ROW_DIR)/route.log 2>&1
 
-# GDS: the routed row with the cells' layouts and the tile's GDS in each tile
-$(ROW_DIR)/final.gds: $(ROW_DIR)/routed.odb $(TILE_DIR)/final.gds scripts/gds_merge.py
+# ECO on the routed database: the last misses, repaired and routed again
+$(ROW_DIR)/final.odb: $(ROW_DIR)/stamps/final.sum
+	$(ROW_STAGE) flow/row/eco.tcl > $(ROW_DIR)/eco.log 2>&1
+
+# GDS: the final row with the cells' layouts and the tile's GDS in each tile
+$(ROW_DIR)/final.gds: $(ROW_DIR)/final.odb $(TILE_DIR)/final.gds scripts/gds_merge.py
 	$(GDS_MERGE) $(foreach lef,$(KIT_LEFS) $(ROW_VIEWS)/$(TILE).lef,--lef $(lef)) \
 	  $(foreach gds,$(KIT_GDS) $(TILE_DIR)/final.gds,--gds $(gds)) \
-	  --top $(ROW) $(ROW_DIR)/routed.def $@ > $(ROW_DIR)/gds.log 2>&1
+	  --top $(ROW) $(ROW_DIR)/final.def $@ > $(ROW_DIR)/gds.log 2>&1
 
 # checks and pictures
 row_route_check: $(ROW_DIR)/placed.odb tools/hooks/route_check.tcl
 	$(ROW_STAGE) flow/row/route_check.tcl > $(ROW_DIR)/route_check.log 2>&1
 
-row_pictures: $(ROW_DIR)/routed.odb
+row_pictures: $(ROW_DIR)/final.odb
 	@mkdir -p build/rowflow
 	DEF=$(ROW_DIR)/pdn.def IMAGE=build/rowflow/pdn $(ROW_PICTURE) > build/rowflow/picture_pdn.log 2>&1
 	DEF=$(ROW_DIR)/placed.def IMAGE=build/rowflow/placed $(ROW_PICTURE) > build/rowflow/picture_placed.log 2>&1
-	WIRES=1 DEF=$(ROW_DIR)/routed.def IMAGE=build/rowflow/routed $(ROW_PICTURE) > build/rowflow/picture_routed.log 2>&1
+	WIRES=1 DEF=$(ROW_DIR)/final.def IMAGE=build/rowflow/routed $(ROW_PICTURE) > build/rowflow/picture_routed.log 2>&1
 
 # the feed points under the bumps, as the grid stage found them, into the row's sign-off configuration
 .PHONY: row_power_sources

@@ -4,6 +4,8 @@
 
 CHECKS_DIR := build/checks
 CHECK_STAGE ?= routed
+# the row's last stage is the ECO on its routed database
+ROW_CHECK_STAGE ?= final
 CHECK_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(ROW_VIEWS)/$(TILE).lef
 TILE_CHECK = TOP=$(TILE) RESULTS=$(TILE_DIR) OUT=$(CHECKS_DIR)/$(TILE) $(LAYPNR_RUN)
 ROW_CHECK = TOP=$(ROW) RESULTS=$(ROW_DIR) VIEWS=$(ROW_VIEWS) OUT=$(CHECKS_DIR)/$(ROW) $(LAYPNR_RUN)
@@ -31,14 +33,14 @@ check_skew_tile_%:
 	$(call RUN_CHECK,skew_$(TILE)_$*,STAGE=$(CHECK_STAGE) MODE=$* SDC=constraints/$(TILE)_$*.sdc $(TILE_CHECK) scripts/check_skew.tcl)
 
 check_skew_row_%:
-	$(call RUN_CHECK,skew_$(ROW)_$*,STAGE=$(CHECK_STAGE) MODE=$* SDC=constraints/$(ROW)_$*.sdc $(ROW_CHECK) scripts/check_skew.tcl)
+	$(call RUN_CHECK,skew_$(ROW)_$*,STAGE=$(ROW_CHECK_STAGE) MODE=$* SDC=constraints/$(ROW)_$*.sdc $(ROW_CHECK) scripts/check_skew.tcl)
 
 # SLVT share and hold buffers, the tile counted once for each copy in the row
 check_slvt:
-	$(call RUN_CHECK,slvt,python3 -B scripts/check_slvt.py $(ROW_DIR)/$(CHECK_STAGE).def $(TILE_DIR)/$(CHECK_STAGE).def)
+	$(call RUN_CHECK,slvt,python3 -B scripts/check_slvt.py $(ROW_DIR)/$(ROW_CHECK_STAGE).def $(TILE_DIR)/$(CHECK_STAGE).def)
 
 check_hold_buffers:
-	$(call RUN_CHECK,hold_buffers,python3 -B scripts/check_hold_buffers.py $(ROW_DIR)/$(CHECK_STAGE).def $(TILE_DIR)/$(CHECK_STAGE).def $(CHECK_LEFS))
+	$(call RUN_CHECK,hold_buffers,python3 -B scripts/check_hold_buffers.py $(ROW_DIR)/$(ROW_CHECK_STAGE).def $(TILE_DIR)/$(CHECK_STAGE).def $(CHECK_LEFS))
 
 # tile utilization after the scan swap and at the checked stage
 check_utilization: check_utilization_scan check_utilization_end
@@ -51,14 +53,14 @@ check_utilization_end:
 
 # channels between the tiles
 check_channels:
-	$(call RUN_CHECK,channels,STAGE=$(CHECK_STAGE) SDC=$(ROW_SDC) $(ROW_CHECK) scripts/check_channels.tcl)
+	$(call RUN_CHECK,channels,STAGE=$(ROW_CHECK_STAGE) SDC=$(ROW_SDC) $(ROW_CHECK) scripts/check_channels.tcl)
 
 # Static IR drop in shift, the tile first since the row takes the tile's power. The row runs
 # whether or not the tile passes.
 check_ir_shift:
 	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/$(TILE)/shift_power.txt; status=0; \
 	  $(call CHECK_STEP,ir_shift_$(TILE),STAGE=$(CHECK_STAGE) SDC=constraints/$(TILE)_shift.sdc $(TILE_CHECK) scripts/check_ir_shift.tcl); \
-	  $(call CHECK_STEP,ir_shift_$(ROW),STAGE=$(CHECK_STAGE) SDC=constraints/$(ROW)_shift.sdc $(ROW_CHECK) scripts/check_ir_shift.tcl); \
+	  $(call CHECK_STEP,ir_shift_$(ROW),STAGE=$(ROW_CHECK_STAGE) SDC=constraints/$(ROW)_shift.sdc $(ROW_CHECK) scripts/check_ir_shift.tcl); \
 	  exit $$status
 
 # Flat timing, a session for each mode and corner. It reads the sign-off runs' netlists and
@@ -78,7 +80,7 @@ check_flat_inputs:
 	@mkdir -p $(CHECKS_DIR)/flat_inputs
 	STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/flat_inputs TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) $(LAYPNR_RUN) \
 	  tests/cases/checks_flat_inputs.tcl > $(CHECKS_DIR)/flat_inputs/$(TILE).log 2>&1
-	STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/flat_inputs TOP=$(ROW) RESULTS=$(ROW_DIR) VIEWS=$(ROW_VIEWS) SDC=$(ROW_SDC) $(LAYPNR_RUN) \
+	STAGE=$(ROW_CHECK_STAGE) OUT=$(CHECKS_DIR)/flat_inputs TOP=$(ROW) RESULTS=$(ROW_DIR) VIEWS=$(ROW_VIEWS) SDC=$(ROW_SDC) $(LAYPNR_RUN) \
 	  tests/cases/checks_flat_inputs.tcl > $(CHECKS_DIR)/flat_inputs/$(ROW).log 2>&1
 
 # Each check must fail on a bad input: the placed tile, which has no clock tree, and one with

@@ -4,6 +4,8 @@ include tools/sim.mk
 
 SCAN_DIR ?= build/scansim
 SCAN_STAGE ?= routed
+# the row's last stage is the ECO on its routed database
+SCAN_ROW_STAGE ?= final
 SCAN_CHAIN_LIMIT := 400
 SCAN_TILE := xbar_tile
 SCAN_ROW := xbar_row
@@ -46,9 +48,9 @@ scan_rules_bad:
 	grep -q "FAULT chain 1 crosses from group 0 to 1 .* without a lockup latch" $(SCAN_DIR)/rules_bad.log
 	grep -q "FAULT register .* has no reason" $(SCAN_DIR)/rules_bad.log
 
-# Scan simulation of the netlists of SCAN_STAGE, routed by default
+# Scan simulation of the netlists of SCAN_STAGE (routed) and SCAN_ROW_STAGE (final) by default
 SCAN_TILE_SIM := $(SCAN_DIR)/$(SCAN_TILE)/$(SCAN_STAGE)
-SCAN_ROW_SIM := $(SCAN_DIR)/$(SCAN_ROW)/$(SCAN_STAGE)
+SCAN_ROW_SIM := $(SCAN_DIR)/$(SCAN_ROW)/$(SCAN_ROW_STAGE)
 SCAN_CELLS := $(SCAN_DIR)/cells.v
 
 $(SCAN_CELLS): scripts/scan_sim.py

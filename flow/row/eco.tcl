@@ -1,0 +1,29 @@
+# ECO on the routed row top: the setup, hold and limit misses that sign-off still finds after
+# the route stage are repaired on extracted wires, the changed nets routed again, and the
+# fillers laid anew. The routed database stays as it is; this stage saves the final one.
+
+source [file join [file dirname [info script]] common.tcl]
+
+open_stage routed
+stage_hook row_eco
+
+# The repairs need the fillers' room.
+remove_fillers
+
+# repair rounds on extracted wires, each routed again, and mending of the router's markers
+stage_hook eco
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+log_figures eco
+ports_without_buffer
+report_checks -path_delay max -group_path_count 20 -format end > $results/eco_endpoints.txt
+report_checks -path_delay max -group_path_count 5 > $results/eco_paths.txt
+report_checks -path_delay min -group_path_count 5 > $results/eco_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/eco_electrical.txt
+report_clock_skew > $results/eco_skew.txt
+write_worst_paths $results/eco_worst.txt
+save_stage final
