@@ -34,7 +34,11 @@ set scan_chains 16
 set scan_sizes {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 set scan_enable_register u_scan_enable.scan_en_q
 
-# power grid: M1 and M2 rails and M5 and M6 straps as in the tile, then M7 to M9 over the whole row
+# power grid: M1 and M2 rails and M5 and M6 straps as in the tile, then M7 to M9 over the whole row.
+# The M5 straps keep the tile's width and pitch, 1.2 um further west, so that each channel between
+# tiles (7.9 um of rows) holds two pairs: with one pair, the rails ran 5.2 um to their east end,
+# where the third pass read 1.50% of drop (VDD) at the mouth of the channel between tiles 3 and 4.
+set m5_strap {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 4.5}
 set m7_strap {-width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7}
 set m8_strap {-width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7}
 set bump_pitch 45.0
