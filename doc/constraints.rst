@@ -1,0 +1,83 @@
+Stord-XBAR timing exceptions
+============================
+
+Every exception in the row's constraints, with its reason and what stands
+behind it. The tile's constraints have none beyond its clock and port
+budgets. Times are in ps, as in the SDC files.
+
+Functional mode (``xbar_row_func.sdc``, also read by the layout)
+----------------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Exception
+     - Clocks
+     - Reason and what stands behind it
+   * - ``set_max_delay -ignore_clock_latency 1777.6 -from row_id*``
+     - clk
+     - ``row_id`` is a static strap: stable before ``rst_n`` rises and
+       never changed while the row is out of reset (Integration notes, Row
+       strap). The assertion ``strap_static`` in ``xbar_row`` stops any
+       simulation that breaks this; ``make strap_sim_bad`` shows it firing
+       on a reset bench that changes the strap after reset.
+   * - ``set_false_path -hold -from row_id*`` (``xbar_row_ports.sdc``, all
+       modes)
+     - all
+     - The same static strap and the same assertion.
+   * - ``set_multicycle_path -setup 2 -from scan_in*`` and ``-hold 1``
+     - clk
+     - In this mode ``test_mode`` and ``scan_en`` are 0. Sign-off's
+       equivalence check proves the netlist, with both held at 0, equal to
+       the RTL, in which ``scan_in`` is unread: no register captures
+       ``scan_in`` in this mode, so its paths are false and two periods
+       are safe. The proof is the ``equiv`` check of each sign-off run.
+   * - ``set_false_path -from scan_in* -to pclk``
+     - clk to pclk
+     - A crossing into the asynchronous APB clock, of data that no
+       register captures in this mode (as above). Sign-off's third row
+       pass found that it matched no path in that build: its chains did
+       not start on an APB register. That run's ``exceptions`` check
+       failed on it; see ``signoff/pending``.
+   * - ``set_multicycle_path -setup 2 -to scan_out*`` and ``-hold 1``
+     - clk
+     - ``scan_out`` has no function outside test mode: the RTL drives it
+       low and the layout's chains drive it from their last flops. The
+       tester, which alone reads it, ignores it in this mode. This rests on
+       that rule of the environment, with no proof or assertion of the
+       project's own, and is listed as a weakness in ``signoff/pending``.
+   * - ``set_max_delay -ignore_clock_latency 888.8`` each way between clk
+       and pclk, ``set_false_path -hold`` each way
+     - clk, pclk
+     - The only paths between the clocks are the four-phase request and
+       acknowledge through ``xbar_sync`` and the data they qualify (the
+       ``crossings`` check, schemes synchroniser and qualified). One clk
+       period bounds the data so that it settles before the synchronized
+       level that qualifies it.
+
+Shift and capture modes
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Exception
+     - Clocks
+     - Reason and what stands behind it
+   * - ``set_max_delay -ignore_clock_latency 5000 -from row_id*``
+     - scan clocks
+     - The static strap, as in the functional mode, bounded by one scan
+       period from its port. The scan clocks' insertion of about 1.3 ns to
+       the reference pin would otherwise leave the strap 130 ps to reach
+       tile 0 (third row pass).
+
+Layout
+------
+
+The layout (``xbar_row_layout.sdc``) times the functional and test clocks in
+one session as physically exclusive groups. Beside the functional budgets it
+times each chain's ``scan_in`` and ``scan_out`` on its group's scan clock,
+and the APB ports on ``scan_clk0``, as the shift and capture modes do, so
+that hold repair sees the scan clocks' insertion at those ports.
