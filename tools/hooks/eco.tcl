@@ -1,8 +1,7 @@
 # laypnr: repair on extracted wires with a wider margin than the route stage's, since sign-off
-# read the last ends 3 to 60 ps short; each round is routed again, a gain of any size counts,
-# and setup repair takes out no buffer, so the ports keep theirs.
+# read the last ends 3 to 60 ps short; each round is routed again and a gain of any size counts.
 repair_routed_timing -rounds 8 -setup_margin 15 -hold_margin 10 -all_gains \
-  -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] -repair_args {-skip_buffer_removal}
+  -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 
 # Nets that the router's markers name, from the database's marker categories
 proc ::eco_marker_nets {} {

@@ -4,5 +4,3 @@ set_opt_config -wide_late_nets 1
 # No buffering against crosstalk or for sharper edges among the tiles, which no limit asks
 # for: after global routing it took 105,000 to 117,000 buffers and overflowed the west end.
 set_signoff_parts -noise_cures 0 -block_copies 0
-# Setup repair on extracted wires takes out no buffer, which keeps the ports' buffers.
-set ::routed_repair_args {-skip_buffer_removal}
