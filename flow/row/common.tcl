@@ -109,9 +109,9 @@ proc write_worst_paths {file} {
   close $report
 }
 
-# Sign-off wants a buffer between each port and the logic. Setup repair here takes out no
-# buffer (-skip_buffer_removal), since it would take out those with a port on one side;
-# this counts the ports whose net reaches anything but buffers, unread inputs left out.
+# Sign-off wants a buffer between each port and the logic, and setup repair can take out a
+# buffer that has a port on one side. This lists the ports whose net reaches anything but
+# buffers, unread inputs left out.
 proc ports_without_buffer {} {
   set missing {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -126,4 +126,36 @@ proc ports_without_buffer {} {
   }
   puts "ports without a buffer: [llength $missing] [lrange $missing 0 19]"
   return $missing
+}
+
+# A port buffer again for each port that repair left without one: the port moves to a new net
+# behind a buffer at its pin, and the old net, whose wire went to the pin, is to be routed again.
+# Returns the nets that need routing.
+proc restore_port_buffers {ports} {
+  global port_buffer
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_buffer]
+  set touched {}
+  foreach port $ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    set name [regsub -all {[^A-Za-z0-9_]} $port _]
+    set inst [odb::dbInst_create $block $master ${name}_port_buffer]
+    set outer [odb::dbNet_create $block ${name}_port_net]
+    $outer setSigType SIGNAL
+    $bterm connect $outer
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$inst findITerm A] connect $outer
+      [$inst findITerm Y] connect $net
+    } else {
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $outer
+    }
+    set box [$bterm getBBox]
+    $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $inst setPlacementStatus PLACED
+    lappend touched $net $outer
+  }
+  puts "port buffers restored: [llength $ports]"
+  return $touched
 }

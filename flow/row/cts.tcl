@@ -17,7 +17,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -39,7 +39,7 @@ repair_design
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 detailed_placement
 
 # repair on global routes
@@ -47,7 +47,7 @@ detailed_placement
 # averages, so setup is repaired again on their parasitics.
 global_route -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 detailed_placement
 check_placement
 

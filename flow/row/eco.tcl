@@ -13,6 +13,23 @@ remove_fillers
 # repair rounds on extracted wires, each routed again, and mending of the router's markers
 stage_hook eco
 
+# Repair can take out a port's buffer: each such port gets one again at its pin, and the
+# nets whose pins changed are routed again.
+set missing [ports_without_buffer]
+if {[llength $missing]} {
+  global_route -start_incremental
+  set touched [restore_port_buffers $missing]
+  detailed_placement
+  global_connect
+  foreach net $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $results/eco_drc_ports.rpt
+}
+
 filler_placement $filler_cells
 global_connect
 check_placement

@@ -9,7 +9,7 @@ stage_hook row_route
 global_route -congestion_report_file $results/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -skip_buffer_removal
+repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
