@@ -135,3 +135,32 @@ thousands of delay cells there (8,788 in one pass of the clock-tree stage's
 repair) to cover the scan clocks' insertion of about 1.3 ns against a
 tester that may change ``scan_in`` at the clock edge. Detailed routing
 converged slowly (630 markers after 15 iterations, 45 minutes).
+Detailed routing of the fifth pass ended after 55 minutes with 166
+markers, most of them shorts and end-of-line rules on M2 and M4 at the west
+end (29 to 33 um, 154 to 157 um), where more nets than tracks meet over the
+register file. The flow then read setup -60.9 ps (TNS -1.3 ns), hold
++6.8 ps and 31 pins at or over a limit, and its first repair round's
+incremental route started again from 2,366 markers. The run was stopped at
+20:51 so that this record could land; it reached no ECO, GDS or sign-off.
+
+The project's own checks on the third pass
+------------------------------------------
+
+Run at 20:55 on the third pass's routed row and the rebuilt routed tile
+(``make ... ROW_CHECK_STAGE=routed``), flat timing on the sign-off runs'
+netlists and parasitics:
+
+- skew: func clk 115.3 ps over 5,993 registers and 8 tiles (limit 100),
+  earliest at the channel stages; shift 118.7, 32.4, 32.4 and 85.2 ps for
+  groups 0 to 3; pclk 1.5 ps;
+- SLVT: tile 17.56%, row top 29.23%, whole row 19.90% (limit 28%);
+- hold buffers: tile 3.95%, row top 15.81%, whole row 5.80% (limit 8%);
+- channels: 10.044 um each (limit 12 um);
+- IR drop in shift: tile 0.17%, row 0.63% at worst (VDD, group 0; limit
+  1.4%);
+- flat timing (287,216 instances, no loaded driver without parasitics):
+  func SS setup -76.8 ps, hold -3.2 ps; func FF setup +115.7 ps, hold
+  -32.0 ps; shift and capture SS setup +100.7 ps, hold -79.0 ps; FF setup
+  +406.0 ps, hold -47.2 ps. The func FF hold miss is at ``chan_tx`` outputs
+  against a reference pin inside tile 4, which flat timing picks as the
+  mean arrival; sign-off, with the tile's views, read -2.9 ps.

@@ -130,6 +130,56 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 7,921
      - First full pass
+   * - 16:05 row, plain timing in repair (second pass)
+     - row top
+     - routed, GDS
+     - -244.2 (sign-off run cut off)
+     - -665
+     - +5.7
+     - 
+     - 1 short
+     - 
+     - Row sign-off passes
+   * - 16:58 tile, rebuilt from RTL
+     - tile
+     - routed, GDS
+     - +5.6 (sign-off +15.2, PASS)
+     - 0
+     - +10.3 (sign-off)
+     - none
+     - 0
+     - 4,808
+     - Row sign-off passes
+   * - 17:29 row, scan ports on the scan clocks (third pass)
+     - row top
+     - routed, GDS
+     - -235.5 (sign-off -57.6)
+     - -1,921
+     - +5.8 (sign-off -73.9)
+     - 742 after repair, cleared
+     - 0
+     - 7,104
+     - Row sign-off passes
+   * - 19:51 row, no buffer removal (fourth pass)
+     - row top
+     - global route; detailed route stopped
+     - -176.6 at global route
+     - -21,128
+     - 
+     - 3,932
+     - about 2,000 at iteration 7
+     - 7,253
+     - Row sign-off passes
+   * - 20:51 row, buffer removal and port ECO (fifth pass)
+     - row top
+     - detailed route; repair rounds stopped
+     - -60.9 after detailed route
+     - -1,301
+     - +6.8
+     - 2,285
+     - 166 after detailed route
+     - 
+     - Row sign-off passes
 
 Records
 -------
@@ -138,3 +188,4 @@ Records
 * Row top first placements
 * Row top placed timing, second round
 * First full pass (clock trees, routing, GDS and sign-off)
+* Row sign-off passes (the rebuilt tile, the row's second to fifth passes)
