@@ -164,3 +164,6 @@ netlists and parasitics:
   +406.0 ps, hold -47.2 ps. The func FF hold miss is at ``chan_tx`` outputs
   against a reference pin inside tile 4, which flat timing picks as the
   mean arrival; sign-off, with the tile's views, read -2.9 ps.
+- scan shift simulation of the third pass's routed row with the routed
+  tile (21:12): 152 chains of up to 386 flops, 772 shift cycles, 58,579
+  flops captured, 0 mismatches, 0 unknown; SCAN PASS.
