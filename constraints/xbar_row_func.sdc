@@ -47,14 +47,11 @@ set_input_delay {*}$outside_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside_clk -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
 # The tester holds scan_in and ignores scan_out in this mode, and the chains of the far
-# tiles cross the row to the west edge, so the scan ports get two clk periods.
+# tiles cross the row to the west edge, so the scan ports get two clk periods. No chain
+# begins on an APB register (the row's scan stitch), so scan_in reaches no pclk register.
 set_multicycle_path -setup 2 -from [get_ports scan_in*]
 # Hold stays on the launch edge.
 set_multicycle_path -hold 1 -from [get_ports scan_in*]
-# scan_in feeds the APB registers' scan inputs too, but pclk and clk are asynchronous and
-# scan data is held in this mode, so these paths are not timed (a crossing, not a path
-# inside one clock).
-set_false_path -from [get_ports scan_in*] -to [get_clocks pclk]
 # The same two periods to scan_out.
 set_multicycle_path -setup 2 -to [get_ports scan_out*]
 # Hold stays on the launch edge.

@@ -28,18 +28,16 @@ Functional mode (``xbar_row_func.sdc``, also read by the layout)
      - The same static strap and the same assertion.
    * - ``set_multicycle_path -setup 2 -from scan_in*`` and ``-hold 1``
      - clk
-     - In this mode ``test_mode`` and ``scan_en`` are 0. Sign-off's
-       equivalence check proves the netlist, with both held at 0, equal to
-       the RTL, in which ``scan_in`` is unread: no register captures
-       ``scan_in`` in this mode, so its paths are false and two periods
-       are safe. The proof is the ``equiv`` check of each sign-off run.
-   * - ``set_false_path -from scan_in* -to pclk``
-     - clk to pclk
-     - A crossing into the asynchronous APB clock, of data that no
-       register captures in this mode (as above). Sign-off's third row
-       pass found that it matched no path in that build: its chains did
-       not start on an APB register. That run's ``exceptions`` check
-       failed on it; see ``signoff/pending``.
+     - In this mode ``test_mode`` and ``scan_en`` are 0. A row-top chain's
+       ``scan_in`` reaches only the scan input of its first flop, which the
+       flop ignores while ``scan_en`` is 0. A tile chain's ``scan_in`` is
+       registered by its chain head in the row top, whose output reaches
+       only the tile's ``scan_in`` pin; sign-off's equivalence check proves
+       the tile's netlist, with ``scan_en`` at 0, equal to the tile's RTL,
+       in which ``scan_in`` is unread, and the row's netlist equal to the
+       row's RTL. No value taken from ``scan_in`` reaches an output or any
+       register but the heads in this mode, so two periods are safe. The proof
+       is the ``equiv`` check of each sign-off run at both levels.
    * - ``set_multicycle_path -setup 2 -to scan_out*`` and ``-hold 1``
      - clk
      - ``scan_out`` has no function outside test mode: the RTL drives it

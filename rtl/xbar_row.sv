@@ -685,6 +685,23 @@ module xbar_row
     .scan_enable (scan_enable)
   );
 
+  // Chain heads: each tile chain's scan_in is registered on the tile's own clock before it
+  // enters the tile. A group whose registers all sit in tiles then has registers of the row
+  // top on its scan clock, so the scan ports' budgets count from the chains' own clock
+  // arrival, and the head, placed by its tile, meets the tile's first flop on one balanced
+  // branch. Each head adds one shift cycle to its chain.
+  logic [TILES-1:0][TILE_CHAINS-1:0]        scan_head;
+
+  for (genvar t = 0; t < TILES; t++) begin : g_scan_head
+    logic [TILE_CHAINS-1:0] head_q;
+
+    always_ff @(posedge clk_tile[t]) begin
+      head_q <= scan_in[TOP_CHAINS+t*TILE_CHAINS +: TILE_CHAINS];
+    end
+
+    assign scan_head[t] = head_q;
+  end
+
   // The row top's chains are stitched in the layout and tied low until then.
   assign scan_out[TOP_CHAINS-1:0] = '0;
 
@@ -823,7 +840,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[0]),
     .chan_rx_credit (tile_chan_rx_credit[0]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+0*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[0]),
     .scan_out       (scan_out[TOP_CHAINS+0*TILE_CHAINS +: TILE_CHAINS])
   );
 
@@ -848,7 +865,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[1]),
     .chan_rx_credit (tile_chan_rx_credit[1]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+1*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[1]),
     .scan_out       (scan_out[TOP_CHAINS+1*TILE_CHAINS +: TILE_CHAINS])
   );
 
@@ -873,7 +890,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[2]),
     .chan_rx_credit (tile_chan_rx_credit[2]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+2*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[2]),
     .scan_out       (scan_out[TOP_CHAINS+2*TILE_CHAINS +: TILE_CHAINS])
   );
 
@@ -898,7 +915,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[3]),
     .chan_rx_credit (tile_chan_rx_credit[3]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+3*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[3]),
     .scan_out       (scan_out[TOP_CHAINS+3*TILE_CHAINS +: TILE_CHAINS])
   );
 
@@ -923,7 +940,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[4]),
     .chan_rx_credit (tile_chan_rx_credit[4]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+4*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[4]),
     .scan_out       (scan_out[TOP_CHAINS+4*TILE_CHAINS +: TILE_CHAINS])
   );
 
@@ -948,7 +965,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[5]),
     .chan_rx_credit (tile_chan_rx_credit[5]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+5*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[5]),
     .scan_out       (scan_out[TOP_CHAINS+5*TILE_CHAINS +: TILE_CHAINS])
   );
 
@@ -973,7 +990,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[6]),
     .chan_rx_credit (tile_chan_rx_credit[6]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+6*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[6]),
     .scan_out       (scan_out[TOP_CHAINS+6*TILE_CHAINS +: TILE_CHAINS])
   );
 
@@ -998,7 +1015,7 @@ module xbar_row
     .chan_rx_flit   (tile_chan_rx_flit[7]),
     .chan_rx_credit (tile_chan_rx_credit[7]),
     .scan_en        (scan_enable),
-    .scan_in        (scan_in[TOP_CHAINS+7*TILE_CHAINS +: TILE_CHAINS]),
+    .scan_in        (scan_head[7]),
     .scan_out       (scan_out[TOP_CHAINS+7*TILE_CHAINS +: TILE_CHAINS])
   );
 

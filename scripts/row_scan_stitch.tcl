@@ -53,12 +53,36 @@ proc first_stage {inst} {
   string match "*.u_sync_*.stage1*" [$inst getName]
 }
 
-# scan flops by place
+# The APB registers take pclk in functional mode, asynchronous to clk, so no chain begins
+# on one: its scan input would be a path from a clk-timed port into pclk.
+set apb_clock [[[[$block findInst u_clock_mux_apb.u_and_or] findITerm Y] getNet] getName]
+proc apb_register {inst} {
+  global apb_clock
+  set net [[$inst findITerm CLK] getNet]
+  expr {$net ne "NULL" && [$net getName] eq $apb_clock}
+}
+
+# Each tile chain's head register in the row top is a scan flop too; it takes the chain's
+# scan_in on D and on SI alike and joins no chain of the row top.
+set heads 0
 set flops {}
 foreach inst [$block getInsts] {
-  if {[string match "${scan_twin}_*" [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[centre $inst]]
+  if {![string match "${scan_twin}_*" [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[string match "g_scan_head*" [$inst getName]]} {
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL"} {
+      error "chain head [$inst getName] has no scan_in on D"
+    }
+    [$inst findITerm SI] connect $data
+    incr heads
+    continue
+  }
+  lappend flops [list $inst {*}[centre $inst]]
+}
+if {$heads != 136} {
+  error "expected 136 chain heads, one a tile chain, found $heads"
 }
 set count [llength $flops]
 if {$count > $scan_chains * $scan_chain_limit} {
@@ -76,8 +100,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set upper [lsort -integer -increasing -index 1 [lrange $band $half end]]
   set lower [lsort -integer -decreasing -index 1 [lrange $band 0 [expr {$half - 1}]]]
   set order [lmap entry [concat $upper $lower] { lindex $entry 0 }]
-  while {[first_stage [lindex $order end]]} {
+  # turn the chain until it neither ends on a synchronizer's first stage nor begins on an
+  # APB register
+  set turns 0
+  while {[first_stage [lindex $order end]] || [apb_register [lindex $order 0]]} {
     set order [linsert [lrange $order 0 end-1] 0 [lindex $order end]]
+    if {[incr turns] > [llength $order]} {
+      error "chain $chain has no order that meets the end rules"
+    }
   }
 
   # scan_in through a port buffer to the first flop
@@ -104,4 +134,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
 }
 close $description
-puts "scan stitch: $count flops in $scan_chains chains of [expr {$count / $scan_chains}] to [expr {($count + $scan_chains - 1) / $scan_chains}]"
+puts "scan stitch: $heads chain heads; $count flops in $scan_chains chains of [expr {$count / $scan_chains}] to [expr {($count + $scan_chains - 1) / $scan_chains}]"
