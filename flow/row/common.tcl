@@ -128,9 +128,9 @@ proc ports_without_buffer {} {
   return $missing
 }
 
-# A port buffer again for each port that repair left without one: the port moves to a new net
-# behind a buffer at its pin, and the old net, whose wire went to the pin, is to be routed again.
-# Returns the nets that need routing.
+# A port buffer again for each port that repair left without one: the port keeps its net,
+# whose name the netlist gives the port, and the cells on it move to a new net behind a
+# buffer at the pin. Both nets are to be routed again. Returns the nets that need routing.
 proc restore_port_buffers {ports} {
   global port_buffer
   set block [ord::get_db_block]
@@ -141,20 +141,23 @@ proc restore_port_buffers {ports} {
     set net [$bterm getNet]
     set name [regsub -all {[^A-Za-z0-9_]} $port _]
     set inst [odb::dbInst_create $block $master ${name}_port_buffer]
-    set outer [odb::dbNet_create $block ${name}_port_net]
-    $outer setSigType SIGNAL
-    $bterm connect $outer
+    set inner [odb::dbNet_create $block ${name}_port_inner]
+    $inner setSigType SIGNAL
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     if {[$bterm getIoType] eq "INPUT"} {
-      [$inst findITerm A] connect $outer
-      [$inst findITerm Y] connect $net
-    } else {
       [$inst findITerm A] connect $net
-      [$inst findITerm Y] connect $outer
+      [$inst findITerm Y] connect $inner
+    } else {
+      [$inst findITerm A] connect $inner
+      [$inst findITerm Y] connect $net
     }
     set box [$bterm getBBox]
     $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
     $inst setPlacementStatus PLACED
-    lappend touched $net $outer
+    lappend touched $net $inner
   }
   puts "port buffers restored: [llength $ports]"
   return $touched
