@@ -37,7 +37,12 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
 } elseif {$routed} {
+  # Extraction reaches the timer only through a SPEF.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file mkdir $::env(OUT)
+  set extracted [file join $::env(OUT) ${top}_$::env(STAGE)_extracted.spef]
+  write_spef $extracted
+  read_spef $extracted
   set parasitics "extraction"
 } else {
   estimate_parasitics -placement
