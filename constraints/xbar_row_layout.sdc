@@ -36,3 +36,19 @@ set_input_delay {*}$outside -max 2000 -add_delay [get_ports {apb_p* presetn} -fi
 set_input_delay {*}$outside -min 0 -add_delay [get_ports {apb_p* presetn} -filter "direction == input"]
 set_output_delay {*}$outside -max 2000 -add_delay [get_ports {apb_prdata* apb_pready apb_pslverr}]
 set_output_delay {*}$outside -min 0 -add_delay [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# Functional ports on scan_clk0 as in shift and capture, beside their clk budgets, so that hold
+# repair sees the scan clock's longer insertion before the core mux: sign-off's shift mode
+# read the channel inputs' hold 20 ps tighter than func's (sixth pass).
+set outside [at_mean_arrival scan_clk0]
+set_input_delay {*}$outside -max 490 -add_delay [get_ports {chan_rx*_flit* chan_tx*_credit*}]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports {chan_rx*_flit* chan_tx*_credit*}]
+set_input_delay {*}$outside -max 355 -add_delay [get_ports {link_rx*_flit* link_tx*_credit*}]
+set_input_delay {*}$outside -min 0 -add_delay [get_ports {link_rx*_flit* link_tx*_credit*}]
+
+# The layout reads both corners in one session, where the register nearest the mean at both
+# picks one reference for each clock; sign-off, a corner a session, picks the nearest at each.
+# On the sixth pass sign-off's reference at SS came up to 28 ps later than the layout's, so the
+# layout gives the functional inputs 30 ps more of clk's period outside than sign-off does.
+set_input_delay {*}$outside_clk -max 520 -add_delay [get_ports {chan_rx*_flit* chan_tx*_credit*}]
+set_input_delay {*}$outside_clk -max 385 -add_delay [get_ports {link_rx*_flit* link_tx*_credit*}]
