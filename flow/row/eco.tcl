@@ -10,13 +10,15 @@ stage_hook row_eco
 # The repairs need the fillers' room.
 remove_fillers
 
-# repair rounds on extracted wires, each routed again, and mending of the router's markers
-stage_hook eco
-
 # Repair can take out a port's buffer: each such port gets one again at its pin, and the
-# nets whose pins changed are routed again.
-set missing [ports_without_buffer]
-if {[llength $missing]} {
+# nets whose pins changed are routed again. This runs before the repair rounds, so that they
+# time the new buffers' paths, and after them for any buffer that they take out.
+proc mend_port_buffers {tag} {
+  global results
+  set missing [ports_without_buffer]
+  if {![llength $missing]} {
+    return
+  }
   global_route -start_incremental
   set touched [restore_port_buffers $missing]
   detailed_placement
@@ -27,8 +29,15 @@ if {[llength $missing]} {
     }
   }
   global_route -end_incremental
-  detailed_route -output_drc $results/eco_drc_ports.rpt
+  detailed_route -output_drc $results/eco_drc_ports_$tag.rpt
 }
+
+mend_port_buffers before
+
+# repair rounds on extracted wires, each routed again, and mending of the router's markers
+stage_hook eco
+
+mend_port_buffers after
 
 filler_placement $filler_cells
 global_connect
