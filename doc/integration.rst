@@ -163,7 +163,8 @@ the row to the scan clocks, the ``pclk`` logic included.
 The row has 152 chains (``scan_in[151:0]``, ``scan_out[151:0]``), none longer
 than 400 flops, and each chain stays inside one group. Chains 0 to 15 are the
 row top's, and chain k of tile c (k = 0 to 16) is on ``scan_in[16 + 17c + k]``
-and ``scan_out[16 + 17c + k]``. The longest chain now holds 386 flops. Each
+and ``scan_out[16 + 17c + k]``. Each tile chain begins with its head
+register in the row top, so the tile chains hold 387 flops, the longest. Each
 chain's ``scan_in`` and ``scan_out`` are timed against its group's scan clock
 with a 2 ns budget. The chain description gives every chain's ports, group,
 length, flop order and inversions.

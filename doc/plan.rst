@@ -385,13 +385,23 @@ most 400 flops and stays inside one stagger group, which in practice means
 inside one tile or inside the row top. No chain crosses a group, so no lockup
 latch is needed. A chain that did cross would need one.
 
+Each tile chain begins with a head register in the row top, placed by its
+tile and clocked by the tile's own clock (``g_scan_head`` in ``xbar_row``),
+which registers the chain's ``scan_in`` before the tile. Without it the
+groups of tiles 2 to 7 had no register of the row top on their scan clocks,
+so the scan ports' 2 ns budgets counted from the clock source, over 1 ns
+before the tiles' flops, and hold repair put thousands of delay cells at the
+west end (fifth row pass). The stitch makes each head a scan flop whose D
+and SI both take ``scan_in``, so it shifts and captures the same value.
+
 The chain count follows the flop count. A tile's 6,562 flops need 17
-chains, the longest of 386 flops, and the row top's 5,822 scan flops fill 16
-chains of at most 364. The row has 16 + 8 x 17 = 152 chains. Chains 0 to 15
-are the row top's, and chain k of tile c is chain 16 + 17c + k. Loading the
-longest chain takes 386 scan cycles, or 1.93 us at 200 MHz. The chain
-description for the test team lists each chain's ports, group, length, order
-and inversions, and the capture order of the groups.
+chains, the longest of 386 flops, and the row top's 6,083 scan flops fill 16
+chains of at most 381. The row has 16 + 8 x 17 = 152 chains. Chains 0 to 15
+are the row top's, and chain k of tile c is chain 16 + 17c + k, 387 flops
+long with its head. Loading the longest chain takes 387 scan cycles, or
+1.94 us at 200 MHz. The chain description for the test team lists each
+chain's ports, group, length, order and inversions, and the capture order of
+the groups.
 
 Floorplan
 ---------

@@ -1,0 +1,143 @@
+Row passes with chain heads
+===========================
+
+The build folder was lost again between sessions; the tile was rebuilt from
+RTL on commit fb9c7b6 (its RTL and flow unchanged since commit 127874b) in
+under ten minutes on this machine, with the same figures as before: 28,690
+routed cells, flow WNS +5.6 ps, no router marker. Its whole sign-off run
+(22:12 to 22:41, ``runs/signoff/xbar_tile.txt``) passed again: SIGNOFF PASS,
+setup +15.2 ps, hold +10.3 ps, 8.37 mW. Every layout stage runs 8 threads.
+A row pass from synthesis to the ECO took 9 to 20 minutes here, and a whole
+row sign-off run about 27 minutes.
+
+Sixth pass: chain heads
+-----------------------
+
+Commit b45a14e. Each tile chain's ``scan_in`` is registered on the tile's
+clock by a head register in the row top, so every stagger group has
+registers of the row top on its scan clock and the scan ports' budgets
+count from the chains' own clock arrival (Specification, Scan). The false
+path from ``scan_in`` to pclk went with it: the stitch no longer begins a
+chain on an APB register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Row-top instances
+     - Cell area (um2)
+     - WNS (ps)
+     - TNS (ns)
+     - Failing ends
+   * - placed
+     - 42,912
+     - 6,444
+     - -2.6
+     - -0.0
+     - 1
+   * - clock tree
+     - 53,102
+     - 6,559
+     - -2.8
+     - -0.0
+     - 6
+   * - global route
+     - 58,128
+     - 7,572
+     - -77.0
+     - -2.0
+     - 60
+   * - routed (22:30)
+     - 321,289 with fillers
+     - 
+     - -4.5
+     - -0.0
+     - 1
+   * - ECO (22:31)
+     - 321,284 with fillers
+     - 
+     - -4.5
+     - -0.0
+     - 2
+
+Global routes overflowed on 1 gcell edge; detailed routing ended with no
+marker. The west end no longer fills with hold cells for the scan ports.
+The whole sign-off run (22:42 to 23:09, ``--record``, excerpt in
+``runs/signoff/xbar_row_sixth_pass.txt``) failed:
+
+- structure: the ECO's 14 restored port buffers had undriven inputs, since
+  the old net kept the port's name (fixed in commit 4f916ac);
+- clocks: one port register, the head ``g_scan_head[0].head_q[0]``, 45.3 ps
+  from clk's mean arrival at SS (limit 44.4 ps);
+- slack: func SS setup -16.8 ps (95 channel and link inputs), shift and
+  capture FF hold -2.4 ps (three channel inputs);
+- crossings, electrical, ir and exceptions only for pending rows that no
+  longer failed, which were removed.
+
+Two causes were found by timing the failing ends with the run's own
+parasitics: the layout reads both corners in one session, where its port
+reference register came up to 28 ps earlier at SS than the one that
+sign-off picks with one corner a session; and the layout never timed the
+channel inputs on ``scan_clk0``, whose hold in shift reads 20 ps tighter
+than in func. Every failing end still had a window: setup at SS plus 1.9
+times the tighter hold at FF stayed above 40 ps. Commit ecfafa9 gives the
+layout both.
+
+The project's skew and shift IR checks had read routed databases without
+wire parasitics, since an extraction reaches the timer only through a SPEF
+(commit 87dcb21): the third pass's 115.3 ps of func skew was read on pin
+loads alone. Read again with the SPEF, the sixth pass gave 97.8 ps, and
+95.6 ps with the sign-off run's own parasitics.
+
+Seventh pass
+------------
+
+Commit ecfafa9 (layout constraints) on top of the port-buffer fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Row-top instances
+     - Cell area (um2)
+     - WNS (ps)
+     - TNS (ns)
+     - Failing ends
+   * - placed
+     - 42,966
+     - 6,310
+     - -12.9
+     - -0.0
+     - 1
+   * - clock tree
+     - 53,041
+     - 7,306
+     - -38.9
+     - -3.1
+     - 238
+   * - global route
+     - 58,308
+     - 7,739
+     - -53.6
+     - -2.7
+     - 336
+   * - routed (23:18)
+     - 321,948 with fillers
+     - 
+     - -15.3
+     - -0.0
+     - 2
+   * - ECO (23:18)
+     - 321,948 with fillers
+     - 
+     - -15.3
+     - -0.0
+     - 5
+
+The layout's figures carry the 30 ps that it adds outside at the inputs.
+The whole sign-off run (23:19 to 23:47, ``--record``, excerpt in
+``runs/signoff/xbar_row_seventh_pass.txt``) passed structure, crossings,
+electrical, ir, lvs, drc and routing, and left slack open: func SS setup
+-7.2 and -3.8 ps at two channel credit inputs whose port buffers the ECO
+restored after its repair rounds, and shift and capture FF hold up to
+-2.4 ps at ten APB and channel inputs.
