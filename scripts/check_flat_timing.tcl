@@ -100,6 +100,30 @@ close $file
 report_checks -path_delay max -group_path_count 5 > $::env(OUT)/flat_${mode}_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 5 > $::env(OUT)/flat_${mode}_${corner}_hold.txt
 
+# Between registers alone, without ports: the port budgets count from a reference register
+# that the flat design picks among both levels' registers, where sign-off, with the tile's
+# views, picks it among the row top's. Reported beside the verdict, which takes all paths.
+proc inner_slack {side} {
+  global mode corner
+  set from [all_registers -clock_pins]
+  set to [all_registers -data_pins]
+  with_output_to_variable text [list report_checks -from $from -to $to -path_delay $side -format end -group_path_count 1]
+  set found [regexp -all -inline {(-?\d+\.\d+) \((?:MET|VIOLATED)\)} $text]
+  if {![llength $found]} {
+    fail "$mode $corner: no register-to-register $side slack in the report"
+  }
+  set worst ""
+  foreach {match value} $found {
+    if {$worst eq "" || $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+set inner_setup [inner_slack max]
+set inner_hold [inner_slack min]
+puts [format "check_flat_timing: %s %s between registers: setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner $inner_setup $inner_hold]
+
 set verdict [expr {$setup >= 0 && $hold >= 0 && $unannotated == 0 ? "PASS" : "FAIL"}]
 puts [format "check_flat_timing: %s %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps, %d instances, %d loaded drivers without parasitics, %d unloaded" \
   $verdict $mode $corner $setup $setup_total $hold $hold_total [llength [get_cells -hierarchical *]] $unannotated $unloaded]
