@@ -52,10 +52,3 @@ set_input_delay {*}$outside -min 0 -add_delay [get_ports {link_rx*_flit* link_tx
 # layout gives the functional inputs 30 ps more of clk's period outside than sign-off does.
 set_input_delay {*}$outside_clk -max 520 -add_delay [get_ports {chan_rx*_flit* chan_tx*_credit*}]
 set_input_delay {*}$outside_clk -max 385 -add_delay [get_ports {link_rx*_flit* link_tx*_credit*}]
-
-# The same corner mix at FF: sign-off read hold in shift and capture up to 2.4 ps short at
-# the APB inputs and 1.3 ps at two channel inputs, where the layout read its 10 ps margin in
-# hand (seventh pass). The layout lets the APB inputs change 15 ps before the edge, whose
-# paths have nanoseconds of setup, and the channel and link inputs 3 ps, whose setup is tight.
-set_input_delay {*}$outside -min -15 -add_delay [get_ports {apb_p* presetn} -filter "direction == input"]
-set_input_delay {*}$outside -min -3 -add_delay [get_ports {chan_rx*_flit* chan_tx*_credit* link_rx*_flit* link_tx*_credit*}]

@@ -4,6 +4,9 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
+# the layout's constraints with the ECO's hold margins
+set sdc [file join [file dirname $sdc] ${top}_eco.sdc]
+
 open_stage routed
 stage_hook row_eco
 
