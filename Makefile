@@ -178,7 +178,7 @@ ROW_INPUTS_stitched = flow/row/stitch.tcl scripts/row_scan_stitch.tcl $(ROW_COMM
 ROW_INPUTS_placed = flow/row/detail.tcl tools/hooks/detail.tcl tools/hooks/row_detail.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/stitched.odb
 ROW_INPUTS_cts = flow/row/cts.tcl tools/hooks/cts.tcl tools/hooks/row_cts.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/placed.odb
 ROW_INPUTS_routed = flow/row/route.tcl tools/hooks/route.tcl tools/hooks/row_route.tcl tools/hooks/routed.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/cts.odb
-ROW_INPUTS_final = flow/row/eco.tcl tools/hooks/row_eco.tcl tools/hooks/eco.tcl $(ROW_COMMON) $(ROW_SDC_FILES) constraints/$(ROW)_eco.sdc $(ROW_DIR)/routed.odb
+ROW_INPUTS_final = flow/row/eco.tcl flow/row/eco_fixes.tcl tools/hooks/row_eco.tcl tools/hooks/eco.tcl $(ROW_COMMON) $(ROW_SDC_FILES) constraints/$(ROW)_eco.sdc $(ROW_DIR)/routed.odb
 
 $(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)

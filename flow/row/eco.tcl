@@ -42,6 +42,10 @@ stage_hook eco
 
 mend_port_buffers after
 
+# the last ends that sign-off found short, by name
+source [file join [file dirname [info script]] eco_fixes.tcl]
+apply_eco_fixes
+
 filler_placement $filler_cells
 global_connect
 check_placement
