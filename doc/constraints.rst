@@ -77,5 +77,26 @@ Layout
 The layout (``xbar_row_layout.sdc``) times the functional and test clocks in
 one session as physically exclusive groups. Beside the functional budgets it
 times each chain's ``scan_in`` and ``scan_out`` on its group's scan clock,
-and the APB ports on ``scan_clk0``, as the shift and capture modes do, so
-that hold repair sees the scan clocks' insertion at those ports.
+and the APB, channel and link ports on ``scan_clk0``, as the shift and
+capture modes do, so that hold repair sees the scan clocks' insertion at
+those ports.
+
+The layout reads the slow and the fast corner in one session, where the
+register nearest the mean arrival at both corners is one reference for each
+clock's port budgets; sign-off reads one corner a session and picks the
+register nearest the mean at each. On the sixth row pass sign-off's
+reference at SS came up to 28 ps later than the layout's, so that 95
+channel and link inputs that the layout read as met missed setup by up to
+17 ps. The layout therefore puts 30 ps more of clk's period outside the
+functional inputs (520 ps at the channels, 385 ps at the links) than the
+specification's budgets that sign-off checks. This is a margin of the
+layout's own; the mode constraints keep the specification's budgets.
+
+The ECO on the routed row reads ``xbar_row_eco.sdc``: the layout's
+constraints, with the test-mode inputs allowed to change before the edge,
+by 15 ps at the APB inputs and 3 ps at the channel and link inputs, for the
+same corner mix at FF (the seventh pass read shift and capture hold up to
+2.4 ps short where the layout read its 10 ps margin). Only the ECO pads for
+these margins, since in every stage they added 10,281 hold cells at the
+clock-tree stage and cost 120 ps of setup at global routing (eighth pass,
+stopped).

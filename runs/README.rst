@@ -180,6 +180,56 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 166 after detailed route
      - 
      - Row sign-off passes
+   * - 22:07 tile, rebuilt from RTL on a new machine
+     - tile
+     - routed, GDS
+     - +5.6 (sign-off +15.2, PASS)
+     - 0
+     - +10.3 (sign-off)
+     - none
+     - 0
+     - 4,808
+     - Row passes with chain heads
+   * - 22:31 row, chain heads (sixth pass)
+     - row top
+     - ECO, GDS
+     - -4.5 (sign-off -16.8)
+     - -7
+     - +10.2 (sign-off -2.4)
+     - 1 edge
+     - 0
+     - 7,576
+     - Row passes with chain heads
+   * - 23:18 row, test-mode port budgets and corner margin in the layout (seventh pass)
+     - row top
+     - ECO, GDS
+     - -15.3 with the 30 ps margin (sign-off -7.2, OPEN)
+     - -38
+     - +2.9 (sign-off -2.4)
+     - 1 edge
+     - 0
+     - 7,713
+     - Row passes with chain heads
+   * - 23:48 row, hold margins in every stage (eighth pass)
+     - row top
+     - detailed route, stopped
+     - -176.6 at global route
+     - -46,914
+     - 
+     - 2 edges
+     - 14,131 at iteration 2
+     - 7,980
+     - Row passes with chain heads
+   * - 23:54 row, seventh pass with the ECO's own hold margins
+     - row top
+     - ECO, GDS
+     - -15.3 with the 30 ps margin
+     - -37
+     - +2.9
+     - 1 edge
+     - 0
+     - 7,713
+     - Row passes with chain heads
 
 Records
 -------
@@ -189,3 +239,4 @@ Records
 * Row top placed timing, second round
 * First full pass (clock trees, routing, GDS and sign-off)
 * Row sign-off passes (the rebuilt tile, the row's second to fifth passes)
+* Row passes with chain heads (the rebuilt tile, the row's sixth to eighth passes and the ECO)
