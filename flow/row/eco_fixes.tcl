@@ -28,6 +28,54 @@ set eco_fix_hold_buffers {
   {u_chan_rx0_7.fields_q[10]$_DFF_P_/D} BUFx2_ASAP7_75t_L
 }
 
+# The run of the database above (commit ec4ad07, run of 00:11) met setup everywhere and read
+# hold at FF in shift and capture under 5 ps at 39 more APB data pins, one of them -0.5 ps
+# (u_apb.request_wdata[22]), where the repair rounds saw their margin in hand. Each gets a
+# buffer; their setup at SS is over 600 ps in every mode.
+foreach pin {
+  {u_apb.request_wdata[22]$_DFFE_PP_/D}
+  {u_apb.request_wdata[7]$_DFFE_PP_/D}
+  {u_apb.request_addr[9]$_DFFE_PP_/D}
+  {u_apb.request_wdata[5]$_DFFE_PP_/D}
+  {u_apb.request_wdata[20]$_DFFE_PP_/D}
+  {u_apb.request_wdata[25]$_DFFE_PP_/D}
+  {u_apb.state[0]$_SDFFE_PP0P_/D}
+  {u_apb.request_wdata[2]$_DFFE_PP_/D}
+  {u_apb.request_wdata[4]$_DFFE_PP_/D}
+  {u_apb.request_wdata[21]$_DFFE_PP_/D}
+  {u_apb.request_wdata[15]$_DFFE_PP_/D}
+  {u_apb.request_addr[6]$_DFFE_PP_/D}
+  {u_apb.request_addr[5]$_DFFE_PP_/D}
+  {u_apb.request_wdata[17]$_DFFE_PP_/D}
+  {u_apb.request_wdata[23]$_DFFE_PP_/D}
+  {u_apb.request_wdata[28]$_DFFE_PP_/D}
+  {u_apb.request_wdata[0]$_DFFE_PP_/D}
+  {u_apb.request_wdata[12]$_DFFE_PP_/D}
+  {u_apb.request_wdata[6]$_DFFE_PP_/D}
+  {u_apb.request_addr[2]$_DFFE_PP_/D}
+  {u_apb.request_strb[2]$_DFFE_PP_/D}
+  {u_apb.request_wdata[30]$_DFFE_PP_/D}
+  {u_apb.request_wdata[27]$_DFFE_PP_/D}
+  {u_apb.request_wdata[3]$_DFFE_PP_/D}
+  {u_apb.request_write$_DFFE_PP_/D}
+  {u_apb.request_wdata[1]$_DFFE_PP_/D}
+  {u_apb.request_wdata[10]$_DFFE_PP_/D}
+  {u_apb.request_addr[3]$_DFFE_PP_/D}
+  {u_apb.request_wdata[18]$_DFFE_PP_/D}
+  {u_apb.request$_SDFFE_PP0P_/D}
+  {u_apb.request_wdata[11]$_DFFE_PP_/D}
+  {u_apb.request_strb[1]$_DFFE_PP_/D}
+  {u_apb.request_wdata[16]$_DFFE_PP_/D}
+  {u_apb.request_wdata[29]$_DFFE_PP_/D}
+  {u_apb.request_wdata[24]$_DFFE_PP_/D}
+  {u_apb.request_wdata[9]$_DFFE_PP_/D}
+  {u_apb.request_wdata[19]$_DFFE_PP_/D}
+  {u_apb.state[1]$_SDFFE_PP0P_/D}
+  {u_apb.request_wdata[26]$_DFFE_PP_/D}
+} {
+  lappend eco_fix_hold_buffers $pin BUFx2_ASAP7_75t_R
+}
+
 proc eco_fix_nets_of {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
