@@ -45,12 +45,14 @@ yet.
        edge, and the port is timed against ``scan_clk3``.
      - Capture-mode timing at SS and FF: the tile passes in the whole
        sign-off run, where its ``scan_en`` input is budgeted 600 ps of the
-       stagger; the row's third pass misses capture-mode hold by 73.9 ps at
-       its APB inputs (runs/, Row sign-off passes). Scan load-capture-unload
-       simulation on the routed netlists passes at both levels
-       (``make scan_sim``). Flat timing in capture on the third pass: setup
-       met at SS and FF, hold -79.0 ps (SS) and -47.2 ps (FF) at the APB
-       inputs; open.
+       stagger; the final row passes capture-mode timing at SS and FF in
+       its whole sign-off run (hold +1.7 ps at worst, runs/, Row passes with
+       chain heads). Scan load-capture-unload simulation on the final
+       netlists passes at both levels (``make scan_sim``). Flat timing in
+       capture on the final row: setup met at SS and FF, hold -12.3 ps at
+       FF on channel outputs whose budget counts from a tile's flop, which
+       the flat design picks as the reference; between registers hold is
+       +8.5 ps. Open for the flat reading of port budgets.
    * - R3, reset stated at the pin
      - ``rst_n`` reaches the tiles through registers, so a tile can still send
        a flit and a credit after the pin goes low. A flit sent in the first
@@ -94,10 +96,11 @@ yet.
      - Budgets count from the mean clock arrival at the port registers. The
        links stay unretimed.
      - Sign-off ``sdc``, ``clocks`` and ``slack`` in func at SS and FF: the
-       tile passes with budgets from the tree's mean arrival; the row's third
-       pass misses by 57.6 ps at 30 link inputs to the far tiles (runs/, Row
-       sign-off passes). Flat timing in func on the third pass: setup -76.8
-       ps (SS), hold -32.0 ps (FF) at ``chan_tx`` outputs; open.
+       tile passes with budgets from the tree's mean arrival, and so does
+       the final row (setup +0.27 ps, runs/, Row passes with chain heads).
+       Flat timing in func on the final row: setup +12.8 ps (SS), hold
+       -3.8 ps (FF) at channel inputs whose budget counts from a tile's
+       flop; open for the flat reading of port budgets.
    * - R7, an 84 um tile is too small
      - 84 x 84 um at 52% gives 3,669 um2, which leaves 0.074 um2 a cell
        after the scan flops, less than the muxes that the tile is made of.

@@ -141,3 +141,69 @@ electrical, ir, lvs, drc and routing, and left slack open: func SS setup
 -7.2 and -3.8 ps at two channel credit inputs whose port buffers the ECO
 restored after its repair rounds, and shift and capture FF hold up to
 -2.4 ps at ten APB and channel inputs.
+
+Eighth pass, stopped
+--------------------
+
+Commit 683e3b6 put test-mode hold margins for the corner mix (15 ps at the
+APB inputs, 3 ps at the channel and link inputs) into the layout's
+constraints for every stage. Its clock-tree stage added 10,281 hold cells in
+one repair, the row top grew to 63,954 instances at global routing, where
+setup read -176.6 ps (TNS -46.9 ns, 1,275 ends), and detailed routing began
+with 53,541 markers; it was stopped at 23:52. The margins moved into the
+ECO's own constraints (commit eb9b34a), and the layout's constraints went
+back to the seventh pass's, so that the stages up to routing are the
+seventh pass's, unchanged.
+
+ECO on the seventh pass
+-----------------------
+
+Each run below rebuilt only the ECO stage from the seventh pass's routed
+database (23:18) and sent the final database to a whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Sign-off run
+     - Setup (func, SS)
+     - Hold (shift and capture, FF)
+     - Verdict
+   * - ECO margins only (23:54, commit eb9b34a)
+     - 23:58, stopped after slack
+     - -7.0 ps at 2 channel credit inputs
+     - -2.5 ps at 11 APB and channel inputs
+     - slack open
+   * - first named fixes (00:08, commit ec4ad07)
+     - 00:11, stopped after slack
+     - met
+     - -0.5 ps at one APB input, 38 more under 5 ps
+     - slack open
+   * - all named fixes (00:19, commit 39c5417)
+     - 00:21 to 00:48
+     - +0.27 ps
+     - +1.7 ps
+     - FAIL, only for the pending slack row
+   * - the same, pending row removed (commit dcab291)
+     - 00:50
+     - +0.27 ps
+     - +1.7 ps
+     - SIGNOFF PASS (``runs/signoff/xbar_row.txt``)
+
+The ECO's repair rounds read the port budgets from a reference register
+that differs from sign-off's, so the last ends were fixed by name
+(``flow/row/eco_fixes.tcl``): two hold buffers out of the setup paths,
+where hold at FF kept 18 ps or more, and a buffer before 50 short data pins
+(one low-Vt, where setup at SS had 29 ps). Each name is checked before any
+edit, so a build that differs stops the stage. The runs stopped after
+their slack check were stopped so that the next ECO could write the final
+database.
+
+The project's own checks on the final database (00:19): skew func 106.5 ps
+(limit 100), shift 100.3, 37.1, 45.8 and 62.3 ps; SLVT 27.1% in the row top
+and 19.5% over the row; hold buffers 15.5% in the row top and 5.9% over
+the row; channels 10.044 um; shift IR drop 0.97% (VDD, group 0); flat
+timing setup met everywhere, hold at FF -3.8 ps (func) and -12.3 ps (shift,
+capture) on port paths only, +8.5 ps between registers; chain rules and the
+scan simulation pass (152 chains of up to 387 flops, 774 shift cycles,
+58,715 flops, 0 mismatches); the reset simulations pass.

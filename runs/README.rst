@@ -230,6 +230,16 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 7,713
      - Row passes with chain heads
+   * - 00:19 row, ECO with all named fixes (final)
+     - row top
+     - ECO, GDS
+     - sign-off +0.27, SIGNOFF PASS (run of 00:50)
+     - 0 (sign-off)
+     - sign-off +1.7
+     - 1 edge
+     - 0
+     - 7,717
+     - Row passes with chain heads
 
 Records
 -------
