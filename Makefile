@@ -259,7 +259,7 @@ FORCE:
 
 # Continuous integration: function checks at both levels, the tile through routing with its gates,
 # equivalence of the placed tile, the early sign-off of both levels, and the routed tile's own checks.
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_DIR := build/ci
 
 .PHONY: model
