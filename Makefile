@@ -292,6 +292,7 @@ ci_checks: $(TILE_DIR)/routed.odb
 # project's own checks on the routed databases. Each sign-off run empties its folder.
 .PHONY: signoff
 signoff: gds row_gds
+	@mkdir -p build/signoff
 	-$(PIN) signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) > build/signoff/$(TILE).log 2>&1
 	-$(PIN) signoff run signoff/$(ROW).toml --out build/signoff/$(ROW) > build/signoff/$(ROW).log 2>&1
 	$(MAKE) -k checks scan_checks > build/signoff/checks.log 2>&1; echo "checks exit $$?" >> build/signoff/checks.log
