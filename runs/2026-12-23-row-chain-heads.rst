@@ -207,3 +207,25 @@ timing setup met everywhere, hold at FF -3.8 ps (func) and -12.3 ps (shift,
 capture) on port paths only, +8.5 ps between registers; chain rules and the
 scan simulation pass (152 chains of up to 387 flops, 774 shift cycles,
 58,715 flops, 0 mismatches); the reset simulations pass.
+
+Release run
+-----------
+
+``make signoff`` ran from a clean checkout of commit 17a6970 with an empty
+build folder and 8 threads a stage. It rebuilt both levels from RTL to GDS
+(01:30 to 01:42) with every stage's figures equal to the committed runs:
+the tile's 28,690 cells at +5.6 ps, the row's stages as in the seventh pass,
+and the ECO's final database with its named fixes (321,996 instances with
+fillers, the layout's -15.3 ps with its 30 ps margin). It then stopped,
+since the folder for the sign-off logs did not exist (fixed in commit
+8538b00); the same target, called again in that checkout, rebuilt nothing
+and ran both whole sign-off runs and the project's checks (01:46 to 02:30):
+
+- tile SIGNOFF PASS (26 checks), row SIGNOFF PASS (29 checks, setup
+  +0.27 ps, hold +1.7 ps, 104.1 mW), the figures of the runs of 22:12 and
+  00:50;
+- the project's checks with the figures of the final row above: skew,
+  the row top's hold-buffer area and flat timing at FF fail, every other
+  check passes; the target exits with an error for them.
+
+Excerpt in ``runs/signoff/release.txt``.

@@ -240,6 +240,16 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 7,717
      - Row passes with chain heads
+   * - 01:30 release run, make signoff from a clean checkout
+     - both
+     - GDS, both sign-off runs, own checks
+     - tile +15.2, row +0.27 (sign-off, both PASS)
+     - 0
+     - tile +10.3, row +1.7 (sign-off)
+     - 
+     - 0
+     - 4,808 and 7,717
+     - Row passes with chain heads
 
 Records
 -------
