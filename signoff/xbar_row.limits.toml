@@ -72,3 +72,9 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "bench_output_link_rate_min"
 min = 0.9
+
+# outline at RTL freeze: eight tiles at their 52% outline, channels of about 10 um
+# between them, and the north, south and west strips of the floorplan
+[[goal]]
+figure = "die_area_um2"
+max = 153200

@@ -27,3 +27,9 @@ period_ns = 0.8888
 name = "clk"
 modes = ["shift", "capture"]
 period_ns = 5.0
+
+# outline at RTL freeze: the cell area after the scan swap fills 52% of the core,
+# which with the core margins gives a die of about 92.7 um square at most
+[[goal]]
+figure = "die_area_um2"
+max = 8600
