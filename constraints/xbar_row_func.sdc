@@ -40,22 +40,12 @@ set_input_delay {*}$outside_clk -min 0 [get_ports {rst_n row_id*}]
 # The static strap keeps a bound of two clk periods (strap_static assertion).
 set_max_delay -ignore_clock_latency 1777.6 -from [get_ports row_id*]
 
-# Scan data does not move in this mode, but the flops and tiles check SI against clk
-# whatever scan_en holds, so the scan ports get the budget of the tiles' configuration.
+# The scan data ports are qualified by test_mode, which this mode holds at 0, so no path
+# starts at scan_in or ends at scan_out. The budgets stay for the ports' own timing.
 set_input_delay {*}$outside_clk -max 400 [get_ports scan_in*]
 set_input_delay {*}$outside_clk -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside_clk -max 400 [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
-# The tester holds scan_in and ignores scan_out in this mode, and the chains of the far
-# tiles cross the row to the west edge, so the scan ports get two clk periods. No chain
-# begins on an APB register (the row's scan stitch), so scan_in reaches no pclk register.
-set_multicycle_path -setup 2 -from [get_ports scan_in*]
-# Hold stays on the launch edge.
-set_multicycle_path -hold 1 -from [get_ports scan_in*]
-# The same two periods to scan_out.
-set_multicycle_path -setup 2 -to [get_ports scan_out*]
-# Hold stays on the launch edge.
-set_multicycle_path -hold 1 -to [get_ports scan_out*]
 
 # APB
 set_input_delay {*}$outside_pclk -max 4000 [get_ports {apb_p* presetn} -filter "direction == input"]

@@ -26,25 +26,6 @@ Functional mode (``xbar_row_func.sdc``, also read by the layout)
        modes)
      - all
      - The same static strap and the same assertion.
-   * - ``set_multicycle_path -setup 2 -from scan_in*`` and ``-hold 1``
-     - clk
-     - In this mode ``test_mode`` and ``scan_en`` are 0. A row-top chain's
-       ``scan_in`` reaches only the scan input of its first flop, which the
-       flop ignores while ``scan_en`` is 0. A tile chain's ``scan_in`` is
-       registered by its chain head in the row top, whose output reaches
-       only the tile's ``scan_in`` pin; sign-off's equivalence check proves
-       the tile's netlist, with ``scan_en`` at 0, equal to the tile's RTL,
-       in which ``scan_in`` is unread, and the row's netlist equal to the
-       row's RTL. No value taken from ``scan_in`` reaches an output or any
-       register but the heads in this mode, so two periods are safe. The proof
-       is the ``equiv`` check of each sign-off run at both levels.
-   * - ``set_multicycle_path -setup 2 -to scan_out*`` and ``-hold 1``
-     - clk
-     - ``scan_out`` has no function outside test mode: the RTL drives it
-       low and the layout's chains drive it from their last flops. The
-       tester, which alone reads it, ignores it in this mode. This rests on
-       that rule of the environment, with no proof or assertion of the
-       project's own, and is listed as a weakness in ``signoff/pending``.
    * - ``set_max_delay -ignore_clock_latency 888.8`` each way between clk
        and pclk, ``set_false_path -hold`` each way
      - clk, pclk
@@ -53,6 +34,13 @@ Functional mode (``xbar_row_func.sdc``, also read by the layout)
        ``crossings`` check, schemes synchroniser and qualified). One clk
        period bounds the data so that it settles before the synchronized
        level that qualifies it.
+
+The scan data ports need no exception in this mode. The row top ANDs every
+``scan_in`` and ``scan_out`` with ``test_mode`` (the tile chains' heads and
+tails in the RTL, the row top's own chains in the scan stitch), and the mode
+holds ``test_mode`` at 0, so no path starts at ``scan_in`` or ends at
+``scan_out``. The two-period multicycles that these ports had before rested
+on the tester ignoring ``scan_out`` and are gone.
 
 Shift and capture modes
 -----------------------

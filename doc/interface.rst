@@ -126,7 +126,8 @@ never knows its position from its layout, so ``row_id`` gives it.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 152 each
-     - Scan chains.
+     - Scan chains. Both are qualified by ``test_mode``: with ``test_mode``
+       low, ``scan_in`` is not read and ``scan_out`` is held low.
 
 The spine joins ``chan_tx<c>_<d>`` of row r to ``chan_rx<c>_<8-d>`` of row
 (r + d) mod 8. The channel from a tile to its own row (d = 0) stays inside the

@@ -690,16 +690,21 @@ module xbar_row
   // top on its scan clock, so the scan ports' budgets count from the chains' own clock
   // arrival, and the head, placed by its tile, meets the tile's first flop on one balanced
   // branch. Each head adds one shift cycle to its chain.
+  // The scan data ports are qualified by test_mode, so that in functional mode no path
+  // starts at scan_in or ends at scan_out and the long scan_out wires stay quiet. The row
+  // top's own chains get the same gates in the layout's scan stitch.
   logic [TILES-1:0][TILE_CHAINS-1:0]        scan_head;
+  logic [TILES-1:0][TILE_CHAINS-1:0]        scan_tail;
 
   for (genvar t = 0; t < TILES; t++) begin : g_scan_head
     logic [TILE_CHAINS-1:0] head_q;
 
     always_ff @(posedge clk_tile[t]) begin
-      head_q <= scan_in[TOP_CHAINS+t*TILE_CHAINS +: TILE_CHAINS];
+      head_q <= scan_in[TOP_CHAINS+t*TILE_CHAINS +: TILE_CHAINS] & {TILE_CHAINS{test_mode}};
     end
 
     assign scan_head[t] = head_q;
+    assign scan_out[TOP_CHAINS+t*TILE_CHAINS +: TILE_CHAINS] = scan_tail[t] & {TILE_CHAINS{test_mode}};
   end
 
   // The row top's chains are stitched in the layout and tied low until then.
@@ -841,7 +846,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[0]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[0]),
-    .scan_out       (scan_out[TOP_CHAINS+0*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[0])
   );
 
   xbar_tile u_tile1 (
@@ -866,7 +871,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[1]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[1]),
-    .scan_out       (scan_out[TOP_CHAINS+1*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[1])
   );
 
   xbar_tile u_tile2 (
@@ -891,7 +896,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[2]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[2]),
-    .scan_out       (scan_out[TOP_CHAINS+2*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[2])
   );
 
   xbar_tile u_tile3 (
@@ -916,7 +921,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[3]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[3]),
-    .scan_out       (scan_out[TOP_CHAINS+3*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[3])
   );
 
   xbar_tile u_tile4 (
@@ -941,7 +946,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[4]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[4]),
-    .scan_out       (scan_out[TOP_CHAINS+4*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[4])
   );
 
   xbar_tile u_tile5 (
@@ -966,7 +971,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[5]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[5]),
-    .scan_out       (scan_out[TOP_CHAINS+5*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[5])
   );
 
   xbar_tile u_tile6 (
@@ -991,7 +996,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[6]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[6]),
-    .scan_out       (scan_out[TOP_CHAINS+6*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[6])
   );
 
   xbar_tile u_tile7 (
@@ -1016,7 +1021,7 @@ module xbar_row
     .chan_rx_credit (tile_chan_rx_credit[7]),
     .scan_en        (scan_enable),
     .scan_in        (scan_head[7]),
-    .scan_out       (scan_out[TOP_CHAINS+7*TILE_CHAINS +: TILE_CHAINS])
+    .scan_out       (scan_tail[7])
   );
 
   // row bus and row-buffer credits

@@ -46,7 +46,32 @@ proc repeater {master} {
 }
 
 proc inverting {master} {
-  regexp {^(INV|CKINV)} [$master getName]
+  regexp {^(INV|CKINV|NAND|NOR)} [$master getName]
+}
+
+# A two-input gate whose other input comes from test_mode alone qualifies the scan data
+# at the row's scan ports, and the chain passes it.
+proc qualifier {inst pin} {
+  set master [$inst getMaster]
+  if {[storage_cell $master] || [$master isBlock]} {
+    return 0
+  }
+  set others {}
+  set outputs 0
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$term isOutputSignal]} {
+      incr outputs
+    } elseif {[$term isInputSignal] && $term ne $pin} {
+      lappend others $term
+    }
+  }
+  if {$outputs != 1 || [llength $others] != 1} {
+    return 0
+  }
+  expr {[ports_behind [[lindex $others 0] getNet]] eq "test_mode"}
 }
 
 proc driver_of {net} {
@@ -142,7 +167,7 @@ proc chain_loads {net {inversions 0} {depth 0}} {
       }
     } elseif {[$master isBlock] && [string match {scan_in\[*} $name]} {
       lappend loads [list block $pin $inversions]
-    } elseif {[repeater $master]} {
+    } elseif {[repeater $master] || [qualifier $inst $pin]} {
       set out [[output_pin $inst] getNet]
       if {$out ne "NULL"} {
         set step [expr {$inversions + [inverting $master]}]

@@ -62,6 +62,33 @@ proc apb_register {inst} {
   expr {$net ne "NULL" && [$net getName] eq $apb_clock}
 }
 
+# The scan data ports are qualified by test_mode, as the RTL does for the tiles' chains, so
+# that no functional-mode path starts at scan_in or ends at scan_out. The gates take
+# test_mode behind its port buffer.
+set qualifier [$db findMaster $scan_qualifier]
+set test_mode [[$block findBTerm test_mode] getNet]
+foreach pin [$test_mode getITerms] {
+  if {[[$pin getInst] getMaster] eq $buffer && [$pin isInputSignal]} {
+    set test_mode [[[$pin getInst] findITerm Y] getNet]
+    break
+  }
+}
+if {[$test_mode getName] eq "test_mode"} {
+  error "test_mode has no port buffer"
+}
+
+proc add_qualifier {name input output port} {
+  global qualifier test_mode
+  set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+  set inst [odb::dbInst_create [ord::get_db_block] $qualifier $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm B] connect $test_mode
+  [$inst findITerm Y] connect $output
+  $inst setLocation [$box xMin] [$box yMin]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
 # Each tile chain's head register in the row top is a scan flop too; it takes the chain's
 # scan_in on D and on SI alike and joins no chain of the row top.
 set heads 0
@@ -110,9 +137,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # scan_in through a port buffer to the first flop
-  set head [odb::dbNet_create $block "scan_in_$chain\_buffered"]
-  add_buffer "scan_in_buffer_$chain" [port_net "scan_in\[$chain\]"] $head "scan_in\[$chain\]"
+  # scan_in through a port buffer and its qualifier to the first flop
+  set buffered [odb::dbNet_create $block "scan_in_$chain\_buffered"]
+  add_buffer "scan_in_buffer_$chain" [port_net "scan_in\[$chain\]"] $buffered "scan_in\[$chain\]"
+  set head [odb::dbNet_create $block "scan_in_$chain\_qualified"]
+  add_qualifier "scan_in_qualifier_$chain" $buffered $head "scan_in\[$chain\]"
   set previous $head
   foreach flop $order {
     [$flop findITerm SI] connect $previous
@@ -126,7 +155,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       odb::dbInst_destroy [$pin getInst]
     }
   }
-  add_buffer "scan_out_buffer_$chain" $previous $tail "scan_out\[$chain\]"
+  set qualified [odb::dbNet_create $block "scan_out_$chain\_qualified"]
+  add_qualifier "scan_out_qualifier_$chain" $previous $qualified "scan_out\[$chain\]"
+  add_buffer "scan_out_buffer_$chain" $qualified $tail "scan_out\[$chain\]"
 
   puts $description "chain $chain scan_in\[$chain\] scan_out\[$chain\] group 0 scan_clk0 [llength $order] flops, each inverting"
   foreach flop $order {

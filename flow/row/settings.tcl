@@ -33,6 +33,7 @@ set west_pin_layers {M4 M6}
 set scan_chains 16
 set scan_sizes {SDFHx2_ASAP7_75t_* SDFHx3_ASAP7_75t_* SDFHx4_ASAP7_75t_*}
 set scan_enable_register u_scan_enable.scan_en_q
+set scan_qualifier AND2x2_ASAP7_75t_R
 
 # power grid: M1 and M2 rails and M5 and M6 straps as in the tile, then M7 to M9 over the whole row.
 # The M5 straps keep the tile's width and pitch, 1.2 um further west, so that each channel between
