@@ -1,18 +1,42 @@
 # Eight RTL rows at the spine under uniform random full load: make switch-sim
 
+include tools/sim.mk
+
 SWITCH_BUILD ?= build/switch
-SWITCH_THREADS ?= 4
+SWITCH_SEEDS ?= 4
+SWITCH_CYCLES ?= 50000
+SWITCH_THREADS ?= 1
+SWITCH_BUILD_JOBS ?= 4
 SWITCH_RTL_DIR ?= rtl
 SWITCH_RTL = $(patsubst rtl/%,$(SWITCH_RTL_DIR)/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 SWITCH_BENCH = $(wildcard tb/cells/*.sv) tb/xbar_ref_model.sv tb/xbar_scoreboard.sv tb/xbar_spine_model.sv \
                tests/xbar_switch_tb.sv
+SWITCH_SEED_LIST = $(shell seq 1 $(SWITCH_SEEDS))
 
+# Seeds run side by side, one simulation thread each, and their counts are
+# pooled. Every seed runs to the end before the exit status is decided.
 .PHONY: switch-sim
 switch-sim: $(SWITCH_BUILD)/Vxbar_switch_tb
-	$(SWITCH_BUILD)/Vxbar_switch_tb +period_ns=0.8888 $(SWITCH_ARGS) | tee $(SWITCH_BUILD)/switch.log
-	grep -q "^BENCH PASS" $(SWITCH_BUILD)/switch.log
+	rm -f $(SWITCH_BUILD)/seed_*.log $(SWITCH_BUILD)/switch.log
+	status=0; pids=""; \
+	for seed in $(SWITCH_SEED_LIST); do \
+	  $(PIN) $(SWITCH_BUILD)/Vxbar_switch_tb +period_ns=0.8888 +seed=$$seed +cycles=$(SWITCH_CYCLES) $(SWITCH_ARGS) \
+	    > $(SWITCH_BUILD)/seed_$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	seed=1; for pid in $$pids; do \
+	  wait $$pid || { echo "seed $$seed exited with status $$?"; status=1; }; seed=$$((seed + 1)); \
+	done; \
+	python3 tests/switch_pool.py --seeds $(SWITCH_SEEDS) $(foreach seed,$(SWITCH_SEED_LIST),$(SWITCH_BUILD)/seed_$(seed).log) \
+	  > $(SWITCH_BUILD)/switch.log || status=1; \
+	cat $(SWITCH_BUILD)/switch.log; exit $$status
 	awk '$$1 == "FIGURE" && $$2 == "switch_output_link_rate_min" { found = 1; if ($$3 < 0.9) { print "switch_output_link_rate_min " $$3 " is under 0.9"; exit 1 } } END { if (!found) exit 1 }' $(SWITCH_BUILD)/switch.log
 
-$(SWITCH_BUILD)/Vxbar_switch_tb: $(SWITCH_RTL) $(SWITCH_BENCH)
-	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal --threads $(SWITCH_THREADS) -j $(SWITCH_THREADS) \
+# The file list is kept, so that another SWITCH_RTL_DIR rebuilds the bench
+$(SWITCH_BUILD)/sources.txt: FORCE
+	mkdir -p $(@D)
+	echo $(SWITCH_RTL) $(SWITCH_BENCH) | tr ' ' '\n' > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SWITCH_BUILD)/Vxbar_switch_tb: $(SWITCH_RTL) $(SWITCH_BENCH) $(SWITCH_BUILD)/sources.txt
+	$(SIM_VERILATE) --binary --timing --timescale 1ns/1ps -Wno-fatal --threads $(SWITCH_THREADS) -j $(SWITCH_BUILD_JOBS) \
 	  --top-module xbar_switch_tb -Mdir $(SWITCH_BUILD) $(SWITCH_RTL) $(SWITCH_BENCH)

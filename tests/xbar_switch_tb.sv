@@ -11,6 +11,7 @@ module xbar_switch_tb;
 
   localparam int WARMUP = 1000;
   localparam int WINDOW = 3000;
+  localparam int CYCLES = 50000;
 
   logic   clk = 1'b0;
   logic   pclk = 1'b0;
@@ -57,6 +58,13 @@ module xbar_switch_tb;
   int     row_held [64][8];
   int     packet_destination [64][2];
   bit     probing = 0;
+  bit     running = 0;
+
+  // sustained rate, counted at the sampling edges from rate_start on
+  int     cycles = CYCLES;
+  longint rate_start = 64'h3FFF_FFFF_FFFF_FFFF;
+  longint rate_end = 64'h3FFF_FFFF_FFFF_FFFF;
+  longint link_flits [64];
 
   initial begin
     foreach (link_rx_flit[p]) begin
@@ -395,7 +403,6 @@ module xbar_switch_tb;
   longint         edge_index = 0;
   longint         now = 0;
   longint         release_edge = 64'h3FFF_FFFF_FFFF_FFFF;
-  bit             running = 0;
 
   always @(posedge clk)
     edge_index <= edge_index + 1;
@@ -611,6 +618,8 @@ module xbar_switch_tb;
             if (problem != "")
               error(problem);
             scoreboard.seen(p, link_tx_flit[p], now + 1);
+            if (now + 1 >= rate_start && now + 1 < rate_end)
+              link_flits[p]++;
           end
         end
         if (now + 1 >= release_edge + RESET_LATENCY) begin
@@ -631,12 +640,35 @@ module xbar_switch_tb;
     end
   end
 
-  initial begin : main
+  // One line for each output, which the pooling over seeds reads
+  function automatic void report_sustained();
+    real mean = 0.0;
     real lowest = 1.0;
-    real total = 0.0;
-    int  busiest = 0;
+    int  slowest = 0;
+
+    $display("SUSTAINED seed %0d warmup %0d cycles %0d", seed, WARMUP, cycles);
+    for (int p = 0; p < 64; p++) begin
+      real rate = real'(link_flits[p]) / real'(cycles);
+
+      $display("SUSTAINED output %0d flits %0d", p, link_flits[p]);
+      mean += rate / 64.0;
+      if (rate < lowest) begin
+        lowest = rate;
+        slowest = p;
+      end
+    end
+    $display("SUSTAINED mean %.4f lowest %.4f output %0d", mean, lowest, slowest);
+  endfunction
+
+  initial begin : main
+    static real lowest = 1.0;
+    static real total = 0.0;
+    static int  slowest = 0;
 
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("cycles=%d", cycles));
+    if (cycles < WINDOW)
+      $fatal(1, "+cycles=%0d is shorter than the %0d-cycle window", cycles, WINDOW);
     random = new(64'(seed));
     model = new();
     scoreboard = new(model);
@@ -648,6 +680,7 @@ module xbar_switch_tb;
       sender[p].vc_choice = 2;
       for (int q = 0; q < 64; q++)
         sender[p].destinations.push_back(q);
+      link_flits[p] = 0;
     end
     running = 1;
 
@@ -655,8 +688,11 @@ module xbar_switch_tb;
     rst_n = 1'b1;
     release_edge = edge_index + 1;
 
+    // window and sustained count start at the same sampling edge
     repeat (WARMUP) @(negedge clk);
     scoreboard.start_window(edge_index + 2, WINDOW);
+    rate_start = edge_index + 2;
+    rate_end = rate_start + cycles;
     repeat (2) @(negedge clk);
     probing = 1;
     repeat (WINDOW) @(negedge clk);
@@ -665,12 +701,16 @@ module xbar_switch_tb;
       total += scoreboard.rate(p);
       if (scoreboard.rate(p) < lowest) begin
         lowest = scoreboard.rate(p);
-        busiest = p;
+        slowest = p;
       end
     end
-    $display("mean output link rate %.4f, lowest %.4f on row %0d link %0d", total / 64.0, lowest, busiest / 8, busiest % 8);
-    $display("FIGURE switch_output_link_rate_min %.4f", lowest);
+    $display("mean output link rate over the %0d-cycle window %.4f, lowest %.4f on row %0d link %0d",
+             WINDOW, total / 64.0, lowest, slowest / 8, slowest % 8);
+    $display("FIGURE switch_output_link_rate_min_window %.4f", lowest);
     report_probes();
+
+    repeat (cycles - WINDOW) @(negedge clk);
+    report_sustained();
 
     for (int p = 0; p < 64; p++)
       sender[p].stop();
