@@ -18,7 +18,8 @@ foreach {variable default} [list \
   TILE_NETLIST build/signoff/xbar_tile/layout/final.v \
   ROW_NETLIST build/signoff/xbar_row/layout/final.v \
   TILE_SPEF build/signoff/xbar_tile/parasitics/$corner.spef \
-  ROW_SPEF build/signoff/xbar_row/parasitics/$corner.spef] {
+  ROW_SPEF build/signoff/xbar_row/parasitics/$corner.spef \
+  ROW_EFFECTIVE_SDC build/signoff/xbar_row/timing/$mode/$corner/effective.sdc] {
   set input($variable) [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
   if {![file exists $input($variable)]} {
     lappend missing $input($variable)
@@ -35,11 +36,16 @@ read_verilog $input(TILE_NETLIST)
 read_verilog $input(ROW_NETLIST)
 link_design -hier $top
 
-# The tree stands at both levels, so the clocks are propagated and the port budgets count from
-# the mean arrival at the registers.
-set ::clock_tree_built 1
-read_sdc $sdc
-set_propagated_clock [all_clocks]
+# The port budgets count from the reference registers that the row's sign-off picked among the
+# row top's registers, so the constraints are those that its timer read for this mode and
+# corner, in ns and fF. Picked again here, among both levels' registers, the reference was a
+# tile's flop and the port paths read up to 12 ps apart from sign-off.
+set_cmd_units -time ns -capacitance fF
+read_sdc $input(ROW_EFFECTIVE_SDC)
+set_cmd_units -time ps -capacitance fF
+if {![llength [get_clocks -quiet clk]]} {
+  fail "$mode $corner: no clk in $input(ROW_EFFECTIVE_SDC)"
+}
 
 read_spef $input(ROW_SPEF)
 # Linking gives each copy of the tile a module of its own, named after the instance.
