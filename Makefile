@@ -240,8 +240,22 @@ row_pictures: $(ROW_DIR)/final.odb
 row_power_sources: $(ROW_DIR)/pdn.odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(ROW_DIR)/bumps.toml signoff/$(ROW).toml
 
-row_pin_order: $(ROW_DIR)/placed.odb
-	python3 scripts/check_pin_order.py $(ROW_DIR)/placed.def tests/fixtures/spine_pin_order.csv
+row_pin_order: $(ROW_DIR)/final.odb
+	python3 scripts/check_pin_order.py $(ROW_DIR)/final.def tests/fixtures/spine_pin_order.csv
+
+# The pin order check must fail on the final DEF's pins with two neighbours on the south edge swapped.
+.PHONY: row_pin_order_bad
+PIN_ORDER_DIR := build/pin_order
+PIN_ORDER_SWAP := 'chan_tx3_2_flit[5]' 'chan_tx3_2_flit[6]'
+
+$(PIN_ORDER_DIR)/swapped.def: $(ROW_DIR)/final.odb tests/cases/pin_order_swap.py
+	@mkdir -p $(@D)
+	python3 tests/cases/pin_order_swap.py $(ROW_DIR)/final.def $@ $(PIN_ORDER_SWAP)
+
+row_pin_order_bad: $(PIN_ORDER_DIR)/swapped.def
+	! python3 scripts/check_pin_order.py $< tests/fixtures/spine_pin_order.csv > $(PIN_ORDER_DIR)/swapped.log
+	cat $(PIN_ORDER_DIR)/swapped.log
+	grep -q "south position [0-9]*: chan_tx3_2_flit\[6\] stands where the order has chan_tx3_2_flit\[5\]" $(PIN_ORDER_DIR)/swapped.log
 
 tests/fixtures/spine_pin_order.csv: tests/fixtures/spine_pin_order.py
 	python3 $<
