@@ -1,7 +1,7 @@
-# laypnr: repair on extracted wires with a wider margin than the route stage's, since sign-off
-# read the last ends 3 to 60 ps short; each round is routed again. Three rounds bound the
-# stage's time on the crowded row, where each incremental route takes minutes.
-repair_routed_timing -rounds 3 -setup_margin 15 -hold_margin 10 \
+# laypnr: repair on extracted wires with wider margins than the route stage's (the row's
+# settings), since sign-off read the last ends short; each round is routed again. Three rounds
+# bound the stage's time on the crowded row, where each incremental route takes minutes.
+repair_routed_timing -rounds 3 -setup_margin 15 -hold_margin $::eco_hold_margin \
   -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 
 # Nets that the router's markers name, from the database's marker categories

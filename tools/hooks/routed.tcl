@@ -2,9 +2,9 @@
 # A level's own hook may give setup repair's options in ::routed_repair_args.
 set routed_extract [list -ext_model_file $::platform_dir/rcx_patterns.rules]
 if {[info exists ::routed_repair_args]} {
-  repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin 5 -extract_args $routed_extract -repair_args $::routed_repair_args
+  repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin $::hold_margin -extract_args $routed_extract -repair_args $::routed_repair_args
 } else {
-  repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin 5 -extract_args $routed_extract
+  repair_routed_timing -rounds 6 -setup_margin 5 -hold_margin $::hold_margin -extract_args $routed_extract
 }
 
 # Nets that the router's markers name, from the database's marker categories
