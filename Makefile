@@ -320,3 +320,4 @@ include tests/switch.mk
 # Scan chains, scan and reset simulation, and the project's own layout checks
 include tests/scan.mk
 include tests/checks.mk
+include flow/handoff.mk
