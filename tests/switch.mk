@@ -5,6 +5,7 @@ include tools/sim.mk
 SWITCH_BUILD ?= build/switch
 SWITCH_SEEDS ?= 4
 SWITCH_CYCLES ?= 50000
+SWITCH_JOBS ?= 4
 SWITCH_THREADS ?= 1
 SWITCH_BUILD_JOBS ?= 4
 SWITCH_RTL_DIR ?= rtl
@@ -13,19 +14,16 @@ SWITCH_BENCH = $(wildcard tb/cells/*.sv) tb/xbar_ref_model.sv tb/xbar_scoreboard
                tests/xbar_switch_tb.sv
 SWITCH_SEED_LIST = $(shell seq 1 $(SWITCH_SEEDS))
 
-# Seeds run side by side, one simulation thread each, and their counts are
-# pooled. Every seed runs to the end before the exit status is decided.
+# Seeds run side by side, SWITCH_JOBS at a time with one simulation thread
+# each, and their counts are pooled. Every seed runs to the end before the
+# exit status is decided.
 .PHONY: switch-sim
 switch-sim: $(SWITCH_BUILD)/Vxbar_switch_tb
 	rm -f $(SWITCH_BUILD)/seed_*.log $(SWITCH_BUILD)/switch.log
-	status=0; pids=""; \
-	for seed in $(SWITCH_SEED_LIST); do \
-	  $(PIN) $(SWITCH_BUILD)/Vxbar_switch_tb +period_ns=0.8888 +seed=$$seed +cycles=$(SWITCH_CYCLES) $(SWITCH_ARGS) \
-	    > $(SWITCH_BUILD)/seed_$$seed.log 2>&1 & pids="$$pids $$!"; \
-	done; \
-	seed=1; for pid in $$pids; do \
-	  wait $$pid || { echo "seed $$seed exited with status $$?"; status=1; }; seed=$$((seed + 1)); \
-	done; \
+	status=0; \
+	seq 1 $(SWITCH_SEEDS) | xargs -P $(SWITCH_JOBS) -I SEED sh -c \
+	  '$(PIN) $(SWITCH_BUILD)/Vxbar_switch_tb +period_ns=0.8888 +seed=SEED +cycles=$(SWITCH_CYCLES) $(SWITCH_ARGS) \
+	     > $(SWITCH_BUILD)/seed_SEED.log 2>&1 || { echo "seed SEED exited with status $$?"; exit 1; }' || status=1; \
 	python3 tests/switch_pool.py --seeds $(SWITCH_SEEDS) $(foreach seed,$(SWITCH_SEED_LIST),$(SWITCH_BUILD)/seed_$(seed).log) \
 	  > $(SWITCH_BUILD)/switch.log || status=1; \
 	cat $(SWITCH_BUILD)/switch.log; exit $$status

@@ -2,6 +2,7 @@
 """Pools the eight-row switch bench's output link counts over seed runs."""
 
 import argparse
+import math
 import re
 import statistics
 import sys
@@ -131,6 +132,11 @@ def main():
           f"on row {slowest // 8} link {slowest % 8}, mean {mean:.4f}")
     print(f"spread between seeds: a link's rate {statistics.mean(link_spread):.4f} on average "
           f"(largest {max(link_spread):.4f}), the lowest {spread(lowest):.4f}, the mean {spread(means):.4f}")
+    # With the same true rate at every link, the pooled rates would spread only by sampling,
+    # that is by a link's spread between seeds over the root of the number of seeds.
+    expected = statistics.mean(link_spread) / math.sqrt(len(runs))
+    print(f"pooled rates spread {statistics.pstdev(pooled):.4f} across links, "
+          f"{expected:.4f} expected from the seeds' spread alone")
     print(f"FIGURE switch_output_link_rate_min {pooled[slowest]:.4f}")
     print(f"FIGURE switch_output_link_rate_mean {mean:.4f}")
     print(f"FIGURE switch_output_link_rate_min_seed_spread {spread(lowest):.4f}")
