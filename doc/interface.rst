@@ -171,11 +171,8 @@ other bits are ignored. The link partner must follow the same rules on
 
 Flits from one input link on one VC to one output link leave in the order in
 which they entered. Packets from different inputs to one output may leave in
-any order. With passing in the input queues (proposed, see Switching and
-arbitration), packets from one input on one VC to different columns may also
-leave in an order other than the one in which they entered. A flit that is
-not delivered is a fault, and so is a flit delivered twice or to another
-port.
+any order. A flit that is not delivered is a fault, and so is a flit
+delivered twice or to another port.
 
 Pipeline and latency
 --------------------
@@ -245,34 +242,6 @@ Ownership
   that VC is free, and a body or tail flit only by the output that its VC's
   packet owns. The input port sends one VC's packet to one row buffer from
   head to tail.
-
-Passing in the input queues (proposed, not yet in the RTL)
-  Each VC queue of an input port keeps the order of its flits per
-  destination column, and a body flit belongs to its head's column. In
-  each cycle a VC sends its oldest flit whose row buffer allows it under the
-  credit rule and the reservation rule. A packet for one column can
-  therefore pass a packet that waits for another. For rule 3 a VC is active
-  at a column while one of its flits waits for that column or a packet of
-  that VC to that column is in progress. Link credits are returned as
-  before.
-
-Order at the row bus (proposed)
-  Give a body flit its head's column. For every input i, VC v and column k,
-  the flits that input i has sent on the row bus on VC v to column k are,
-  in order, a prefix of the flits of VC v for column k that have arrived on
-  ``link_rx<i>``. This holds at every cycle and can be put into the message
-  model as written. Flits of one VC for different columns may leave in any
-  order.
-
-  Because of this rule each row buffer receives the packets of each VC
-  whole and in arrival order. Packets of one VC never interleave in a row
-  buffer, so the ownership rule holds as before. Row buffers and column
-  buffers keep the order per VC, so flits from one input on one VC to one
-  output link still leave in the order in which they entered, which is the
-  order that the testbench's scoreboard checks (it keeps the expected flits
-  per output, VC and input). On ``link_rx`` nothing changes: a slot is freed
-  when its flit leaves, one credit pulse returns each slot, and the partner's
-  credits still equal the free slots of each VC.
 
 Offer
   Each shared buffer (row buffer or column buffer) offers one flit a cycle,
