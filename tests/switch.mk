@@ -3,7 +3,9 @@
 include tools/sim.mk
 
 SWITCH_BUILD ?= build/switch
-SWITCH_SEEDS ?= 4
+# Every link carries about 0.909, and the lowest of 64 pooled links falls under the mean by
+# sampling alone: about 0.009 over four seeds, so eight seeds are pooled by default.
+SWITCH_SEEDS ?= 8
 SWITCH_CYCLES ?= 50000
 SWITCH_JOBS ?= 4
 SWITCH_THREADS ?= 1
