@@ -38,17 +38,11 @@ buffers and the output port near the south edge.
      - Link register, two VC queues of 16 flits with separate storage, head
        decode of destination column and row offset, the row-bus register,
        the credits for its eight row buffers (one in each tile), and the
-       link credit return. Proposed: each VC queue keeps its flits in a
-       list per destination column, so that a packet for one column can
-       pass a packet that waits for another (Throughput, Passing in the
-       input queues).
+       link credit return.
    * - ``xbar_row_buffer``
      - 8
      - One per row input, 6 flits shared by both VCs with the order kept for
-       each VC. Offers one flit a cycle to the subswitch. Proposed: a slot
-       holds the flit without its row offset. A head's column output is
-       decoded from its destination row and ``row_id``, and a body flit
-       takes the column output of the head before it.
+       each VC. Offers one flit a cycle to the subswitch.
    * - ``xbar_subswitch``
      - 1
      - Allocates each of the eight column outputs among the row buffers by
@@ -163,8 +157,7 @@ partner one cycle longer than first planned.
 
 Without contention the latencies are exact, and each is within the
 specification's limit. Column allocation and output arbitration take one
-cycle each. Passing in the input queues (proposed, see Throughput) adds no
-stage and leaves both loops and every latency below as they are.
+cycle each.
 
 .. list-table::
    :header-rows: 1
@@ -220,8 +213,8 @@ requirement by about 0.009. The lowest link's own margin of 0.0006 is
 inside the sampling, though: seeds 5 to 8 pooled alone read 0.8957, and all
 eight 0.9015. Two changes were tried over the 3,000-cycle window and read
 below 0.9 there as well: an input port that keeps a packet together (0.856)
-and ``COL_DEPTH`` = 12 (0.862). A third, passing in the input queues, is
-proposed below.
+and ``COL_DEPTH`` = 12 (0.862). A third, passing in the input queues, was
+not adopted (below).
 
 Both shared buffers follow the reservation rule and the VC limits of
 Stord-XBAR interface, section Reservation rule and VC limits. The limits reset
@@ -253,185 +246,64 @@ at full rate once the limit reaches the loop length.
      - 1.0
      - 1.0
 
-Passing in the input queues (proposed)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Passing in the input queues (not adopted)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-This change is not yet in the RTL. The figures below come from the switch
-run at seed 1 over its 3,000-cycle window unless a line says otherwise.
-
-The switch run loses its rate on the input side. An output link finds every
-column buffer empty in 7.7% of its cycles. The input queues hold 21.1 of
-their 32 slots on average, while the eight row buffers that an input feeds
-hold 3.3 flits between them. A VC head of an input queue waits for a full
-row buffer in 6.0% of its cycles and for its VC limit in 5.7%. The queue
-reads only its oldest flit of each VC (``read_slot``), and ``ready`` tests
-the credits of that flit's column alone, so a head that waits for one
-column holds up the flits behind it for the seven others.
-
-We looked at two ways to attack this and chose the first.
-
-* A packet for another column may pass a waiting packet anywhere in the 16
-  slots of its VC queue. This removes the blocking where it is measured.
-* Each row buffer offers the heads of both VCs to the subswitch. The row
-  buffers are rarely the limit, since 89% of their VC heads are empty and
-  an offer loses arbitration only 0.007 times a cycle per buffer. The
-  change would double the requesters of every column output on the
-  subswitch's allocation path, which is the tile's tightest internal path
-  after placement (+20 ps), and would need a second read port in every row
-  buffer.
-
-Behaviour
-^^^^^^^^^
-
-Each VC queue keeps its 16 slots and its 16 link credits. A flit is written
-into any free slot and carries its destination column and row offset as a
-tag, a body flit its head's. An age bit for each pair of slots records which
-was written first, as in the shared buffers. In each cycle a VC sends its
-oldest flit whose column's row buffer allows it under the credit rule and
-the reservation rule. An older flit for the same column would be allowed as
-well, so the flit chosen is always the first of its column, and the order
-per VC and column is kept without a further test. The input port then
-chooses between its two VCs as now. The slot is free and its link credit
-returned in the next cycle, as now. For rule 3 a VC is active at a column
-while one of its flits waits for that column or a packet of that VC to that
-column is in progress. The order that is kept is stated in Stord-XBAR
-interface, section Switching and arbitration.
-
-The oldest flit must win. A prototype that picked the columns in round
-robin lost rate (table below), because it spread the flits of a packet
-apart, and an output VC stays owned until the tail of its packet arrives.
-
-Cost
-^^^^
-
-The estimates count each flop at the area of its scan twin (0.36 um2).
-Logic areas are estimates until synthesis.
-
-.. list-table:: Flops of the change, per tile
-   :header-rows: 1
-   :widths: 64 12 24
-
-   * - Item
-     - Flops
-     - Replaces
-   * - Slot valid bits, 2 x 16
-     - 32
-     - write and read pointers, 64
-   * - Age bits, 2 x 120
-     - 240
-     - 
-   * - Column tag of each slot, 2 x 16 x 3
-     - 96
-     - 
-   * - Per VC and column: packet in progress and its row offset, 2 x 8 x 4
-     - 64
-     - counts, columns, offsets and packet flags, 36
-   * - Row-buffer slots without the row offset, 8 x 6 x 3
-     - -144
-     - 
-   * - Net
-     - +188
-     - from 6,562 to 6,750
-
-The body flits of a column take their row offset from the packet in
-progress to that column, since the packets of one column leave whole and in
-order, so a slot needs no offset tag. A head's offset is worked out from its
-payload as now. The row buffers drop their stored offset for the same
-reason. A head's column output is decoded from its destination row against
-``row_id + d`` for each offset d, and a body flit takes the column output of
-the flit before it in its VC. The row bus still carries the offset with
-every flit.
-
-The new logic is the oldest-ready pick (for each slot an AND over the 15
-age bits with the other slots' ready terms), a 16-bit free-slot pick, the
-8:1 lookup of each slot's column credit, and the age updates. The 26-bit
-16:1 read mux stays, with the pick as its select. We estimate the logic at
-about 60 um2. The flops add 121 um2 and the row buffers save 52.5 um2, so
-the tile's cell area after the scan swap grows from 4,228.5 um2 to about
-4,357 um2. The die limit of 8,600 um2 allows at most 335 rows of core at
-52%, that is 4,254 um2. At 52% the tile would need 340 rows and a die of
-about 93.7 x 94.0 um (8,808 um2), or it fills 53.3% of the 335-row core. The
-change therefore does not fit the present die limit at 52%, and the review
-has to choose between a larger die (the row grows by about 11 um) and a
-fuller core.
-
-The tile's worst register-to-register path in the synthesized netlist runs
-in the input port from ``queued`` through ``ready`` and ``send`` to
-``held_total`` (17 cells, 727.8 ps, +126.0 ps at SS with ideal wires). With
-the change, ``ready`` is the OR of 16 slot terms, each the slot's column
-credit, instead of the OR over eight columns, which adds about one cell
-level. The new critical path runs from the credit flags through the
-oldest-ready pick to the read select and the row-bus register, about four
-levels longer than the row-bus path today (+328.6 ps). We estimate both at
-+60 to +100 ps in synthesis. The placed tile's worst paths run from the
-row-bus and credit inputs, and the change does not lengthen them. In the row
-buffer the compare against ``row_id + d`` replaces the decode of the stored
-offset at the same depth, and the choice for body flits adds one 2:1 level
-on the next-oldest path.
-
-Expected rate
-^^^^^^^^^^^^^
-
-A behavioural prototype of the input port, run in the present switch
-testbench, gives the estimates below. The prototype is not the proposed
-RTL. It picks by sequence numbers rather than age bits, and each line is one
-seed.
+The input port reads only the oldest flit of each VC queue, and ``ready``
+tests the credits of that flit's column alone, so a head that waits for one
+row buffer holds up the flits behind it for the seven others. A third change
+let each VC queue send its oldest flit whose row buffer accepts it, from
+anywhere in its 16 slots, with the order kept per input, VC and column. A
+behavioural prototype of the input port (not RTL, and picking by sequence
+numbers) was run in the eight-row switch bench, and its figures are
+estimates for the change.
 
 .. list-table:: Prototype estimates, eight-row switch run
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 40 15 15 15 15
 
-   * - Input queue
-     - Mean, 3,000-cycle window (seed 1)
-     - Lowest link, same window
-     - Mean over 10,000 cycles (seed 2)
-   * - Present RTL
-     - 0.908
+   * - Run
+     - Present RTL, lowest link
+     - Present RTL, mean
+     - Passing, lowest link
+     - Passing, mean
+   * - 3,000-cycle window, seed 1
      - 0.837
-     - 0.901
-   * - Passing anywhere in 16 slots, oldest ready flit first (proposed)
-     - 0.931
+     - 0.908
      - 0.858
-     - 0.909
-   * - Passing anywhere in 16 slots, columns in round robin
-     - 0.900
-     - 0.821
-     - not run
-   * - Passing limited to the packet behind the oldest, slots reused at
-       once
-     - 0.919
-     - 0.853
-     - not run
-   * - Passing limited to the packet behind the oldest, slots freed in
-       order
+     - 0.931
+   * - 10,000 cycles, seed 2
+     - 0.862
      - 0.901
-     - 0.819
-     - not run
+     - 0.859
+     - 0.909
+   * - Sustained, seeds 1 to 6 of 50,000 cycles, pooled
+     - 0.9010
+     - 0.9091
+     - 0.8941
+     - 0.8987
 
-The prototype estimate for the proposed change is a mean of 0.93 over the
-3,000-cycle window and 0.909 over 10,000 cycles, against 0.908 and 0.901
-now. The gain shrinks in the longer run, and we expect it to stay near
-+0.01 in a sustained run. Over 10,000 cycles the lowest link read 0.859
-with passing and 0.862 without, so the lowest link is not yet shown to
-improve.
+The gain over the window does not last. Over 50,000 cycles passing lowered
+the lowest link in every seed and the mean in five seeds of six, and the
+spread of the mean between seeds grew from 0.002 to 0.009.
 
-The lowest link of a short run falls well below the mean, because the
-traffic that each output is offered varies between outputs. In the present
-run the rate of each output follows the flits accepted for it with a
-correlation of 0.965, and those flits vary by 3.2% (one standard deviation)
-between outputs, so the lowest of 64 links lies about 0.07 below the mean
-over 3,000 cycles. A sustained rate over several seeds of 50,000 cycles
-averages most of this out, and we expect it to read within about 0.01 of
-the mean. On that reading the proposed change would bring the lowest link
-to about 0.90, with no margin, from about 0.89.
+The bench's probes, moved to cycles 20,000 to 23,000 of seed 1 by a longer
+warm-up, show what limits the rate once the buffers have filled. Without passing an output link is
+starved in 8.7% of its cycles, because the input VC heads wait for a full
+row buffer (6.5% of their cycles) and for the VC limit (5.9%). With passing
+the starved cycles fall only to 8.1%, while the cycles in which an output
+waits for the owner of its VC rise from 1.8% to 3.2%. The heads still wait
+for a full row buffer and the VC limit in 5.9% and 4.8% of their cycles,
+and now also for the reservation rule in 1.2%. We read this as the cost of
+interleaving packets of one VC to different columns on the row bus, where a
+packet's flits reach its output further apart and its output VC stays owned
+longer.
 
-Passing limited to one packet does not pay. With slots freed in order it
-loses rate, and with slots reused at once it needs the same age bits and
-tags as passing anywhere.
-
-Not yet done: the RTL, its synthesis and placement, the message model with
-the new invariant, the row testbench's ordering tests for packets of one VC
-to several columns, and the sustained switch run of the prototype.
+The change was not adopted, and the RTL and the message model are as
+described here. Its review (Stord-XBAR design review, section Passing in
+the input queues) also estimated the new select path at about -125 ps at SS
+and the tile's cell area at about 4,461 um2, against the 4,254 um2 that the
+8,600 um2 die allows at 52%.
 
 Sizes and the column buffer depth
 ---------------------------------
