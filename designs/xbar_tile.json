@@ -63,7 +63,9 @@
       "+test=registers",
       "+test=limits",
       "+test=arbiters",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=rules",
+      "+test=scan_capture"
     ],
     "instance": "dut.u_tile0"
   },

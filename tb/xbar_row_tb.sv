@@ -48,8 +48,8 @@ module xbar_row_tb;
   logic [31:0]          apb_prdata;
   logic                 apb_pready;
   logic                 apb_pslverr;
-  logic                 test_mode = 1'b0;
-  logic                 scan_en = 1'b0;
+  logic                 test_mode;
+  logic                 scan_en;
   logic                 scan_clk0 = 1'b0;
   logic                 scan_clk1 = 1'b0;
   logic                 scan_clk2 = 1'b0;
@@ -80,6 +80,28 @@ module xbar_row_tb;
     .clk  (clk),
     .pclk (pclk)
   );
+
+  assign test_mode = bench.test_mode;
+  assign scan_en = bench.scan_en;
+
+  // Scan cycles of 5 ns, the four groups rising 1.25 ns apart, as many as a
+  // test asks for. This process drives the scan clocks, because the
+  // simulator misses an edge of a clock mux's output when a class writes the
+  // mux's input through the interface.
+  initial begin
+    forever begin
+      wait (bench.scan_cycles > 0);
+      scan_clk0 = 1'b1;
+      #1.0 scan_clk0 = 1'b0;
+      #0.25 scan_clk1 = 1'b1;
+      #1.0 scan_clk1 = 1'b0;
+      #0.25 scan_clk2 = 1'b1;
+      #1.0 scan_clk2 = 1'b0;
+      #0.25 scan_clk3 = 1'b1;
+      #1.0 scan_clk3 = 1'b0;
+      #0.25 bench.scan_cycles = bench.scan_cycles - 1;
+    end
+  end
 
   xbar_row dut (
     .clk          (clk),
@@ -578,6 +600,8 @@ module xbar_row_tb;
       "registers":    row = 4;
       "limits":       row = 3;
       "arbiters":     row = 6;
+      "rules":        row = 2;
+      "scan_capture": row = 4;
       default:        row = seed % 8;
     endcase
     void'($value$plusargs("row_id=%d", row));

@@ -1343,6 +1343,257 @@ package xbar_row_test_pkg;
       drain(6000);
     endtask
 
+    // rules at the column outputs and input ports
+
+    // Far column output d of tile t takes the flits of input t + d, so that
+    // one phase uses every far column output once and every input toward
+    // seven tiles
+    static function int feeding_input(int tile, int offset);
+      return (tile + offset) % 8;
+    endfunction
+
+    function void hold_far_credits(bit hold);
+      for (int c = 0; c < 8; c++)
+        for (int d = 1; d < 8; d++)
+          spine.far_receiver[c][d].hold_credits = hold;
+    endfunction
+
+    // One single-flit packet on `vc` from each feeding input to each far column output
+    function void far_round(int vc);
+      for (int t = 0; t < 8; t++)
+        for (int d = 1; d < 8; d++)
+          spine.link_sender[feeding_input(t, d)].add_packet(address_of(row + d, t), vc, 1);
+    endfunction
+
+    // Cycle 0 or 1 for the pair of tile t, so that tiles t and t + span,
+    // whose pairs share an input, never send in the same cycle
+    static function int pair_cycle(int tile, int span);
+      int group = 1;
+
+      while (span % (2 * group) == 0)
+        group *= 2;
+      for (int m = 0; m < 8; m++)
+        if ((tile % group + span * m) % 8 == tile)
+          return m % 2;
+      return 0;
+    endfunction
+
+    // Tile t sweeps column output 1 + t mod 7 through every pointer
+    // position p and every pair of requesters k and j with p in the cyclic
+    // range from k + 1 to j, at weight 1. A lone flit from input p - 1 moves
+    // the pointer to p, then k and j request in the same cycle and j, the
+    // first at or after p, must win. The sweep is rotated by the tile, so
+    // that the lone flits of one slot come from eight different inputs.
+    task pointer_sweep();
+      int sources [8][$];
+      int port [8];
+      int slots = 8 * 28;
+
+      for (int t = 0; t < 8; t++)
+        port[t] = port_of(0, address_of(row + 1 + t % 7, t));
+      scoreboard.start_window(now + 2, 6 * slots + 40);
+      for (int k = 0; k < 8; k++)
+        for (int span = 1; span < 8; span++)
+          for (int step = 1; step <= span; step++) begin
+            longint start = now + 3;
+
+            for (int t = 0; t < 8; t++) begin
+              int setter = (k + step + t + 7) % 8;
+              int winner = (k + span + t) % 8;
+              int loser = (k + t) % 8;
+              int destination = address_of(row + 1 + t % 7, t);
+              longint pair = start + 2 + pair_cycle(t, span);
+
+              inject(0, setter, 0, single_flit(setter, 0, destination), start, 1);
+              inject(0, winner, 0, single_flit(winner, 0, destination), pair, 1);
+              inject(0, loser, 0, single_flit(loser, 0, destination), pair, 1);
+              sources[t].push_back(setter);
+              sources[t].push_back(winner);
+              sources[t].push_back(loser);
+            end
+            wait_edges(6);
+          end
+      wait_edges(42);
+      $display("pointer sweep: %0d slots of three grants at each of eight column outputs", slots);
+      for (int t = 0; t < 8; t++) begin
+        if (scoreboard.window_sources[port[t]].size() != sources[t].size()) begin
+          error($sformatf("tile %0d column output %0d: %0d flits in the pointer sweep, expected %0d", t, 1 + t % 7,
+                          scoreboard.window_sources[port[t]].size(), sources[t].size()));
+          continue;
+        end
+        foreach (sources[t][n])
+          if (scoreboard.window_sources[port[t]][n] != sources[t][n]) begin
+            error($sformatf("tile %0d column output %0d: grant %0d of the pointer sweep to input %0d, expected input %0d",
+                            t, 1 + t % 7, n, scoreboard.window_sources[port[t]][n], sources[t][n]));
+            break;
+          end
+      end
+      drain(1000);
+    endtask
+
+    // Rule 2 at every far column output. With the far credits held back,
+    // `vc` takes eight slots beside two of the other VC, and its limit then
+    // drops to 2. The credits return, first for both VCs in one cycle and
+    // then for `vc` alone, and `vc` must wait until it holds one slot; the
+    // far rows check every flit against the new limit.
+    task lowered_limit_phase(int vc);
+      int lowered [2] = '{COL_DEPTH - 1, COL_DEPTH - 1};
+
+      lowered[vc] = 2;
+      hold_far_credits(1);
+      for (int k = 0; k < 2; k++)
+        far_round(1 - vc);
+      wait_edges(40);
+      for (int k = 0; k < 10; k++)
+        far_round(vc);
+      wait_edges(120);
+      set_limits(limits_of(ROW_DEPTH - 1, ROW_DEPTH - 1, lowered[0], lowered[1]));
+      hold_far_credits(0);
+      wait_edges(60);
+      set_limits(LIMIT_RESET);
+      drain(2000);
+    endtask
+
+    // Rule 3 at every far column output. The other VC has a limit of 1 and
+    // holds one slot with a second flit waiting, so it is active, and `vc`
+    // streams single flits with the far credits held back. The other VC
+    // holds a slot, so `vc` may take the last one and ends with nine.
+    task last_slot_phase(int vc);
+      int other = 1 - vc;
+      int limit [2] = '{COL_DEPTH - 1, COL_DEPTH - 1};
+
+      limit[other] = 1;
+      set_limits(limits_of(ROW_DEPTH - 1, ROW_DEPTH - 1, limit[0], limit[1]));
+      hold_far_credits(1);
+      for (int k = 0; k < 2; k++)
+        far_round(other);
+      wait_edges(40);
+      for (int k = 0; k < 10; k++)
+        far_round(vc);
+      wait_edges(150);
+      for (int t = 0; t < 8; t++)
+        for (int d = 1; d < 8; d++)
+          if (spine.far_receiver[t][d].held[vc] != COL_DEPTH - 1 || spine.far_receiver[t][d].held[other] != 1)
+            error($sformatf("chan_tx%0d_%0d: VC %0d holds %0d slots and VC %0d %0d, expected %0d and 1",
+                            t, d, vc, spine.far_receiver[t][d].held[vc], other, spine.far_receiver[t][d].held[other],
+                            COL_DEPTH - 1));
+      set_limits(LIMIT_RESET);
+      hold_far_credits(0);
+      drain(2000);
+    endtask
+
+    // Rule 1 at every input port, toward the row buffer in tile i + phase.
+    // At row limits of 1 and 6 and column limits of 1 and 9, and with the
+    // far credits held back, VC 0 keeps one slot of the row buffer and VC 1
+    // fills the other five, with flits of both VCs still waiting. The input
+    // port must not send into the full row buffer.
+    task full_row_buffer_phase(int phase);
+      hold_far_credits(1);
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < 3; k++)
+          spine.link_sender[i].add_packet(address_of(row + 1 + (i + phase) % 7, (i + phase) % 8), 0, 1);
+      wait_edges(20);
+      for (int i = 0; i < 8; i++)
+        for (int k = 0; k < 16; k++)
+          spine.link_sender[i].add_packet(address_of(row + 1 + (i + phase) % 7, (i + phase) % 8), 1, 1);
+      wait_edges(80);
+      hold_far_credits(0);
+      drain(1000);
+    endtask
+
+    // The VC choice of every input port. Both VCs wait at the input behind a
+    // full row buffer, and the far row returns one credit every four cycles.
+    // Each frees one slot for both VCs, and the input port must alternate
+    // between them, as the VCs of its link credits show.
+    task input_alternation_phase();
+      set_limits(limits_of(ROW_DEPTH, ROW_DEPTH, COL_DEPTH - 1, COL_DEPTH - 1));
+      hold_far_credits(1);
+      for (int i = 0; i < 8; i++) begin
+        spine.far_receiver[(i + 1) % 8][1 + i % 7].credit_gap = 4;
+        for (int k = 0; k < 20; k++) begin
+          spine.link_sender[i].add_packet(address_of(row + 1 + i % 7, (i + 1) % 8), 0, 1);
+          spine.link_sender[i].add_packet(address_of(row + 1 + i % 7, (i + 1) % 8), 1, 1);
+        end
+      end
+      wait_edges(100);
+      for (int i = 0; i < 8; i++)
+        spine.link_sender[i].credit_vcs.delete();
+      hold_far_credits(0);
+      wait_edges(64);
+      for (int i = 0; i < 8; i++) begin
+        int vcs [$] = spine.link_sender[i].credit_vcs;
+
+        if (vcs.size() < 10) begin
+          error($sformatf("link_rx%0d: %0d credits while one slot a time frees, expected at least 10", i, vcs.size()));
+          continue;
+        end
+        for (int n = 1; n < 10; n++)
+          if (vcs[n] == vcs[n - 1]) begin
+            error($sformatf("link_rx%0d: credits %0d and %0d both on VC %0d, expected the VCs to alternate",
+                            i, n - 1, n, vcs[n]));
+            break;
+          end
+        spine.far_receiver[(i + 1) % 8][1 + i % 7].credit_gap = 0;
+      end
+      set_limits(LIMIT_RESET);
+      drain(2000);
+    endtask
+
+    task run_rules();
+      pointer_sweep();
+      for (int vc = 0; vc < 2; vc++)
+        lowered_limit_phase(vc);
+      for (int vc = 0; vc < 2; vc++)
+        last_slot_phase(vc);
+      set_limits(limits_of(1, ROW_DEPTH, 1, COL_DEPTH - 1));
+      for (int phase = 0; phase < 8; phase++)
+        full_row_buffer_phase(phase);
+      input_alternation_phase();
+    endtask
+
+    // test mode
+
+    // Scan cycles from the bench's scan clocks
+    task scan_cycles(int count);
+      vif.scan_cycles = count;
+      while (vif.scan_cycles != 0)
+        #1.0;
+    endtask
+
+    // clk and pclk both low, so that the clock muxes switch without an edge
+    task functional_clocks_low();
+      @(negedge vif.pclk);
+      @(negedge vif.clk);
+    endtask
+
+    // Capture cycles in test mode with no traffic and no transfer. Each is a
+    // functional cycle on the scan clocks, so every register keeps its value.
+    // scan_en reaches the clock gates only through its register on
+    // scan_clk3, which samples it low before test_mode rises.
+    task run_scan_capture();
+      set_limits(limits_of(4, 3, 8, 7));
+      for (int c = 0; c < 8; c++) begin
+        write_register(tile_address(c, 0), random_weights(), 4'hF);
+        write_register(tile_address(c, 1), random_weights(), 4'hF);
+      end
+
+      vif.scan_en = 1'b0;
+      scan_cycles(1);
+      functional_clocks_low();
+      vif.test_mode = 1'b1;
+      scan_cycles(4);
+      functional_clocks_low();
+      vif.test_mode = 1'b0;
+      wait_edges(8);
+
+      check_configuration();
+      spine.uniform_load(1, 4);
+      wait_edges(100);
+      drain(2000);
+      set_limits(LIMIT_RESET);
+    endtask
+
+
     task run();
       // both resets from time zero, released together
       wait_edges(70);
@@ -1361,6 +1612,8 @@ package xbar_row_test_pkg;
         "limits":       run_limits();
         "arbiters":     run_arbiters();
         "random":       run_random();
+        "rules":        run_rules();
+        "scan_capture": run_scan_capture();
         default:        error($sformatf("unknown test %s", name));
       endcase
 

@@ -67,6 +67,9 @@ package xbar_spine_pkg;
     int         credit_latency;
     longint     credit_due [2][$];
 
+    // VC of each credit pulse, in order
+    int         credit_vcs [$];
+
     function new(xbar_random generator, int index, bit shared_buffer);
       random = generator;
       source = index;
@@ -94,6 +97,7 @@ package xbar_spine_pkg;
       foreach (credit_ready[v]) credit_ready[v].delete();
       foreach (waiting[v]) waiting[v].delete();
       foreach (credit_due[v]) credit_due[v].delete();
+      credit_vcs.delete();
     endfunction
 
     function void stop();
@@ -173,6 +177,7 @@ package xbar_spine_pkg;
 
     // Credit pulse seen at the pin after edge seen
     function string credit(int vc, longint seen);
+      credit_vcs.push_back(vc);
       outstanding[vc]--;
       if (outstanding[vc] < 0) begin
         outstanding[vc] = 0;
@@ -259,6 +264,9 @@ package xbar_spine_pkg;
     int         delay_min;
     int         delay_max;
     bit         withhold;
+    bit         hold_credits;
+    int         credit_gap;
+    longint     next_pulse;
 
     function new(xbar_random generator, int index, bit shared_buffer);
       random = generator;
@@ -269,12 +277,15 @@ package xbar_spine_pkg;
       delay_min = shared_buffer ? 4 : 1;
       delay_max = delay_min;
       withhold = 0;
+      hold_credits = 0;
+      credit_gap = 0;
       reset();
     endfunction
 
     function void reset();
       held = '{0, 0};
       in_packet = '{0, 0};
+      next_pulse = 0;
       foreach (release_at[v]) release_at[v].delete();
     endfunction
 
@@ -314,10 +325,30 @@ package xbar_spine_pkg;
       return problem;
     endfunction
 
-    // Credit pulses that edge now + 1 samples
+    // Credit pulses that edge now + 1 samples. With hold_credits set none
+    // is returned; with a credit_gap, one credit at a time, the earliest due.
     function logic [1:0] credits(longint now);
       logic [1:0] pulse = 2'b00;
+      int         vc;
 
+      if (hold_credits)
+        return pulse;
+      if (credit_gap > 0) begin
+        if (now < next_pulse)
+          return pulse;
+        vc = -1;
+        foreach (release_at[v])
+          if (release_at[v].size() > 0 && release_at[v][0] <= now && !(withhold && v == 0) &&
+              (vc < 0 || release_at[v][0] < release_at[vc][0]))
+            vc = v;
+        if (vc >= 0) begin
+          void'(release_at[vc].pop_front());
+          held[vc]--;
+          pulse[vc] = 1'b1;
+          next_pulse = now + credit_gap;
+        end
+        return pulse;
+      end
       foreach (release_at[v]) begin
         if (withhold && v == 0)
           continue;
