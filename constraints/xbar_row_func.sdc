@@ -41,11 +41,7 @@ set_input_delay {*}$outside_clk -min 0 [get_ports {rst_n row_id*}]
 set_max_delay -ignore_clock_latency 1777.6 -from [get_ports row_id*]
 
 # The scan data ports are qualified by test_mode, which this mode holds at 0, so no path
-# starts at scan_in or ends at scan_out. The budgets stay for the ports' own timing.
-set_input_delay {*}$outside_clk -max 400 [get_ports scan_in*]
-set_input_delay {*}$outside_clk -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside_clk -max 400 [get_ports scan_out*]
-set_output_delay {*}$outside_clk -min 0 [get_ports scan_out*]
+# starts at scan_in or ends at scan_out and they have no budget here.
 
 # APB
 set_input_delay {*}$outside_pclk -max 4000 [get_ports {apb_p* presetn} -filter "direction == input"]

@@ -66,15 +66,23 @@ proc apb_register {inst} {
 # that no functional-mode path starts at scan_in or ends at scan_out. The gates take
 # test_mode behind its port buffer.
 set qualifier [$db findMaster $scan_qualifier]
-set test_mode [[$block findBTerm test_mode] getNet]
-foreach pin [$test_mode getITerms] {
-  if {[[$pin getInst] getMaster] eq $buffer && [$pin isInputSignal]} {
+set test_mode_port [[$block findBTerm test_mode] getNet]
+set test_mode ""
+foreach pin [$test_mode_port getITerms] {
+  if {[[[$pin getInst] getMaster] getName] eq $port_buffer && [$pin isInputSignal]} {
     set test_mode [[[$pin getInst] findITerm Y] getNet]
     break
   }
 }
-if {[$test_mode getName] eq "test_mode"} {
-  error "test_mode has no port buffer"
+# Synthesis can leave test_mode driving only an inverter, which the port buffers then skip:
+# every load moves behind a new port buffer.
+if {$test_mode eq ""} {
+  set test_mode [odb::dbNet_create $block test_mode_buffered]
+  foreach pin [$test_mode_port getITerms] {
+    $pin disconnect
+    $pin connect $test_mode
+  }
+  add_buffer test_mode_buffer $test_mode_port $test_mode test_mode
 }
 
 proc add_qualifier {name input output port} {
