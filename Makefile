@@ -42,7 +42,7 @@ INPUTS_global = flow/global.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/pdn
 INPUTS_stitched = flow/stitch.tcl scripts/scan_stitch.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/global.odb
 INPUTS_placed = flow/detail.tcl tools/hooks/detail.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/stitched.odb
 INPUTS_cts = flow/cts.tcl tools/hooks/cts.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/placed.odb
-INPUTS_routed = flow/route.tcl tools/hooks/route.tcl tools/hooks/routed.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/cts.odb
+INPUTS_routed = flow/route.tcl tools/hooks/route.tcl tools/hooks/routed.tcl tools/hooks/extract.tcl $(FLOW_COMMON) $(TILE_SDC_FILES) $(TILE_DIR)/cts.odb
 
 .SECONDEXPANSION:
 $(TILE_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
@@ -165,7 +165,7 @@ $(ROW_VIEWS)/$(TILE).lef: $(TILE_VIEW_DB) flow/abstract.tcl $(FLOW_COMMON)
 	$(TILE_VIEW_STAGE_VARS) $(LAYPNR_RUN) flow/abstract.tcl > $(ROW_VIEWS)/abstract.log 2>&1
 
 # one corner a session
-$(ROW_VIEWS)/$(TILE)_%.lib: $(TILE_VIEW_DB) flow/timing_view.tcl $(FLOW_COMMON) $(TILE_SDC_FILES)
+$(ROW_VIEWS)/$(TILE)_%.lib: $(TILE_VIEW_DB) flow/timing_view.tcl tools/hooks/extract.tcl $(FLOW_COMMON) $(TILE_SDC_FILES)
 	@mkdir -p $(@D)
 	$(TILE_VIEW_STAGE_VARS) CORNER=$* $(LAYPNR_RUN) flow/timing_view.tcl > $(ROW_VIEWS)/timing_view_$*.log 2>&1
 
@@ -177,8 +177,8 @@ ROW_INPUTS_global = flow/row/global.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR
 ROW_INPUTS_stitched = flow/row/stitch.tcl scripts/row_scan_stitch.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/global.odb
 ROW_INPUTS_placed = flow/row/detail.tcl tools/hooks/detail.tcl tools/hooks/row_detail.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/stitched.odb
 ROW_INPUTS_cts = flow/row/cts.tcl tools/hooks/cts.tcl tools/hooks/row_cts.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/placed.odb
-ROW_INPUTS_routed = flow/row/route.tcl tools/hooks/route.tcl tools/hooks/row_route.tcl tools/hooks/routed.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/cts.odb
-ROW_INPUTS_final = flow/row/eco.tcl flow/row/eco_fixes.tcl tools/hooks/row_eco.tcl tools/hooks/eco.tcl $(ROW_COMMON) $(ROW_SDC_FILES) constraints/$(ROW)_eco.sdc $(ROW_DIR)/routed.odb
+ROW_INPUTS_routed = flow/row/route.tcl tools/hooks/route.tcl tools/hooks/row_route.tcl tools/hooks/routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(ROW_DIR)/cts.odb
+ROW_INPUTS_final = flow/row/eco.tcl flow/row/eco_fixes.tcl tools/hooks/row_eco.tcl tools/hooks/eco.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES) constraints/$(ROW)_eco.sdc $(ROW_DIR)/routed.odb
 
 $(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
 	@mkdir -p $(@D)

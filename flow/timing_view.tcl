@@ -42,7 +42,7 @@ unset_case_analysis [get_ports scan_en]
 
 if {$routed} {
   set_propagated_clock [all_clocks]
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_for_timing
 } else {
   estimate_parasitics -placement
 }

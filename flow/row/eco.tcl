@@ -50,7 +50,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing
 log_figures eco
 ports_without_buffer
 report_checks -path_delay max -group_path_count 20 -format end > $results/eco_endpoints.txt
