@@ -7,7 +7,7 @@ set sdc $::env(SDC)
 
 # The layout is timed at the slow and the fast corner together, so that hold repair sees both.
 proc read_kit {} {
-  global tech_lef cell_lefs layout_libs dont_use
+  global tech_lef cell_lefs layout_libs dont_use hold_cells
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -18,6 +18,7 @@ proc read_kit {} {
     read_liberty -corner fast [string map {_SS_ _FF_} $lib]
   }
   set_dont_use $dont_use
+  unset_dont_use $hold_cells
 }
 
 # Port budgets follow the clock tree once it stands, so the constraints are read after the flag.
@@ -46,6 +47,15 @@ proc stage_hook {name} {
   if {[file exists $hook]} {
     uplevel #0 [list source $hook]
   }
+}
+
+# Extraction of the routed wires for timing is the tool's own step, so its hook must stand.
+proc extract_for_timing {} {
+  set hook [file join tools hooks extract.tcl]
+  if {![file exists $hook]} {
+    error "no extraction hook $hook"
+  }
+  uplevel #0 [list source $hook]
 }
 
 proc save_stage {name} {

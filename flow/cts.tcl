@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 open_stage placed
 stage_hook cts
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew {*}$clock_tree_options
 
 # The port budgets count from the tree's mean arrival, so the constraints are read again.
 read_timing 1

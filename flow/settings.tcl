@@ -67,10 +67,18 @@ set port_buffer BUFx2_ASAP7_75t_R
 # The kit's clock wire estimate is 51 ohm a micron, and the tree routes on M4 to M6 at about 19.
 set clock_wire_layer M5
 set tree_stages {cts routed final}
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-set clock_root_buffer BUFx16f_ASAP7_75t_R
+# LVT clock buffers: RVT ones gave the row 600 ps of insertion at SS, which every derate
+# and the hold repair at the row's ports scale with.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 30
-set hold_margin 10
+set clock_tree_options {}
+
+# hold repair
+# The kit's delay cells give about 2.6 times a BUFx2's delay for 1.4 times its area. The dont_use
+# pattern of the xp cells bars them, so the layout frees the RVT ones again.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 3
 
 # routing
 # Each flavour gets its own fillers, since the placer fills each implant apart.

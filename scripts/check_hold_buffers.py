@@ -1,7 +1,7 @@
 """Area of the hold buffers against the cell area of each level and of the whole row.
 
-Hold repair names each buffer or delay cell that it adds hold<N>, and the check counts the
-instances of that name. Setup repair, the tree and the port buffers use other names.
+Hold repair names each buffer or delay cell that it adds hold<N>, and the ECO's named fixes
+hold_eco<N>; the check counts the instances of those names. Setup repair, the tree and the port buffers use other names.
 """
 
 import re
@@ -10,7 +10,7 @@ import sys
 from check_def import components, macros
 
 LIMIT = 8.0
-HOLD_NAME = re.compile(r"hold\d+$")
+HOLD_NAME = re.compile(r"hold(\d+|_eco\w*)$")
 HOLD_CELL = re.compile(r"(BUF|HB)")
 PHYSICAL = ("CORE WELLTAP", "CORE SPACER")
 

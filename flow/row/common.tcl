@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 
 proc read_kit {} {
-  global tech_lef cell_lefs tile_lef layout_libs tile_lib dont_use
+  global tech_lef cell_lefs tile_lef layout_libs tile_lib dont_use hold_cells
   read_lef $tech_lef
   foreach lef $cell_lefs {
     read_lef $lef
@@ -18,6 +18,7 @@ proc read_kit {} {
   read_liberty -corner slow $tile_lib
   read_liberty -corner fast [string map {_SS.lib _FF.lib} $tile_lib]
   set_dont_use $dont_use
+  unset_dont_use $hold_cells
 }
 
 proc read_timing {{tree 0}} {
@@ -117,8 +118,9 @@ proc ports_without_buffer {} {
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    # the kit's delay cells that hold repair puts at a port are buffers too
     foreach iterm [$net getITerms] {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
         lappend missing [$bterm getName]
         break
       }

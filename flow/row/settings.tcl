@@ -65,3 +65,7 @@ set wire_capacitance 0.24
 # placement
 set place_density 0.60
 
+# ECO
+# Sign-off picks each port's reference register a corner at a time, the layout at both at once,
+# and read the channel inputs' hold up to 5 ps tighter than the route stage's repair (seventh pass).
+set eco_hold_margin 5
