@@ -80,6 +80,16 @@ functional inputs (520 ps at the channels, 385 ps at the links) than the
 specification's budgets that sign-off checks. This is a margin of the
 layout's own; the mode constraints keep the specification's budgets.
 
+Hold repair adds its own margin on top of the constraints' 8 ps of hold
+uncertainty and the 5% early and late derates, which sign-off reads as well.
+The tile and the row's tree, route and routed stages use 3 ps, which covers
+the difference between the layout's extraction and sign-off's (the tile's
+sign-off read hold 10.3 ps above zero with the earlier 10 ps). The row's ECO
+rounds use 5 ps, since its port budgets count from a reference register
+that sign-off, one corner a session, can pick up to 5 ps apart at FF
+(seventh pass). Larger margins only bought hold cells: with 10 ps and RVT
+clock buffers the row top held 14,645 of them, 15.5% of its cell area.
+
 The ECO on the routed row reads ``xbar_row_eco.sdc``: the layout's
 constraints, with the test-mode inputs allowed to change before the edge,
 by 15 ps at the APB inputs and 3 ps at the channel and link inputs, for the

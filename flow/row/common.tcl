@@ -133,7 +133,8 @@ proc ports_without_buffer {} {
 # A port buffer again for each port that repair left without one: the port keeps its net,
 # whose name the netlist gives the port, and the cells on it move to a new net behind a
 # buffer at the pin. Both nets are to be routed again. Returns the nets that need routing.
-proc restore_port_buffers {ports} {
+# The tag keeps the names of a second round apart from the first's.
+proc restore_port_buffers {ports tag} {
   global port_buffer
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $port_buffer]
@@ -142,8 +143,11 @@ proc restore_port_buffers {ports} {
     set bterm [$block findBTerm $port]
     set net [$bterm getNet]
     set name [regsub -all {[^A-Za-z0-9_]} $port _]
-    set inst [odb::dbInst_create $block $master ${name}_port_buffer]
-    set inner [odb::dbNet_create $block ${name}_port_inner]
+    set inst [odb::dbInst_create $block $master ${name}_port_buffer_$tag]
+    set inner [odb::dbNet_create $block ${name}_port_inner_$tag]
+    if {$inst eq "NULL" || $inner eq "NULL"} {
+      error "port buffer of $port: ${name}_port_buffer_$tag or its net exists already"
+    }
     $inner setSigType SIGNAL
     foreach iterm [$net getITerms] {
       $iterm disconnect

@@ -23,7 +23,7 @@ proc mend_port_buffers {tag} {
     return
   }
   global_route -start_incremental
-  set touched [restore_port_buffers $missing]
+  set touched [restore_port_buffers $missing $tag]
   detailed_placement
   global_connect
   foreach net $touched {
