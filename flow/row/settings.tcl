@@ -69,3 +69,7 @@ set place_density 0.60
 # Sign-off picks each port's reference register a corner at a time, the layout at both at once,
 # and read the channel inputs' hold up to 5 ps tighter than the route stage's repair (seventh pass).
 set eco_hold_margin 5
+
+# The specification bounds the SLVT share of the row top's cells at 28%. Repair left 32.5%
+# (second LVT pass), so the ECO takes the cells with the most slack back to LVT, to 26%.
+set slvt_share 0.26
