@@ -115,7 +115,9 @@ proc recover_slvt {share} {
   set after [worst_slack -max]
   puts [format "SLVT recovery: %d cells to LVT, each with at least %.1f ps of setup slack; worst setup slack %.1f ps before, %.1f ps after" \
     $excess $least $before $after]
-  if {$after < $before && $after < 0} {
+  # The swapped cells have hundreds of ps in hand; a worst slack that moves by more than a
+  # picosecond means a swapped cell sits on the worst path.
+  if {$after < $before - 1.0} {
     error "SLVT recovery cost setup: worst slack from $before to $after ps"
   }
 }
