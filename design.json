@@ -36,22 +36,22 @@
     },
     {
       "port": "scan_clk0",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk1",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk2",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     },
     {
       "port": "scan_clk3",
-      "period_ns": null,
+      "period_ns": 5.0,
       "target_ns": 5.0
     }
   ],
@@ -95,7 +95,9 @@
       "+test=registers",
       "+test=limits",
       "+test=arbiters",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=rules",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/interface.rst",
