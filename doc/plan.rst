@@ -331,8 +331,7 @@ Depth 10 came nearest and was taken (Tile trial placements and the choice of
 COL_DEPTH). Its reset limit of 9 exceeds the 8-cycle loop, so one VC from a
 far row streams at the full rate without reprogramming. The timing rework
 that followed added a few flops, and the latest tile places at 26,507
-instances. The row top's placed size is not settled while its timing is
-being closed.
+instances. The row top's size by kind follows the flop tables below.
 
 .. list-table:: Tile flops at ``COL_DEPTH`` = 10, from synthesis
    :header-rows: 1
@@ -375,6 +374,56 @@ being closed.
      - 361
    * - Total
      - 5,823
+
+The row top is far larger than the 14,000 instances first planned, though its
+synthesized logic is close to that estimate. Most of the rest are repeaters
+on nets that cross the row: the 112 channel bundles and the 8 links run from
+the tiles along the south strip to their spine pins, in the spine's order,
+and the row bus and credit returns run along the north strip. Neither can be
+shortened without changing the spine's pin order or the tile's outline.
+
+.. list-table:: Row-top cells by kind (final row of the closure runs, commit a9b3b47 flow; ``scripts/row_top_kinds.py``)
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Kind
+     - Cells
+     - Area (um2)
+     - Where
+   * - Synthesized logic (synthesis wrote 17,051 cells)
+     - 16,869
+     - 3,261.8
+     - every unit of the row top
+   * - Repeaters
+     - 23,721
+     - 2,923.3
+     - 14,589 in the south strip (channel and link bundles), 7,588 in the
+       north strip (row bus and credits), 1,051 at the west end, 493 beside
+       the tiles
+   * - Hold cells
+     - 6,070
+     - 467.5
+     - mostly the channel and link inputs
+   * - Port buffers
+     - 2,425
+     - 173.3
+     - one at each port
+   * - Clock tree
+     - 500
+     - 100.8
+     - LVT buffers of the ``clk``, ``pclk`` and scan trees
+   * - Logic rebuilt by timing repair
+     - 219
+     - 25.9
+     -
+   * - Total
+     - 49,804
+     - 6,952.6
+     -
+
+The corrected plan is therefore about 50,000 placed cells in the row top and
+about 266,000 for the row (eight tiles of 27,058 routed cells), against the
+222,000 first estimated. The difference is wire, not logic.
 
 Clocks and modes
 ----------------
@@ -452,6 +501,60 @@ Every mode is timed at SS (0.63 V, 100 C) and FF (0.77 V, 0 C) with 5% OCV,
 25 ps setup and 8 ps hold uncertainty. Clock skew stays within 100 ps across
 the row in func, and within each stagger group in shift.
 
+
+Clock insertion budget
+----------------------
+
+The ``clk`` pin sits in the middle of the south edge. From it the tree
+reaches the ten clock muxes, then behind the core mux about 6,100 row-top
+registers spread over the whole row (845 by 180 um, the register file's
+behind their clock gates), and behind each tile's mux the tile's own tree.
+Every tile flop therefore sees the trunk to its mux, the mux and the tile's
+tree, and the tree balances the row top's registers against that.
+
+The insertion sets the hold cost of the ports. A channel input must hold
+from the reference register's early arrival to its own register's late one,
+and the 5% derates apply to the part of the tree that the two do not share,
+which for registers at opposite ends of the row is nearly all of it. At an
+insertion of L at FF that costs about 0.1 L, plus 8 ps of uncertainty and
+the registers' own spread. The row has about 3,600 port input bits, so every
+10 ps of hold that each needs costs about one delay cell a bit, some 200 um2
+or 3% of the row top's cell area. With RVT clock buffers the insertion was
+about 700 ps at SS (420 ps at FF), and the channel inputs took 14,645 hold
+buffers, 15.5% of the row top's area. The budget below keeps L at FF near
+300 ps, so that the derates cost about 30 ps and the hold cells stay under
+the specification's 8%.
+
+.. list-table:: Insertion at SS, midway between early and late arrival (second LVT pass, routed row through the ECO)
+   :header-rows: 1
+   :widths: 44 18 38
+
+   * - Segment
+     - Budget
+     - Built
+   * - ``clk`` pin to the core mux output
+     - 100 ps
+     - 88 ps
+   * - Core mux to the row-top registers (about 11 levels of LVT buffers)
+     - 440 ps
+     - 389 to 438 ps
+   * - ``clk`` pin to a tile's ``clk`` pin, through its mux
+     - 360 ps
+     - 314 to 353 ps
+   * - A tile's ``clk`` pin to its flops (the tile's own tree)
+     - 180 ps
+     - 147 to 182 ps (tile view)
+   * - ``clk`` pin to any register of the row
+     - 540 ps
+     - 461 to 535 ps
+
+The row top's tree is the longest branch: its registers span the whole
+row, and the tree builder's binary tree takes about eleven levels of 35 to
+45 ps to reach them. The tiles' trunks are delayed to meet it. A lower
+budget would need a hand-built spine with a regional tree under each tile,
+which was not tried. The skew limit of 100 ps applies across the row in func
+and within each stagger group in shift.
+
 Scan
 ----
 
@@ -468,6 +571,10 @@ so the scan ports' 2 ns budgets counted from the clock source, over 1 ns
 before the tiles' flops, and hold repair put thousands of delay cells at the
 west end (fifth row pass). The stitch makes each head a scan flop whose D
 and SI both take ``scan_in``, so it shifts and captures the same value.
+Every ``scan_in`` and ``scan_out`` of the row is ANDed with ``test_mode``
+(the tile chains' heads and tails in the RTL, the row top's chains in the
+stitch), so that in functional mode no path starts or ends at a scan port
+and the long ``scan_out`` wires stay quiet.
 
 The chain count follows the flop count. A tile's 6,562 flops need 17
 chains, the longest of 386 flops, and the row top's 6,083 scan flops fill 16
