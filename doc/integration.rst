@@ -5,10 +5,13 @@ The switch uses eight copies of the same hardened row, one for each row
 r = 0 to 7, with every row's south edge on the central spine. Inside a row,
 tile c owns switch port 8r + c, which is the destination that a head flit
 names in ``data[5:0]``. The copies differ only in their ``row_id`` strap and
-in where the spine connects them. A row measures about 835 x 180 um in the
-current floorplan, and the delivered LEF gives the final outline. The ports
-and registers are specified in Stord-XBAR interface, and the floorplan and
-clocking in Stord-XBAR plan.
+in where the spine connects them. The row measures 841.428 x 180.9 um. The
+ports and registers are specified in Stord-XBAR interface, and the floorplan
+and clocking in Stord-XBAR plan.
+
+Unless a table says otherwise, the figures here come from the second LVT
+pass of the closure runs (commit 98cba04, the routed row through the ECO).
+The final runs are to repeat them.
 
 Row strap
 ---------
@@ -51,35 +54,191 @@ The credit loop through the link partner is therefore one cycle longer than
 with the credit used at once, and the partner's 16 slots per VC must cover
 that loop for the link to stream at one flit a cycle.
 
-All links and channels sit on the south edge in the spine owner's order. From
-west to east come the groups d = 1, 2, 3 and 4, then the links, then d = 5, 6
-and 7. Inside a group the pins follow tile order 0 to 7, and for each tile the
-``tx`` flit, ``tx`` credit, ``rx`` flit and ``rx`` credit, bit 0 first. In the
-link group each tile has ``link_rx`` flit, ``link_rx`` credit, ``link_tx``
-flit and ``link_tx`` credit. ``clk``, ``rst_n`` and ``row_id`` sit between
-the d = 4 group and the links. The pin order of the delivered LEF must be
-checked against the spine owner's list before hand-off.
+Pins
+~~~~
 
-Each row's channel ports have a 490 ps budget at both ends. A sending row
-presents a channel output at most 888.8 - 490 - 25 = 374 ps after its mean
-clock arrival, and the receiving row is timed for the flit to arrive 490 ps
-after its own. The spine wire and any lead of the receiving row's clock over
-the sending row's must therefore fit in about 116 ps. The minimum budgets are
-0 ps at both ends, so for hold the spine wire's minimum delay must cover any
-lag of the receiving row's clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 70
+
+   * - Edge
+     - Layers
+     - Pins, in order
+   * - South
+     - M3, M5, M7
+     - From west to east the groups d = 1, 2, 3 and 4, then ``clk``,
+       ``rst_n`` and ``row_id``, then the links, then d = 5, 6 and 7. Inside
+       a group the pins follow tile order 0 to 7, and for each tile the
+       ``tx`` flit, ``tx`` credit, ``rx`` flit and ``rx`` credit, bit 0
+       first. In the link group each tile has ``link_rx`` flit, ``link_rx``
+       credit, ``link_tx`` flit and ``link_tx`` credit.
+   * - West
+     - M4, M6
+     - From south to north the APB pins (``pclk``, ``presetn``, then the
+       ``apb_*`` ports), the test controls (``test_mode``, ``scan_en``,
+       ``scan_clk0`` to ``scan_clk3``) and the scan pins, ``scan_in[k]``
+       and ``scan_out[k]`` in turn for k = 0 to 151.
+   * - North, east
+     - 
+     - None.
+
+The spine owner's order is held in ``tests/fixtures/spine_pin_order.csv``,
+and ``make row_pin_order`` checks the pins of the final DEF against it and
+against the west edge's order above. On the final row of the pass it
+passed with all 3,845 south pins in place (M3 1,554, M5 1,065, M7 1,226) and
+all 400 west pins (M4 247, M6 153). The check is to be run again on the DEF
+of the delivered layout.
 
 Clocking
 --------
 
 ``clk`` is one balanced chip clock for all eight rows and for the link
-partners. The registers on the other side of every link and channel hang on
-it, so the port budgets of each row count from the mean clock arrival at its
-port registers and not from its ``clk`` pin. The row's Liberty view gives
-the insertion delay from the ``clk`` pin to those registers, and the chip's
-tree must feed each row's pin early by that amount.
+partners. The port budgets of a row count from the mean arrival of ``clk``
+at the row's registers, not from its ``clk`` pin. The constraints take the
+register nearest that mean as the reference of every ``clk`` port
+(``at_mean_arrival``), and the hand-off constraints name it for each
+corner. The registers on the far side of every link and channel must
+therefore hang on the same balanced clock, and the chip's tree must feed
+each row's ``clk`` pin early by the row's insertion delay, so that the
+row's mean arrival lines up with the arrival at the spine registers.
 
-``pclk`` runs at 100 MHz, asynchronous to ``clk``, with any phase. The four
-scan clocks are described under test hookup below.
+The row's Liberty view carries that insertion as the minimum and maximum
+clock tree paths of its ``clk`` pin, over every register on ``clk``, the
+tiles' flops included. The figures below are read at a clock transition of
+0 ps at the pin, and the models' tables give them for slower transitions.
+The registers all take the rising edge, so the rising-edge paths are the
+ones to balance on. The hand-off's Liberty check reports the range over
+both edges, whose latest figure is the falling edge's.
+
+.. list-table:: ``clk`` insertion in the row's hand-off Liberty (``make handoff``, final row of the pass)
+   :header-rows: 1
+
+   * - Corner
+     - Rising edge, earliest to latest register
+     - Both edges, as the Liberty check reports them
+   * - SS (0.63 V, 100 C)
+     - 434.7 to 513.3 ps
+     - 434.7 to 550.4 ps
+   * - TT
+     - 329.8 to 395.5 ps
+     - 329.8 to 418.2 ps
+   * - FF (0.77 V, 0 C)
+     - 266.5 to 329.0 ps
+     - 266.5 to 347.6 ps
+
+The project's skew check (``make check_skew``) reads the late arrivals at
+SS on the final row with its own extraction, so its figures do not equal
+the Liberty's. The chip's tree should balance on the Liberty view, and the
+table below gives the spread inside the row. The check was not run at TT or
+FF.
+
+.. list-table:: Clock arrival and skew at SS (``make check_skew``, final row of the pass)
+   :header-rows: 1
+
+   * - Clock, mode
+     - Registers
+     - Earliest
+     - Latest
+     - Skew
+   * - ``clk``, func
+     - 6,129 in the row top, and 8 tiles
+     - 492.0 ps (tile 6's flops)
+     - 561.6 ps (a chain head)
+     - 69.6 ps
+   * - ``pclk``, func
+     - 90
+     - 166.7 ps
+     - 167.9 ps
+     - 1.2 ps
+   * - ``scan_clk0``, shift
+     - 6,117, and tiles 0 and 1
+     - 732.1 ps
+     - 779.3 ps
+     - 47.2 ps
+   * - ``scan_clk1``, shift
+     - 34, and tiles 2 and 3
+     - 393.3 ps
+     - 423.9 ps
+     - 30.7 ps
+   * - ``scan_clk2``, shift
+     - 34, and tiles 4 and 5
+     - 491.9 ps
+     - 528.7 ps
+     - 36.8 ps
+   * - ``scan_clk3``, shift
+     - 35, and tiles 6 and 7
+     - 595.3 ps
+     - 639.4 ps
+     - 44.2 ps
+   * - tile ``clk`` alone, from the tile's pin
+     - 6,562
+     - 185.3 ps
+     - 201.1 ps
+     - 15.8 ps
+
+The skew limit is 100 ps across the row in func and within each stagger
+group in shift. ``pclk`` runs at 100 MHz, asynchronous to ``clk``, with any
+phase. The scan clocks are described under test hookup below.
+
+Port timing
+-----------
+
+Every budget below is the time that the chip may use outside the row,
+counted from the mean arrival of the port's clock at the row's registers.
+The row keeps the rest of the period after 25 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Ports
+     - Clock
+     - Outside, maximum
+     - Outside, minimum
+   * - ``chan_*`` flits and credits, in and out
+     - ``clk``
+     - 490 ps
+     - 0 ps
+   * - ``link_*`` flits and credits, in and out
+     - ``clk``
+     - 355 ps
+     - 0 ps
+   * - ``rst_n``
+     - ``clk``
+     - 355 ps
+     - 0 ps
+   * - ``apb_*``, ``presetn``
+     - ``pclk``
+     - 4 ns
+     - 0 ns
+   * - ``scan_in``, ``scan_out``
+     - the chain's group clock
+     - 2 ns
+     - 0 ns
+   * - ``scan_en``
+     - ``scan_clk3``
+     - 2 ns
+     - 0 ns
+
+``row_id`` has no budget. Being a static strap, it is only bounded to two
+``clk`` periods from its pin, and hold does not apply to it. In shift and
+capture the channel and link ports keep their budgets on ``scan_clk0``, and
+the APB ports get 2 ns on ``scan_clk0``.
+
+A sending row presents a channel output at most 888.8 - 490 - 25 = 374 ps
+after its mean clock arrival, and the receiving row is timed for the flit to
+arrive 490 ps after its own. The spine wire and any lead of the receiving
+row's clock over the sending row's must therefore fit in about 116 ps.
+
+Hold is counted from the same reference. The row holds its channel and link
+inputs, and ``rst_n``, from the reference edge itself. A value that a
+partner launches on a ``clk`` edge must therefore not reach the row's pin
+before the row's own mean arrival of that edge. The row's outputs in turn
+change no earlier than its reference edge, with the 8 ps of hold
+uncertainty to spare. Between two rows, the spine wire's minimum delay must
+therefore cover any lag of the receiving row's mean arrival behind the
+sending row's. A link partner must meet the same rule at ``link_rx``, and
+its own register on ``link_tx`` must hold against the row's reference edge.
 
 Reset
 -----
@@ -89,7 +248,8 @@ Reset
 sender starts after reset with as many credits as its receiver has slots, so
 a row that leaves reset on a different edge from its partners would lose or
 duplicate credits. The chip must therefore drive one synchronous reset, timed
-on the balanced clock, to all eight rows and every link partner.
+on the balanced clock within the budget above, to all eight rows and every
+link partner, so that all of them sample it high on the same ``clk`` edge.
 
 Let edge t be the first ``clk`` edge that samples ``rst_n`` low, and edge u
 the first that samples it high again.
@@ -126,15 +286,17 @@ write, and ``apb_pslverr`` reports an error. A transfer takes 5 to 9
 ``pclk`` cycles, because every access crosses into the ``clk`` domain. While
 the core is in reset a transfer completes with ``apb_pslverr``. Every tile
 takes its limits and weights from registers beside it, so a new limit or
-weight applies within three ``clk`` cycles after its write. The APB
-ports and ``presetn`` have a 4 ns budget on ``pclk``. The register map is in
-Stord-XBAR interface, section Registers.
+weight applies within three ``clk`` cycles after its write. The register
+map is in Stord-XBAR interface, section Registers.
 
 Test hookup
 -----------
 
 ``test_mode`` is held high for the whole test. It switches every register of
-the row to the scan clocks, the ``pclk`` logic included.
+the row to the scan clocks, the ``pclk`` logic included. With ``test_mode``
+low the row ignores ``scan_en`` and every ``scan_in``, and holds every
+``scan_out`` low, so in functional use the scan pins carry nothing and need
+no timing.
 
 .. list-table::
    :header-rows: 1
@@ -160,23 +322,24 @@ the row to the scan clocks, the ``pclk`` logic included.
      - 3.75 ns
      - 3: tiles 6 and 7, chains 118 to 151
 
-The row has 152 chains (``scan_in[151:0]``, ``scan_out[151:0]``), none longer
-than 400 flops, and each chain stays inside one group. Chains 0 to 15 are the
-row top's, and chain k of tile c (k = 0 to 16) is on ``scan_in[16 + 17c + k]``
-and ``scan_out[16 + 17c + k]``. Each tile chain begins with its head
-register in the row top, so the tile chains hold 387 flops, the longest. Each
-chain's ``scan_in`` and ``scan_out`` are timed against its group's scan clock
-with a 2 ns budget. The chain description gives every chain's ports, group,
-length, flop order and inversions.
+The row has 152 chains (``scan_in[151:0]``, ``scan_out[151:0]``) holding
+58,715 flops, and each chain stays inside one group, so no lockup latch is
+needed. Chains 0 to 15 are the row top's, 380 or 381 flops long, and chain k
+of tile c (k = 0 to 16) is on ``scan_in[16 + 17c + k]`` and
+``scan_out[16 + 17c + k]``. Each tile chain begins with its head register in
+the row top, so the tile chains hold 387 flops, the longest. Each chain's
+``scan_in`` and ``scan_out`` have their 2 ns budget against the mean
+arrival of their group's clock, whose arrivals at SS are in the skew table
+above. The chain description gives every chain's ports, group, length, flop
+order and inversions.
 
 ``scan_en`` is registered on the rising edge of ``scan_clk3`` before it
-reaches the chains, and its 2 ns budget counts against ``scan_clk3``. A value
-sampled by ``scan_clk3`` in one scan cycle takes effect in every group in the
-next scan cycle, so the tester must change ``scan_en`` one scan cycle early.
-Take scan cycle n to be the pulses of ``scan_clk0`` to ``scan_clk3`` at
-5n, 5n + 1.25, 5n + 2.5 and 5n + 3.75 ns, and L the length of the longest
-chain. With ``scan_en`` already sampled high in cycle 0, one pattern is
-loaded, captured and unloaded as follows.
+reaches the chains. A value sampled by ``scan_clk3`` in one scan cycle takes
+effect in every group in the next scan cycle, so the tester must change
+``scan_en`` one scan cycle early. Take scan cycle n to be the pulses of
+``scan_clk0`` to ``scan_clk3`` at 5n, 5n + 1.25, 5n + 2.5 and 5n + 3.75 ns.
+With ``scan_en`` already sampled high in cycle 0, one pattern is loaded,
+captured and unloaded as follows (L = 387, the longest chain).
 
 .. list-table::
    :header-rows: 1
@@ -185,16 +348,16 @@ loaded, captured and unloaded as follows.
    * - Scan cycle
      - ``scan_en`` at the ``scan_clk3`` edge
      - What the chains do in this cycle
-   * - 1 to L - 1
+   * - 1 to 386
      - 1
      - Shift the pattern in.
-   * - L
+   * - 387
      - 0
      - Last shift of the load.
-   * - L + 1
+   * - 388
      - 1
      - Capture, group by group in the order 0, 1, 2, 3.
-   * - L + 2 to 2L + 1
+   * - 389 to 775
      - 1
      - Shift the response out, and the next pattern in.
 
@@ -209,16 +372,62 @@ description also states.
 Power
 -----
 
-The row takes power only on M8 and M9, from the chip's bumps on a 45 um pitch
-over the block, VDD and VSS in a checkerboard. It has no supply pins on other
-layers and no pins on its north and east edges. The M9 straps are laid out on
-the 45 um bump pitch, so every copy must be placed at the same offset to the
-bump grid. The row's static drop budget (1.4% in the row and 1.0% in each
-tile at the workload's power) is counted from the bumps, so the drop in the
-bumps and the package belongs to the chip.
+The row takes power only through its M8 and M9 straps, which are its only
+supply pins, from the chip's bumps over the block. The bumps lie on a 45 um
+pitch from (22.5, 22.5) um at the row's lower left corner, 19 columns by 4
+rows, 76 in all, with VDD where column plus row is even and VSS elsewhere.
+Under each column of bumps run four vertical M9 straps, 1.6 um wide on a
+4 um pitch, VSS and VDD in turn, so that every 16 um bump pad lands on two
+straps of its own net. Every copy must therefore sit on the same offset to
+the chip's bump grid, in whatever orientation it is placed. The horizontal
+M8 straps (1.6 um wide, a VDD and VSS pair every 10.8 um) tie the M9
+straps to the M7 straps below.
+
+The sign-off drop analysis feeds each net at five points, 3 um apart, on
+each strap under a pad (380 points a net), so the drop is counted from the
+bumps, and the drop in the bumps and the package belongs to the
+chip. Static drop must stay within 3% per rail at 1.25 times the power of
+the testbench's full-load run, which is 2.4% at the workload's power. The
+two levels share it: 1.0% in each tile and 1.4% in the row. The func figure
+below comes from the ``ir`` check of the row's sign-off run of the pass,
+which passed, although that run as a whole did not. The shift figures come
+from the project's own check on the same databases, at SS.
+
+.. list-table:: Static drop, worst rail
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Level
+     - Share
+     - Func, at the workload's power (sign-off ``ir``)
+     - Shift, every flop of the shifting group toggling once a scan cycle (``make check_ir_shift``, SS)
+   * - Row
+     - 1.4%
+     - 0.959% (6.71 mV of 0.7 V, VSS), VDD 0.869%
+     - 0.985% (6.21 mV of 0.63 V, VDD, group 0)
+   * - Tile
+     - 1.0%
+     - not measured in this pass
+     - 0.206% (1.30 mV of 0.63 V, VDD)
+
+Routing layers
+--------------
+
+The row routes its signals on M2 to M7 and its clock on M5 to M7, and the
+tiles inside it route up to M6. M8 and M9 carry only the row's own power
+grid. The hand-off LEF abstract blocks every metal layer that the row uses
+over the whole outline, so it obstructs M1 to M9 from (0, 0) to
+(841.428, 180.9) um. Nothing is left to the chip above the row on any metal
+layer up to M9, and only the pad layer above M9 is free. The chip's signals
+reach the row at the south and west pins alone, and its power reaches the
+M9 straps from the bumps above.
 
 Hand-off views
 --------------
+
+``make handoff`` builds every view of both levels from the final databases
+of one checkout, without running any layout stage again, and writes a
+manifest with the commit and the checksums of the databases and views.
 
 .. list-table::
    :header-rows: 1
@@ -230,20 +439,33 @@ Hand-off views
      - The row with its eight tiles merged, one layout for all rows.
    * - LEF
      - The row's abstract: outline, signal pins in spine order, M8 and M9
-       power pins, and obstructions on M1 to M7.
+       power pins, and obstructions on M1 to M9 over the whole outline.
    * - Liberty
-     - Timing models of the row at the slow and fast corners, with the
-       clock insertion delay to the port registers.
+     - Timing models of the row in func at SS, TT and FF, with the clock
+       insertion on the ``clk`` pin.
    * - Netlist
-     - Verilog of the routed row and tile, with the scan chains stitched.
+     - Verilog of the routed row and tile with the scan chains stitched,
+       once with signal cells only and once with supply pins and every
+       physical cell for LVS.
    * - SPEF
      - Parasitics of the routed row and tile at each corner.
    * - SDC
-     - The constraints of the func, shift and capture modes as signed off.
+     - The constraints of the func, shift and capture modes at each corner,
+       as the timer reads them on the final row, with each clock's
+       reference register.
    * - Chain description
      - For each of the 152 chains its ports, group and scan clock, length,
        flop order and inversions, together with the ``scan_en`` timing and
-       the capture order above.
+       the capture order above, and the chain order as a table.
 
-Every view is to be built by make from one checkout, so that all of them
-describe the same layout.
+The Liberty check of the hand-off (``make handoff_liberty``) requires every
+model to carry a clock insertion above zero, every ``clk``-to-output arc of
+the ``chan_*`` and ``link_*`` ports to include it, and every such input's
+hold arc to be at least half of it, since with an ideal clock the hold arc
+would lie near zero. On the final row of the pass the first two rules held
+at every corner, and the tile's models passed. The row's models failed the
+third rule on a few ``link_rx`` and ``link_tx_credit`` inputs, which go to
+the tiles without a register in the row top: 15 inputs at SS (hold arcs
+from 206.3 ps against half of 434.7 ps), 7 at TT and 4 at FF. Whether the
+rule or these arcs are wrong has not been decided, so the row's Liberty
+view is not yet cleared for hand-off.
