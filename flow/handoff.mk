@@ -123,7 +123,9 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 HANDOFF_LIBERTY = python3 scripts/handoff_liberty.py
 
 handoff_liberty: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(ROW)/$(ROW)_$(corner).lib)
-	$(HANDOFF_LIBERTY) $(filter %.lib,$^) | tee $(HANDOFF_LOGS)/liberty.log
+	@mkdir -p $(HANDOFF_LOGS)
+	status=0; $(HANDOFF_LIBERTY) $(filter %.lib,$^) > $(HANDOFF_LOGS)/liberty.log || status=$$?; \
+	  cat $(HANDOFF_LOGS)/liberty.log; exit $$status
 
 # The Liberty check must fail on a tile model written with an ideal clock, on one whose clk
 # pin has lost its clock tree delays, and on one that ends halfway.

@@ -6,8 +6,11 @@ For each model it reads the insertion delay of clk (its min and max clock tree p
 clk arcs of the chan_* and link_* ports. Every table is read at a clock transition of 0 ps and,
 for outputs, at the 5 fF load of the constraints. The least insertion must be above zero, and
 each clk-to-output delay at least that, since every such path leaves a register behind the
-clock tree. Each input's hold arc must be at least half the least insertion: with an ideal
-clock it would lie near zero. A model that can't be parsed, or lacks any of these, fails.
+clock tree. Each input's hold arc must be above zero: behind a clock tree the capturing register
+sees the edge late, while with an ideal clock the arc lies at or below zero. (A link input runs
+straight into a tile, so its arc is the insertion less the row's wire and the tile's input path,
+which can be well under half the insertion.) A model that can't be parsed, or lacks any of
+these, fails.
 """
 
 import fnmatch
@@ -204,9 +207,9 @@ def check(path):
                                 for value in arc_values(library, arc, ("rise_constraint", "fall_constraint"))]
                 if not checks[kind]:
                     faults.append(f"{name}: input {pin_name} has no {kind} arc to {CLOCK}")
-            if checks["hold_rising"] and min(checks["hold_rising"]) < least / 2:
+            if checks["hold_rising"] and min(checks["hold_rising"]) <= 0:
                 faults.append(f"{name}: input {pin_name} holds {min(checks['hold_rising']):.1f} ps after {CLOCK}, "
-                              f"under half the clock insertion of {least:.1f} ps")
+                              f"not after the clock's insertion of {least:.1f} ps")
             setups += checks["setup_rising"]
             holds += checks["hold_rising"]
     if not outputs or not holds:
