@@ -2,20 +2,20 @@ name,figure,value
 xbar_row,bench_cycles,4983
 xbar_row,bench_output_link_rate_long_packets,0.9437
 xbar_row,bench_output_link_rate_min,0.9913
-xbar_row,cell_area_um2,7716.48
+xbar_row,cell_area_um2,6949.79
 xbar_row,core_area_um2,150011
 xbar_row,die_area_um2,152214
-xbar_row,excepted_endpoints,1312
-xbar_row,exceptions,20
-xbar_row,hold_slack_ns,0.001713
+xbar_row,excepted_endpoints,426
+xbar_row,exceptions,16
+xbar_row,hold_slack_ns,-0.00653
 xbar_row,max_delays_ns,7.6664
 xbar_row,multicycles,3
 xbar_row,period_ns,0.8888
-xbar_row,power_mw,104.131
-xbar_row,setup_slack_ns,0.000266
-xbar_row,synth_cells,16748
-xbar_row,timed_endpoints,70889
-xbar_row,wire_length_um,2.29825e+06
+xbar_row,power_mw,99.4772
+xbar_row,setup_slack_ns,0.003072
+xbar_row,synth_cells,17043
+xbar_row,timed_endpoints,70449
+xbar_row,wire_length_um,2.27856e+06
 xbar_tile,bench_cycles,4983
 xbar_tile,bench_output_link_rate_long_packets,0.9437
 xbar_tile,bench_output_link_rate_min,0.9913
