@@ -9,7 +9,6 @@ xbar_row,excepted_endpoints,426
 xbar_row,exceptions,16
 xbar_row,hold_slack_ns,-0.00653
 xbar_row,max_delays_ns,7.6664
-xbar_row,multicycles,3
 xbar_row,period_ns,0.8888
 xbar_row,power_mw,99.4772
 xbar_row,setup_slack_ns,0.003072
