@@ -250,6 +250,146 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 4,808 and 7,717
      - Row passes with chain heads
+   * - 12-24 03:14 tile, LVT clock tree, delay cells for hold
+     - tile
+     - routed, GDS
+     - +13.6
+     - 0
+     - sign-off +5.3
+     - 
+     - 0
+     - 4,670.5
+     - Closure runs
+   * - 12-24 03:19 row, scan ports qualified (first LVT pass)
+     - row top
+     - scan stitch, stopped: test_mode without port buffer
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Closure runs
+   * - 12-24 03:26 row, first LVT pass
+     - row top
+     - placed, stopped
+     - -479.1 (scan_out on clk)
+     - -19.8 ns
+     - 
+     - 
+     - 
+     - 6,152
+     - Closure runs
+   * - 12-24 04:06 row, first LVT pass again
+     - row top
+     - routed, ECO stopped
+     - -166.1
+     - -45.7 ns
+     - 
+     - 946 at global route
+     - 
+     - 
+     - Closure runs
+   * - 12-24 04:12 row tree-stage variants (sink clusters, skew 60 ps, no insertion delay)
+     - row top
+     - clock tree, judged there
+     - -0.1, 0.0, -247.6
+     - 
+     - 
+     - 
+     - 
+     - 6,124, 6,122, 6,766
+     - Closure runs
+   * - 12-24 04:21 row, second LVT pass (hold after global routes)
+     - row top
+     - routed; ECO stopped on port-buffer names
+     - -1.9
+     - -1.9
+     - 
+     - 1 edge
+     - 0
+     - 6,941
+     - Closure runs
+   * - 12-24 04:20 tile sign-off
+     - tile
+     - whole sign-off: FAIL record only
+     - sign-off +17.1
+     - 
+     - sign-off +5.3
+     - 
+     - 0
+     - 4,670.5
+     - Closure runs
+   * - 12-24 05:07 row, second pass ECO in a separate checkout
+     - row top
+     - ECO, GDS
+     - -1.9
+     - -1.9
+     - +5.2
+     - 
+     - 0
+     - 6,950
+     - Closure runs
+   * - 12-24 05:09 row sign-off of that ECO
+     - row top
+     - whole sign-off: FAIL crossings, slack
+     - sign-off +3.1
+     - 
+     - shift and capture FF -6.5 (39 ends)
+     - 
+     - 
+     - 6,950
+     - Closure runs
+   * - 12-24 05:33 row ECO with 39 named hold buffers and SLVT recovery, on a copy
+     - row top
+     - ECO
+     - -11.4 (30 ps margin)
+     - -25.0
+     - +5.2
+     - 
+     - 0
+     - 6,953
+     - Closure runs
+   * - 12-24 eight-row switch, eight seeds of 50,000 cycles
+     - RTL
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Switch sustained rate
+   * - 12-24 passing in the input queues, prototype, six seeds
+     - RTL
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Passing in the input queues
+   * - 12-24 05:50 release run, make signoff from a clean checkout of af55946
+     - both
+     - GDS, both sign-off runs, own checks
+     - tile +17.1, row +3.1 (sign-off); row FAIL record only
+     - 0
+     - tile +5.3, row +0.8 (sign-off)
+     - 
+     - 0
+     - 4,670.5 and 6,952.6
+     - Closure runs
+   * - 12-24 06:43 tile --release on the release build
+     - tile
+     - whole sign-off with release bars: SIGNOFF PASS
+     - +17.1
+     - 
+     - +5.3
+     - 
+     - 0
+     - 4,670.5
+     - Closure runs
 
 Records
 -------
@@ -260,3 +400,7 @@ Records
 * First full pass (clock trees, routing, GDS and sign-off)
 * Row sign-off passes (the rebuilt tile, the row's second to fifth passes)
 * Row passes with chain heads (the rebuilt tile, the row's sixth to eighth passes and the ECO)
+* Closure runs (row clock, hold, scan ports and SLVT; 2026-12-24)
+* Switch sustained rate (eight-row run over seeds of 50,000 cycles)
+* Passing in the input queues (not adopted)
+* Mutant survivors (the runs that catch them)
