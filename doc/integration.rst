@@ -9,9 +9,9 @@ in where the spine connects them. The row measures 841.428 x 180.9 um. The
 ports and registers are specified in Stord-XBAR interface, and the floorplan
 and clocking in Stord-XBAR plan.
 
-Unless a table says otherwise, the figures here come from the second LVT
-pass of the closure runs (commit 98cba04, the routed row through the ECO).
-The final runs are to repeat them.
+Unless a table says otherwise, the figures here come from the release run
+(``make signoff`` from a clean checkout of commit af55946), whose layout
+repeats the second LVT pass of the closure runs up to the ECO.
 
 Row strap
 ---------
@@ -389,9 +389,9 @@ bumps, and the drop in the bumps and the package belongs to the
 chip. Static drop must stay within 3% per rail at 1.25 times the power of
 the testbench's full-load run, which is 2.4% at the workload's power. The
 two levels share it: 1.0% in each tile and 1.4% in the row. The func figure
-below comes from the ``ir`` check of the row's sign-off run of the pass,
-which passed, although that run as a whole did not. The shift figures come
-from the project's own check on the same databases, at SS.
+below comes from the ``ir`` check of each level's sign-off run in the
+release run. The shift figures come from the project's own check on the
+same databases, at SS.
 
 .. list-table:: Static drop, worst rail
    :header-rows: 1
@@ -403,11 +403,11 @@ from the project's own check on the same databases, at SS.
      - Shift, every flop of the shifting group toggling once a scan cycle (``make check_ir_shift``, SS)
    * - Row
      - 1.4%
-     - 0.959% (6.71 mV of 0.7 V, VSS), VDD 0.869%
-     - 0.985% (6.21 mV of 0.63 V, VDD, group 0)
+     - 1.03% (7.23 mV of 0.7 V, VSS), VDD 0.95%
+     - 0.978% (6.16 mV of 0.63 V, VDD, group 0)
    * - Tile
      - 1.0%
-     - not measured in this pass
+     - 0.35% (2.42 mV of 0.7 V, VSS), VDD 0.31%
      - 0.206% (1.30 mV of 0.63 V, VDD)
 
 Routing layers
