@@ -214,7 +214,9 @@ design before the scan ports were qualified, which has none left to measure,
 so the line went from ``runs/signoff.csv`` (commit 2acb882). Every project
 check passed on the release build, flat timing included (worst hold +1.0 ps
 in shift and capture at FF, +1.4 ps in func at FF; worst setup +3.4 ps in
-func at SS).
+func at SS). The ``--release`` runs on the same build then passed at both
+levels: tile SIGNOFF PASS (27 checks, 06:43 to 07:21), row SIGNOFF PASS (29
+checks, record included, 07:22 to 08:17).
 
 .. list-table:: Before and after (own checks and sign-off)
    :header-rows: 1

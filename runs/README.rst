@@ -390,6 +390,16 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 4,670.5
      - Closure runs
+   * - 12-24 07:22 row --release on the release build (commit 2acb882)
+     - row top
+     - whole sign-off with release bars: SIGNOFF PASS, 29 checks
+     - +3.1
+     - 
+     - +0.8
+     - 
+     - 0
+     - 6,952.6
+     - Closure runs
 
 Records
 -------
