@@ -9,6 +9,12 @@ LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
 
-GATESYN_RUN = THREADS=$(THREADS) $(PIN) $(GATESYN)
-LAYPNR_RUN = $(PIN) $(LAYPNR) -threads $(THREADS) -no_splash -exit
-EQCHECK_RUN = THREADS=$(THREADS) GATESYN="$(PIN) $(GATESYN)" EQCHECK="$(PIN) $(EQCHECK)" LAYPNR_RUN="$(LAYPNR_RUN)" tools/eqcheck.sh
+# synthesis, layout and equivalence runs, under the names that the project's make files use
+SYNTH_RUN = THREADS=$(THREADS) $(PIN) $(GATESYN)
+LAYOUT_RUN = $(PIN) $(LAYPNR) -threads $(THREADS) -no_splash -exit
+EQUIV_RUN = THREADS=$(THREADS) GATESYN="$(PIN) $(GATESYN)" EQCHECK="$(PIN) $(EQCHECK)" LAYPNR_RUN="$(LAYOUT_RUN)" tools/eqcheck.sh
+
+# earlier names
+GATESYN_RUN = $(SYNTH_RUN)
+LAYPNR_RUN = $(LAYOUT_RUN)
+EQCHECK_RUN = $(EQUIV_RUN)
