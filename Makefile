@@ -12,9 +12,9 @@ TILE_SDC_FILES := $(TILE_SDC) constraints/$(TILE)_func.sdc constraints/$(TILE)_p
 RUN_LOG := build/flow/runs.txt
 
 FLOW_COMMON := flow/common.tcl flow/settings.tcl
-LAYPNR_STAGE = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) RUN_LOG=$(RUN_LOG) $(LAYPNR_RUN)
+LAYOUT_STAGE = TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) RUN_LOG=$(RUN_LOG) $(LAYOUT_RUN)
 
-.PHONY: all tile synth floorplan scan pdn global stitch placed cts routed gds eqcheck early check targets targets_bad clean FORCE
+.PHONY: all tile synth floorplan scan pdn global stitch placed cts routed gds equiv early check targets targets_bad clean FORCE
 
 all: tile row
 
@@ -53,32 +53,32 @@ $(TILE_DIR)/stamps/%.sum: $$(INPUTS_$$*) FORCE
 # synthesis
 $(TILE_DIR)/synth.v: $(TILE_DIR)/stamps/synth.sum
 	@mkdir -p $(@D) $(dir $(RUN_LOG))
-	RUN_LOG=$(RUN_LOG) $(GATESYN_RUN) tools/synth.tcl $(TILE) $(TILE_DIR) $(TILE_SDC) $(TILE_RTL) > $(TILE_DIR)/synth.log 2>&1
+	RUN_LOG=$(RUN_LOG) $(SYNTH_RUN) tools/synth.tcl $(TILE) $(TILE_DIR) $(TILE_SDC) $(TILE_RTL) > $(TILE_DIR)/synth.log 2>&1
 
 # layout stages
 $(TILE_DIR)/floorplan.odb: $(TILE_DIR)/stamps/floorplan.sum
-	$(LAYPNR_STAGE) flow/floorplan.tcl > $(TILE_DIR)/floorplan.log 2>&1
+	$(LAYOUT_STAGE) flow/floorplan.tcl > $(TILE_DIR)/floorplan.log 2>&1
 
 $(TILE_DIR)/scan.odb: $(TILE_DIR)/stamps/scan.sum
-	$(LAYPNR_STAGE) flow/scan.tcl > $(TILE_DIR)/scan.log 2>&1
+	$(LAYOUT_STAGE) flow/scan.tcl > $(TILE_DIR)/scan.log 2>&1
 
 $(TILE_DIR)/pdn.odb: $(TILE_DIR)/stamps/pdn.sum
-	$(LAYPNR_STAGE) flow/pdn.tcl > $(TILE_DIR)/pdn.log 2>&1
+	$(LAYOUT_STAGE) flow/pdn.tcl > $(TILE_DIR)/pdn.log 2>&1
 
 $(TILE_DIR)/global.odb: $(TILE_DIR)/stamps/global.sum
-	$(LAYPNR_STAGE) flow/global.tcl > $(TILE_DIR)/global.log 2>&1
+	$(LAYOUT_STAGE) flow/global.tcl > $(TILE_DIR)/global.log 2>&1
 
 $(TILE_DIR)/stitched.odb: $(TILE_DIR)/stamps/stitched.sum
-	$(LAYPNR_STAGE) flow/stitch.tcl > $(TILE_DIR)/stitch.log 2>&1
+	$(LAYOUT_STAGE) flow/stitch.tcl > $(TILE_DIR)/stitch.log 2>&1
 
 $(TILE_DIR)/placed.odb: $(TILE_DIR)/stamps/placed.sum
-	$(LAYPNR_STAGE) flow/detail.tcl > $(TILE_DIR)/detail.log 2>&1
+	$(LAYOUT_STAGE) flow/detail.tcl > $(TILE_DIR)/detail.log 2>&1
 
 $(TILE_DIR)/cts.odb: $(TILE_DIR)/stamps/cts.sum
-	$(LAYPNR_STAGE) flow/cts.tcl > $(TILE_DIR)/cts.log 2>&1
+	$(LAYOUT_STAGE) flow/cts.tcl > $(TILE_DIR)/cts.log 2>&1
 
 $(TILE_DIR)/routed.odb: $(TILE_DIR)/stamps/routed.sum
-	$(LAYPNR_STAGE) flow/route.tcl > $(TILE_DIR)/route.log 2>&1
+	$(LAYOUT_STAGE) flow/route.tcl > $(TILE_DIR)/route.log 2>&1
 
 # GDS: the routed DEF with the cells' layouts
 KIT_DIR = $(FLOW_HOME)/platforms/asap7
@@ -91,8 +91,8 @@ $(TILE_DIR)/final.gds: $(TILE_DIR)/routed.odb scripts/gds_merge.py
 	  --top $(TILE) $(TILE_DIR)/routed.def $@ > $(TILE_DIR)/gds.log 2>&1
 
 # checks
-eqcheck: $(TILE_DIR)/placed.odb
-	$(EQCHECK_RUN) $(TILE) $(TILE_DIR) $(TILE_RTL)
+equiv: $(TILE_DIR)/placed.odb
+	$(EQUIV_RUN) $(TILE) $(TILE_DIR) $(TILE_RTL)
 
 early: $(TILE_DIR)/placed.odb
 	$(PIN) signoff run signoff/$(TILE).toml --early $(TILE_DIR)/placed.def
@@ -101,11 +101,11 @@ early: $(TILE_DIR)/placed.odb
 MODES := func shift capture
 check: $(TILE_DIR)/placed.odb
 	for stage in stitched placed; do for mode in $(MODES); do \
-	  STAGE=$$stage MODE=$$mode $(LAYPNR_STAGE) flow/check.tcl > $(TILE_DIR)/check_$${stage}_$$mode.log 2>&1 || \
+	  STAGE=$$stage MODE=$$mode $(LAYOUT_STAGE) flow/check.tcl > $(TILE_DIR)/check_$${stage}_$$mode.log 2>&1 || \
 	  { grep FAULT $(TILE_DIR)/check_$${stage}_$$mode.log; exit 1; }; done; done
 
 # Floorplan and scan targets: utilization after the scan swap, then sides, chains and layers when placed
-TARGETS_STAGE = STAGE=$(1) LIMITS=$(2) $(LAYPNR_STAGE)
+TARGETS_STAGE = STAGE=$(1) LIMITS=$(2) $(LAYOUT_STAGE)
 targets: $(TILE_DIR)/placed.odb
 	$(call TARGETS_STAGE,scan,signoff/$(TILE).limits.toml) flow/targets.tcl > $(TILE_DIR)/targets_scan.log 2>&1
 	$(call TARGETS_STAGE,placed,signoff/$(TILE).limits.toml) flow/targets.tcl > $(TILE_DIR)/targets_placed.log 2>&1
@@ -132,7 +132,7 @@ ROW_SYNTH_SDC := constraints/$(ROW)_func.sdc
 ROW_SDC_FILES := $(ROW_SDC) $(ROW_SYNTH_SDC) constraints/$(ROW)_ports.sdc
 ROW_RUN_LOG := build/rowflow/runs.txt
 ROW_COMMON := flow/row/common.tcl flow/row/settings.tcl $(FLOW_COMMON)
-ROW_STAGE = TOP=$(ROW) RESULTS=$(ROW_DIR) SDC=$(ROW_SDC) VIEWS=$(ROW_VIEWS) RUN_LOG=$(ROW_RUN_LOG) $(LAYPNR_RUN)
+ROW_STAGE = TOP=$(ROW) RESULTS=$(ROW_DIR) SDC=$(ROW_SDC) VIEWS=$(ROW_VIEWS) RUN_LOG=$(ROW_RUN_LOG) $(LAYOUT_RUN)
 ROW_PICTURE = VIEWS=$(ROW_VIEWS) QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/row/picture.tcl
 
 # The tile's views come from its routed database.
@@ -162,12 +162,12 @@ row_gds: $(ROW_DIR)/final.gds
 
 $(ROW_VIEWS)/$(TILE).lef: $(TILE_VIEW_DB) flow/abstract.tcl $(FLOW_COMMON)
 	@mkdir -p $(@D)
-	$(TILE_VIEW_STAGE_VARS) $(LAYPNR_RUN) flow/abstract.tcl > $(ROW_VIEWS)/abstract.log 2>&1
+	$(TILE_VIEW_STAGE_VARS) $(LAYOUT_RUN) flow/abstract.tcl > $(ROW_VIEWS)/abstract.log 2>&1
 
 # one corner a session
 $(ROW_VIEWS)/$(TILE)_%.lib: $(TILE_VIEW_DB) flow/timing_view.tcl tools/hooks/extract.tcl $(FLOW_COMMON) $(TILE_SDC_FILES)
 	@mkdir -p $(@D)
-	$(TILE_VIEW_STAGE_VARS) CORNER=$* $(LAYPNR_RUN) flow/timing_view.tcl > $(ROW_VIEWS)/timing_view_$*.log 2>&1
+	$(TILE_VIEW_STAGE_VARS) CORNER=$* $(LAYOUT_RUN) flow/timing_view.tcl > $(ROW_VIEWS)/timing_view_$*.log 2>&1
 
 ROW_INPUTS_synth = tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_RTL) $(ROW_VIEWS)/$(TILE)_SS.lib
 ROW_INPUTS_floorplan = flow/row/floorplan.tcl scripts/check_row_floorplan.tcl $(ROW_COMMON) $(ROW_SDC_FILES) $(TILE_VIEWS) $(ROW_DIR)/synth.v
@@ -188,7 +188,7 @@ $(ROW_DIR)/stamps/%.sum: $$(ROW_INPUTS_$$*) FORCE
 # synthesis of the row top, the tiles as hardened blocks
 $(ROW_DIR)/synth.v: $(ROW_DIR)/stamps/synth.sum
 	@mkdir -p $(@D) $(dir $(ROW_RUN_LOG))
-	RUN_LOG=$(ROW_RUN_LOG) $(GATESYN_RUN) tools/synth_row.tcl $(ROW) $(ROW_DIR) $(ROW_SYNTH_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1
+	RUN_LOG=$(ROW_RUN_LOG) $(SYNTH_RUN) tools/synth_row.tcl $(ROW) $(ROW_DIR) $(ROW_SYNTH_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ROW_RTL) > $(ROW_DIR)/synth.log 2>&1
 
 # layout stages
 $(ROW_DIR)/floorplan.odb: $(ROW_DIR)/stamps/floorplan.sum
@@ -293,7 +293,7 @@ ci_function_row:
 ci_function_tile:
 	$(PIN) signoff run signoff/$(TILE).toml --only $(FUNCTION_CHECKS) --out $(CI_DIR)/$(TILE)
 
-ci_flow: placed check targets targets_bad eqcheck
+ci_flow: placed check targets targets_bad equiv
 
 ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 	$(PIN) signoff run signoff/$(ROW).toml --early $(ROW_DIR)/synth.v

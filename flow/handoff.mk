@@ -40,7 +40,7 @@ HANDOFF_STEP = @mkdir -p $(HANDOFF_LOGS); start=$$(date +%s); status=0; \
   echo "$(1) $$(( $$(date +%s) - start )) s, exit $$status" | tee $(HANDOFF_LOGS)/$(1).time; \
   if [ $$status -ne 0 ]; then tail -n 5 $(HANDOFF_LOGS)/$(1).log; exit 1; fi
 
-HANDOFF_RUN = TOP=$(1) DB=$(HANDOFF_DB_$(1)) OUT=$(HANDOFF_DIR)/$(1) $(HANDOFF_VIEWS_$(1)) $(LAYPNR_RUN)
+HANDOFF_RUN = TOP=$(1) DB=$(HANDOFF_DB_$(1)) OUT=$(HANDOFF_DIR)/$(1) $(HANDOFF_VIEWS_$(1)) $(LAYOUT_RUN)
 
 # The views of one level
 define HANDOFF_LEVEL
@@ -88,7 +88,7 @@ SCAN_DESCRIBE = python3 scripts/chain_report.py describe
 
 $(SCAN_DESCRIPTION_DIR)/%/trace.csv: $$(HANDOFF_DB_$$*) scripts/chain_report.tcl
 	@mkdir -p $(@D)
-	$(call HANDOFF_STEP,$*_trace,DB=$< OUT=$@ $(LAYPNR_RUN) scripts/chain_report.tcl)
+	$(call HANDOFF_STEP,$*_trace,DB=$< OUT=$@ $(LAYOUT_RUN) scripts/chain_report.tcl)
 
 $(SCAN_DESCRIPTION_DIR)/$(TILE)_chains.txt: $(SCAN_DESCRIPTION_DIR)/$(TILE)/trace.csv scripts/chain_report.py
 	$(SCAN_DESCRIBE) --design $(TILE) --trace $< --database $(TILE_DIR)/routed.odb \
@@ -135,7 +135,7 @@ $(HANDOFF_BAD)/$(TILE)_SS_ideal.lib: $(HANDOFF_DB_$(TILE)) $(HANDOFF_MODEL_SDCS)
   tests/cases/handoff_ideal_clock.tcl flow/handoff_kit.tcl
 	@mkdir -p $(@D)
 	CORNER=SS MODEL_SDC=$(HANDOFF_DIR)/model_sdc/$(HANDOFF_MODEL_SDC_$(TILE)) TOP=$(TILE) DB=$(HANDOFF_DB_$(TILE)) OUT=$(@D) \
-	  $(LAYPNR_RUN) tests/cases/handoff_ideal_clock.tcl > $(@D)/ideal_clock.log 2>&1
+	  $(LAYOUT_RUN) tests/cases/handoff_ideal_clock.tcl > $(@D)/ideal_clock.log 2>&1
 
 $(HANDOFF_BAD)/$(ROW)_SS_no_tree.lib $(HANDOFF_BAD)/$(ROW)_SS_cut.lib &: $(HANDOFF_DIR)/$(ROW)/$(ROW)_SS.lib tests/cases/handoff_liberty_cases.py
 	@mkdir -p $(@D)

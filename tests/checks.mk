@@ -7,8 +7,8 @@ CHECK_STAGE ?= routed
 # the row's last stage is the ECO on its routed database
 ROW_CHECK_STAGE ?= final
 CHECK_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(ROW_VIEWS)/$(TILE).lef
-TILE_CHECK = TOP=$(TILE) RESULTS=$(TILE_DIR) OUT=$(CHECKS_DIR)/$(TILE) $(LAYPNR_RUN)
-ROW_CHECK = TOP=$(ROW) RESULTS=$(ROW_DIR) VIEWS=$(ROW_VIEWS) OUT=$(CHECKS_DIR)/$(ROW) $(LAYPNR_RUN)
+TILE_CHECK = TOP=$(TILE) RESULTS=$(TILE_DIR) OUT=$(CHECKS_DIR)/$(TILE) $(LAYOUT_RUN)
+ROW_CHECK = TOP=$(ROW) RESULTS=$(ROW_DIR) VIEWS=$(ROW_VIEWS) OUT=$(CHECKS_DIR)/$(ROW) $(LAYOUT_RUN)
 MODE_OF = $(word 1,$(subst _, ,$(1)))
 CORNER_OF = $(word 2,$(subst _, ,$(1)))
 
@@ -78,9 +78,9 @@ check_flat_timing_%:
 # Stand-ins before sign-off: each level's netlist at the checked stage with placement estimates
 check_flat_inputs:
 	@mkdir -p $(CHECKS_DIR)/flat_inputs
-	STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/flat_inputs TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) $(LAYPNR_RUN) \
+	STAGE=$(CHECK_STAGE) OUT=$(CHECKS_DIR)/flat_inputs TOP=$(TILE) RESULTS=$(TILE_DIR) SDC=$(TILE_SDC) $(LAYOUT_RUN) \
 	  tests/cases/checks_flat_inputs.tcl > $(CHECKS_DIR)/flat_inputs/$(TILE).log 2>&1
-	STAGE=$(ROW_CHECK_STAGE) OUT=$(CHECKS_DIR)/flat_inputs TOP=$(ROW) RESULTS=$(ROW_DIR) VIEWS=$(ROW_VIEWS) SDC=$(ROW_SDC) $(LAYPNR_RUN) \
+	STAGE=$(ROW_CHECK_STAGE) OUT=$(CHECKS_DIR)/flat_inputs TOP=$(ROW) RESULTS=$(ROW_DIR) VIEWS=$(ROW_VIEWS) SDC=$(ROW_SDC) $(LAYOUT_RUN) \
 	  tests/cases/checks_flat_inputs.tcl > $(CHECKS_DIR)/flat_inputs/$(ROW).log 2>&1
 
 # Each check must fail on a bad input: the placed tile, which has no clock tree, and one with
@@ -95,18 +95,18 @@ checks_bad: $(TILE_DIR)/placed.odb $(ROW_DIR)/placed.odb
 	@mkdir -p $(CASES_DIR)
 	STAGE=placed CASE_RESULTS=$(CASES_DIR)/late_leaf SDC=$(TILE_SDC) $(TILE_CHECK) tests/cases/checks_skew_late_leaf.tcl > $(CASES_DIR)/late_leaf.log 2>&1
 	$(call CHECK_FAILS,skew_late_leaf,STAGE=final MODE=func SDC=$(TILE_SDC) TOP=$(TILE) RESULTS=$(CASES_DIR)/late_leaf OUT=$(CASES_DIR) \
-	  $(LAYPNR_RUN) scripts/check_skew.tcl,check_skew: FAIL $(TILE) func clk skew)
+	  $(LAYOUT_RUN) scripts/check_skew.tcl,check_skew: FAIL $(TILE) func clk skew)
 	$(call CHECK_FAILS,slvt_over,python3 -B scripts/check_slvt.py $(CASE_DEFS) tests/cases/checks_slvt_tile.def,check_slvt: FAIL row with)
 	$(call CHECK_FAILS,slvt_unparsed,python3 -B scripts/check_slvt.py $(CASE_DEFS) tests/cases/checks_def_unparsed.def,unparsed component)
 	$(call CHECK_FAILS,hold_over,python3 -B scripts/check_hold_buffers.py $(CASE_DEFS) tests/cases/checks_hold_tile.def $(CHECK_LEFS),check_hold_buffers: FAIL row with)
 	$(call CHECK_FAILS,hold_unparsed,python3 -B scripts/check_hold_buffers.py $(CASE_DEFS) tests/cases/checks_def_unparsed.def $(CHECK_LEFS),unparsed component)
 	STAGE=scan CASE_RESULTS=$(CASES_DIR)/thinned SDC=$(TILE_SDC) $(TILE_CHECK) tests/cases/checks_utilization_thinned.tcl > $(CASES_DIR)/thinned.log 2>&1
 	$(call CHECK_FAILS,utilization_thinned,STAGE=scan SDC=$(TILE_SDC) TOP=$(TILE) RESULTS=$(CASES_DIR)/thinned OUT=$(CASES_DIR) \
-	  $(LAYPNR_RUN) scripts/check_utilization.tcl,check_utilization: FAIL $(TILE) scan)
+	  $(LAYOUT_RUN) scripts/check_utilization.tcl,check_utilization: FAIL $(TILE) scan)
 	STAGE=placed CASE_RESULTS=$(CASES_DIR)/wide_channel SDC=$(ROW_SDC) $(ROW_CHECK) tests/cases/checks_channel_wide.tcl > $(CASES_DIR)/wide_channel.log 2>&1
 	$(call CHECK_FAILS,channel_wide,STAGE=placed SDC=$(ROW_SDC) TOP=$(ROW) RESULTS=$(CASES_DIR)/wide_channel VIEWS=$(ROW_VIEWS) OUT=$(CASES_DIR) \
-	  $(LAYPNR_RUN) scripts/check_channels.tcl,check_channels: FAIL widest channel)
+	  $(LAYOUT_RUN) scripts/check_channels.tcl,check_channels: FAIL widest channel)
 	$(call CHECK_FAILS,ir_tight,STAGE=placed LIMITS=tests/cases/checks_ir_limits_tight.toml SDC=constraints/$(TILE)_shift.sdc \
-	  TOP=$(TILE) RESULTS=$(TILE_DIR) OUT=$(CASES_DIR)/ir_tight $(LAYPNR_RUN) scripts/check_ir_shift.tcl,check_ir_shift: FAIL VDD)
+	  TOP=$(TILE) RESULTS=$(TILE_DIR) OUT=$(CASES_DIR)/ir_tight $(LAYOUT_RUN) scripts/check_ir_shift.tcl,check_ir_shift: FAIL VDD)
 	$(call CHECK_FAILS,flat_missing_spef,MODE=func CORNER=SS SDC=constraints/$(ROW)_func.sdc TILE_SPEF=tests/cases/checks_flat_missing.spef \
 	  $(ROW_CHECK) scripts/check_flat_timing.tcl,check_flat_timing: FAIL func SS: missing .*tests/cases/checks_flat_missing.spef)

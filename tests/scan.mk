@@ -19,11 +19,11 @@ scan_checks: scan_rules scan_rules_bad scan_sim scan_sim_bad reset_sim reset_sim
 # chains of a saved stage, traced in its database, and its netlist
 $(SCAN_DIR)/%/trace.csv: build/%.odb scripts/chain_report.tcl
 	@mkdir -p $(@D)
-	DB=$< OUT=$@ $(LAYPNR_RUN) scripts/chain_report.tcl > $(@D)/trace.log 2>&1
+	DB=$< OUT=$@ $(LAYOUT_RUN) scripts/chain_report.tcl > $(@D)/trace.log 2>&1
 
 $(SCAN_DIR)/%/netlist.v: build/%.odb scripts/scan_sim_netlist.tcl
 	@mkdir -p $(@D)
-	DB=$< OUT=$@ $(LAYPNR_RUN) scripts/scan_sim_netlist.tcl > $(@D)/netlist.log 2>&1
+	DB=$< OUT=$@ $(LAYOUT_RUN) scripts/scan_sim_netlist.tcl > $(@D)/netlist.log 2>&1
 
 # Chain description of each level from its stitched database. The row's takes the tile's
 # chains through each tile instance.
