@@ -313,8 +313,8 @@ ignored, and ``pprot`` is ignored. A write updates only the byte lanes whose
    * - 0x000
      - ``ID``
      - RO
-     - 0x5842_0100
-     - Block identifier and version.
+     - 0x5842_0101
+     - Block identifier and version (0x5842_0100 before version 1.1).
    * - 0x004
      - ``ROW``
      - RO
@@ -328,6 +328,12 @@ ignored, and ``pprot`` is ignored. A write updates only the byte lanes whose
      - Bits 2:0 and 6:4 the row-buffer limits of VC 0 and VC 1 (1 to 6),
        bits 11:8 and 15:12 the column-buffer limits of VC 0 and VC 1 (1 to
        ``COL_DEPTH``). The limits apply to every sender of the row.
+   * - 0x00C
+     - ``COUNT_CTRL``
+     - RW
+     - 0x0000_0000
+     - Bit 0 ``FREEZE``: while 1, every flit counter keeps its value. Bits
+       31:1 read 0. From version 1.1.
    * - 0x100 + 0x20 c
      - ``SUB_WEIGHT<c>``
      - RW
@@ -408,6 +414,35 @@ end of its fourth cycle, so that a failed transfer takes 5 cycles like the
 shortest normal one. When it sees the core leave reset before then, the
 request rises up to three cycles late and the transfer takes up to 8 cycles,
 and so does a transfer whose core enters reset after its request has risen.
+
+Counter freeze
+--------------
+
+From version 1.1 the sixteen flit counters can be frozen, so that firmware
+reads all of them as they stood at one instant. Firmware writes
+``COUNT_CTRL`` with ``FREEZE`` set, reads the counters one transfer at a
+time, and writes ``FREEZE`` back to 0. A counter counts a flit at a ``clk``
+edge when it adds that flit to its value at that edge.
+
+A write of ``COUNT_CTRL`` takes effect at edge q + 4 like any other write.
+When it sets ``FREEZE``, every counter still counts at edge q + 4 and counts
+nothing from edge q + 5 on. When a later write clears ``FREEZE`` at its own
+edge q' + 4, every counter still holds at that edge and counts again from
+edge q' + 5. The flits that the sixteen counters would have counted at edges
+q + 5 to q' + 4 inclusive are never counted. Every counter read whose
+transfer follows the freezing write therefore returns the counter's value
+after edge q + 4, until a write sets it or ``FREEZE`` is cleared.
+
+A counter written while ``FREEZE`` is 1 takes the written value exactly at
+its edge q + 4 (no flit is added) and keeps it until ``FREEZE`` is cleared.
+A write of ``COUNT_CTRL`` with ``pstrb[0]`` low leaves ``FREEZE`` as it is.
+A read of ``COUNT_CTRL`` returns ``FREEZE`` as it stands after its edge
+q + 3. A counter frozen at 0xFFFF_FFFF keeps that value and wraps to 0 at
+the first flit it counts after ``FREEZE`` is cleared.
+
+``FREEZE`` is a register of the ``clk`` domain. The core reset clears it
+like every other register, and a reset of the APB side alone (``presetn``)
+leaves it as it is.
 
 Resets
 ------

@@ -941,3 +941,69 @@ pin. They still miss on the long runs to the end tiles, which carry the
 links and their credits, the row bus and the channel credits. A few weights
 from the register file to the far tile feeds and some channel out stages to
 their pins miss as well.
+
+Counter freeze ECO (version 1.1)
+--------------------------------
+
+Version 1.1 adds ``COUNT_CTRL`` and its ``FREEZE`` bit (Stord-XBAR
+interface, section Counter freeze) as an ECO on the released row. The tile
+and the 1.0 sources stay as they are. The change is confined to the register
+file in the row top.
+
+* Two decode registers beside the others, ``write_ctrl`` and ``read_ctrl``,
+  set at edge q + 3 from a new address hit (0x00C).
+* Eight copies of ``FREEZE``, one in each tile's counter group
+  (``g_tile[c].freeze_q``), all written from ``write_ctrl`` and
+  ``hold_wdata[0]`` at edge q + 4, the edge at which a counter write takes
+  effect. A copy gates its two counters' flit from the next edge on, and a
+  counter written while its copy is set takes the written value without the
+  flit.
+* One collect register, ``collect_ctrl``, which takes tile 0's copy at edge
+  q + 4 for a read of ``COUNT_CTRL``, and the new ``ID`` value in bit 0 of
+  the read data.
+
+The eight copies are written on one edge from one decode register, so all
+sixteen counters stop and start on the same edge. The plan allows 11 new
+flops and a few hundred gates. Every counter's next state changes, so the
+ECO replaces the logic in front of all 512 counter bits, about 2,000 cells
+by the 1.0 synthesis.
+
+Where the new cells go
+~~~~~~~~~~~~~~~~~~~~~~
+
+The counters and the register file sit in the west-end fence (30 by 180 um),
+so every new path stays inside it. The new cells join the fence and are
+legalized among the locked cells of the released database, next to the
+pins they connect. The new flops become scan flops, hang on the nearest
+leaf buffer of the core clock tree and are stitched into the nearest
+row-top chain. The row top's chains all shift on ``scan_clk0`` (stagger
+group 0) and hold at most 400 flops.
+
+Freeze path budget
+~~~~~~~~~~~~~~~~~~
+
+The longest new path runs from ``write_ctrl`` to the farthest copy and is
+then one gate in front of a counter's carry chain. At the measured 0.7 to
+0.9 ps/um of row wire, a run across the whole fence (about 180 um) takes at
+most 160 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget at SS
+     - 1.0 slack of the paths it sits beside
+   * - ``write_ctrl`` to each ``freeze_q``
+     - 864 ps (period less 25 ps uncertainty), about 300 ps used
+     - 157 ps (``hold_wdata`` to ``write_tile``)
+   * - ``freeze_q`` to a counter bit
+     - one AND gate, about 20 ps, added to the counter's path
+     - 164 ps (worst counter bit)
+   * - ``read_ctrl`` and ``freeze_q`` to ``collect_ctrl``
+     - 864 ps, about 200 ps used
+     - 157 ps
+
+The ECO's repair may touch only its own cells and may not spend the 1.0
+margins (setup +3.1 ps, hold +0.8 ps at sign-off). The new paths above
+start with more than 100 ps to spare, so repair should have little to do
+beyond hold on the new flops.
