@@ -321,3 +321,4 @@ include tests/switch.mk
 include tests/scan.mk
 include tests/checks.mk
 include flow/handoff.mk
+include flow/eco.mk

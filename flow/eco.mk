@@ -1,0 +1,31 @@
+# Counter freeze ECO (release 1.1) on the released row: the patched sources in a copy,
+# the patched row top's synthesis, and the lint of the patched RTL
+
+ECO := count_freeze
+ECO_DIR := build/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
+
+.PHONY: eco_sources eco_lint eco_synth
+
+eco_sources: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_sources.py design.json $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv)
+	python3 scripts/eco_sources.py --patches eco/$(ECO) --out $(ECO_SRC)
+
+# Lint of the patched RTL, as synthesis reads it
+eco_lint: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory eco_lint_run
+
+.PHONY: eco_lint_run
+eco_lint_run:
+	@mkdir -p $(ECO_DIR)
+	$(PIN) yosys -q -l $(ECO_DIR)/lint.log -p "read_slang --top $(ROW) $(wildcard $(ECO_SRC)/tb/cells/*.sv) $(ECO_RTL); hierarchy -check -top $(ROW)"
+
+eco_synth: $(ECO_DIR)/synth.v
+
+# the release's synthesis script and settings on the patched row top
+$(ECO_DIR)/synth.v: $(ECO_SRC)/design.json tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_VIEWS)/$(TILE)_SS.lib
+	@mkdir -p $(@D) $(dir $(ROW_RUN_LOG))
+	RUN_LOG=$(ROW_RUN_LOG) $(SYNTH_RUN) tools/synth_row.tcl $(ROW) $(ECO_DIR) $(ROW_SYNTH_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ECO_RTL) > $(ECO_DIR)/synth.log 2>&1
