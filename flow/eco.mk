@@ -7,7 +7,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
-.PHONY: eco_sources eco_lint eco_synth
+.PHONY: eco_sources eco_lint eco_synth eco_cones
 
 eco_sources: $(ECO_SRC)/design.json
 
@@ -29,3 +29,12 @@ eco_synth: $(ECO_DIR)/synth.v
 $(ECO_DIR)/synth.v: $(ECO_SRC)/design.json tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_VIEWS)/$(TILE)_SS.lib
 	@mkdir -p $(@D) $(dir $(ROW_RUN_LOG))
 	RUN_LOG=$(ROW_RUN_LOG) $(SYNTH_RUN) tools/synth_row.tcl $(ROW) $(ECO_DIR) $(ROW_SYNTH_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ECO_RTL) > $(ECO_DIR)/synth.log 2>&1
+
+# The patched netlist against the released one, cone by cone, and the edit for the layout
+ECO_LIBS = $(foreach group,SEQ INVBUF AO OA SIMPLE,$(foreach flavour,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_2*.lib*)))
+
+eco_cones: $(ECO_DIR)/edit.tcl
+
+$(ECO_DIR)/edit.tcl: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones.json --tcl $@ | tee $(ECO_DIR)/cones.log
