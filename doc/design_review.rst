@@ -5,7 +5,8 @@ The plan was reviewed before design work began, by working concrete cases
 through it and recomputing its budgets. Each row below is a fault shown with
 its failing case. R1 to R8 are the findings on the plan, C1 to C3 are
 cases found later that changed the design, and P1 to P12 (below) are the
-findings on a change that was not adopted. A finding is serious when the row
+findings on a change that was not adopted, and F1 to F10 (at the end) those
+on the counter freeze ECO. A finding is serious when the row
 would deadlock, lose data or miss a target, and minor otherwise. The fixes
 are in Stord-XBAR interface and Stord-XBAR plan.
 
@@ -355,3 +356,237 @@ any RTL, and it was not written. P1 to P12 are closed with the proposal.
 Of their settling runs only the prototype's sustained run was made. The
 sustained runs with ``COL_DEPTH`` = 12 and with the row-buffer VC limit at
 6 (P9, P10) were not.
+
+Counter freeze ECO
+------------------
+
+Version 1.1 adds ``COUNT_CTRL`` with its ``FREEZE`` bit as an ECO on the
+released row. Before any RTL of the change was written, the request of chip
+integration was checked against Stord-XBAR interface (sections Registers,
+Counter freeze and Resets) and Stord-XBAR plan (sections Counter freeze ECO
+(version 1.1), Floorplan and Timing budgets), and all three against the 1.0
+register file and the release run's final row.
+
+The cases were worked edge by edge on the 1.0 pipeline. Edge q is the first
+``clk`` edge at which the first stage of the request synchronizer samples
+the request high. ``request_sync`` is high after edge q + 1, the access is
+captured into ``hold_*`` at q + 2, decoded into ``read_*`` and ``write_*``
+at q + 3 and performed at q + 4, and the acknowledge rises with the read
+data at q + 5. The link valids reach the counters through the registers
+``rx_flit`` and ``tx_flit`` of the row top, which sample the pins at their
+tiles. Placement figures were read from the final DEF and netlist of the
+release run, and slacks from its sign-off timing reports. Nothing was
+synthesized, placed or simulated for this review. A major finding must be
+settled before the RTL patch, and a minor one is a fault in the text or a
+missing test. The fixes are proposals, and none is in the interface or the
+plan yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 8 28 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1, uncounted flits given in counter edges only
+     - A flit sampled at ``link_rx<c>`` at edge n is added at edge n + 1,
+       and a flit that the tile drives onto ``link_tx<c>`` after edge m
+       (sampled by the partner at m + 1) is added at m + 2, because
+       ``rx_flit`` and ``tx_flit`` sit between the pins and the counters.
+       With q = 100 and q' = 300, the RX flit sampled at edge 104 is added
+       at 105 and dropped, and the one sampled at 304 is counted. The
+       section Registers says that a counter counts a flit in the cycle in
+       which it is sampled at the pin, so a testbench built from the
+       specification counts the flit of edge 104 and drops the one of 304,
+       and for ``link_tx`` it has no rule at all. The section Counter
+       freeze never says which flits at the pins go uncounted, which the
+       request asks for.
+     - major
+     - Registers states the offsets above in place of the present
+       sentence, and the plus-one rule names the RX flit sampled at edge
+       q + 3 and the TX flit driven after edge q + 2. Counter freeze adds
+       that the flits sampled at ``link_rx<c>`` at edges q + 4 to q' + 3,
+       and the flits driven onto ``link_tx<c>`` after edges q + 3 to
+       q' + 2, are never counted. The RTL stays as it is.
+     - ``+test=freeze`` of F7 (planned)
+   * - F2, the plan's decode leaves out the strobe, the error term and the
+       resets
+     - The plan writes the copies from ``write_ctrl`` and
+       ``hold_wdata[0]``. Unless ``write_ctrl`` carries ``hold_strb[0]``, a
+       write of 0x0000_0000 with ``pstrb`` = 0b1110 clears ``FREEZE``,
+       which the specification forbids. The 1.0 error term maps only
+       ``hit_id``, ``hit_row``, ``hit_vc`` and ``hit_tile``, so without the
+       new hit every access of 0x00C still completes with ``apb_pslverr``.
+       No reset is given for the copies, ``write_ctrl`` or ``read_ctrl``.
+       A copy without one leaves its counters unknown after reset in the
+       four-state run, which checks control outputs only and would not see
+       it. The sentence on ``collect_ctrl`` also runs the ID change into
+       the collect register.
+     - major
+     - The plan gives ``write_ctrl`` = ``decode_valid & hold_write &
+       hit_ctrl & hold_strb[0]`` and ``read_ctrl`` = ``decode_valid &
+       ~hold_write & hit_ctrl``, adds ``hit_ctrl`` to the mapped addresses
+       of the error term, and resets ``write_ctrl``, ``read_ctrl`` and every
+       copy of ``FREEZE`` from the core reset like ``write_vc``. The ID change
+       (bit 0 of ``ID_VALUE`` from 0 to 1) is listed as an item of its own.
+     - ``+test=registers`` with writes of ``COUNT_CTRL`` under
+       ``pstrb`` 0b0001 and 0b1110 and bits 31:1 set (no error, bits read
+       0), ``make reset_sim`` reading ``COUNT_CTRL`` and a counter after
+       reset, and failing on a copy without reset (planned)
+   * - F3, the ECO's size is stated twice and differently
+     - The plan allows "11 new flops and a few hundred gates" and in the
+       next sentence replaces the logic in front of all 512 counter bits,
+       about 2,000 cells. In the release row those cones hold 2,369 logic
+       cells and 1,704 buffers. The freeze changes only the flit term of
+       each counter (``carry[0]`` becomes ``flit & ~FREEZE``), and
+       each ``rx_flit[c]`` and ``tx_flit[c]`` feeds its own counter alone,
+       so rebuilding the cones moves about 4,000 placed cells for a change
+       of 16 nets.
+     - major
+     - The ECO inserts one gate on each of the 16 flit nets before their
+       first branch and keeps every other cell of the cones. The plan
+       states 16 gates beside the new flops, and the ECO netlist is proved
+       equal to the 1.1 RTL.
+     - Equivalence of the ECO row to the 1.1 RTL, with the cell difference
+       by kind (planned)
+   * - F4, the counters' logic lies outside the fence
+     - The west-end fence of the release row is 20.2 by 178.7 um, not 30 by
+       180 um. It holds the 512 counter flops, ``write_tile``,
+       ``hold_wdata`` and the APB front end, 1,658 logic cells that fill
+       12% of it. The counters' next-state logic is outside it: 95% of its
+       cells lie between x = 23.7 and 56.9 um, mostly in the north strip
+       over tile 0 (median y 167.7 um), with tile 0's counters' part in the
+       south strip beside the fence. The flit nets come from ``rx_flit`` and ``tx_flit``, fenced in
+       a 10 um square at 223 to 233 um in the south strip. So the new gates
+       cannot both join the fence and sit next to the pins they drive, and
+       the freeze path leaves the fence. The request's picture of counters
+       beside the tiles along the row does not hold either, so the eight
+       copies buy nothing.
+     - major
+     - One ``FREEZE`` register in the fence beside ``write_tile``, four new
+       flops in all, or eight copies with the equality assertion of F7. Each
+       flit gate is placed unfenced where its net enters the cone. The
+       budget table is recomputed from these places: ``FREEZE`` to the
+       farthest gate about 210 um (at most 190 ps at 0.9 ps/um), one gate
+       on a counter endpoint whose worst slack is +164.1 ps, and
+       ``collect_ctrl`` and ``collect_id`` as two new inputs of
+       ``acknowledge_rdata[0]`` (+182.7 ps in 1.0).
+     - The routed ECO row in func at SS, and flat timing across both
+       levels (planned)
+   * - F5, hold and the margins per mode
+     - The plan guards "setup +3.1 ps, hold +0.8 ps", which are the func SS
+       setup and the shift and capture FF hold. The func FF hold is
+       +1.4 ps, and its worst paths end at scan-in pins of the register
+       file's own read registers (``tile_read``), the arcs that stitching
+       new flops into a row-top chain adds. The budget table has no hold
+       row. Each SDFH flop inverts, so an odd number of new flops in one
+       chain flips that chain's polarity in the chain description.
+     - minor
+     - The plan states the bar per mode and corner (func SS setup +3.1 ps,
+       func FF hold +1.4 ps, shift and capture FF hold +0.8 ps, no touched
+       path below its 1.0 slack), adds a hold row for the new scan-in and
+       data arcs, and spreads the new flops so that no chain passes 400.
+     - Row sign-off with ``--release`` on the ECO database, ``make
+       scan_description_check`` after regeneration (planned)
+   * - F6, the ECO has no closure or hand-off plan
+     - The plan keeps "the 1.0 sources as they are" while the register file
+       changes, and names none of the runs that release a changed row: the
+       equivalence of F3, the scan and reset simulations on the final
+       netlist, the sign-off mutants, and the hand-off views. The GDS,
+       netlists, SPEF and chain description in the hand-off all change, and
+       the chip team balances and patterns against them.
+     - major
+     - The plan lists the 1.1 RTL as a new version of the register file and
+       the runs above, with ``make handoff`` and its manifest reissued and
+       the changed views named in the integration notes. The row's outline,
+       pins and abstract do not change.
+     - The runs listed (planned)
+   * - F7, the testbench cannot tell the freeze edge
+     - The 1.0 bench checks a counter against a range from two edges before
+       its write's transfer to two edges after the read's, so mutants that
+       keep the freeze one edge off survive: gating with ``write_ctrl``
+       and ``hold_wdata[0]`` (stops at q + 4), gating at the D input of
+       ``rx_flit`` and ``tx_flit`` (one edge late at both ends), and so do a
+       copy other than tile 0's never written (a ``COUNT_CTRL`` read shows
+       tile 0's copy only), ``pstrb[0]`` ignored, and a write while frozen
+       that adds the flit. Edge q is inside the row, so a bench must take
+       it from the request synchronizer.
+     - major
+     - A ``+test=freeze`` with a flit every cycle on every link in both
+       directions, freezes and unfreezes with the ``pclk`` phase swept over
+       one ``clk`` period so that q falls at every phase, q read from the
+       synchronizer's first stage, and every counter checked exactly
+       against the pin events by F1's offsets after the freeze, before the
+       unfreeze and after it. It includes a write of 0xFFFF_FFFF while
+       frozen with a flit on its edge (reads 0xFFFF_FFFF, not 0) and the
+       ``pstrb`` cases. Assertions check that the copies are equal at every
+       edge and that no counter changes while frozen except by a write.
+     - ``+test=freeze``, and a mutant run over the freeze logic with the
+       five mutants above killed (planned)
+   * - F8, the 1.0 bench contradicts version 1.1
+     - ``+test=registers`` uses 0x00C as an unmapped address and expects
+       ``apb_pslverr`` there, and the reference model and the four-state
+       reset test expect ID 0x5842_0100. Both fail on a correct 1.1 row.
+     - minor
+     - The list of unmapped addresses takes 0x010 in place of 0x00C, and
+       the model and the reset test expect 0x5842_0101.
+     - ``+test=registers``, ``make reset_sim`` (planned)
+   * - F9, firmware cannot see a broken set
+     - A core reset of 64 ``clk`` cycles fits between two of the sixteen
+       reads when firmware pauses. It clears ``FREEZE`` and the counters,
+       the reads after it return running counts from 0 and none fails, so
+       the set mixes two instants. A freezing write that ``presetn`` aborts
+       may or may not have taken effect.
+     - minor
+     - Counter freeze gives the firmware's sequence: write ``FREEZE`` = 1,
+       read ``COUNT_CTRL`` back as 1, read the sixteen counters, read
+       ``COUNT_CTRL`` again and discard the set if it reads 0 or a read
+       failed, then write ``FREEZE`` = 0. It also says that the core reset
+       clears the counters with ``FREEZE``.
+     - ``+test=freeze`` with a core reset between two reads and a
+       ``presetn`` during the freezing write (planned)
+   * - F10, the read path's reason does not match the layout
+     - The section Registers reads each tile's registers into a register
+       beside that tile because they lie along the whole row. In the
+       release row all counters sit in the west-end fence, and the read
+       registers and weights of tiles 1 to 7 sit in the north strip between
+       69 and 387 um, tile 7's some 350 um from tile 7. The request's copy
+       beside each tile was drawn from this text.
+     - minor
+     - The interface keeps the edges (read register at q + 4, read data at
+       q + 5) and drops the placement, which the plan's floorplan gives.
+     - Text only
+
+The rest was found consistent. The interface's edges q + 2 to q + 5 match
+the 1.0 register file. The plan's copy, written at q + 4 and gating from
+the next edge, gives exactly the interface's rule: the counters count at
+q + 4, hold from q + 5, still hold at q' + 4 and count from q' + 5. RX and
+TX counters stop at the flits sampled at the pins up to edge q + 3, by the
+partner for TX, so a frozen set is one instant at the pins.
+
+The front end raises one request at a time, only after it sees the last
+acknowledge low, and the ``clk`` side performs each access at q + 4 before
+it acknowledges at q + 5. A counter write and a change of ``FREEZE``
+therefore never take effect on the same edge, also after a ``presetn``
+abort. A read right after the freezing write has its own edge q at least 50
+``clk`` edges later and returns the value after edge q + 4 of the write.
+
+At the wrap, with q = 100, a counter at 0xFFFF_FFFE with a flit every cycle
+reads 0xFFFF_FFFF after edge 104, holds it to edge 304 and wraps to 0 at
+305. The lane-wise carry of the 1.0 counter gives that, and the written
+value without the flit, once its flit term is gated.
+
+The core reset clears every copy and every counter on edge t + 2, the
+first flit after it is sampled at u + 2 and added at u + 3, and a transfer
+in the first 4 ``pclk`` cycles after u + 2 completes either normally or
+with ``apb_pslverr``. ``presetn`` alone leaves ``FREEZE`` and the counters
+as they are, and a transfer in the first ``pclk`` cycle after it is served
+normally. The unused bits, the ``pstrb`` rule, the ID and the read of
+``COUNT_CTRL`` at q + 3 match the request. The freeze adds no clock
+crossing. The plan's 1.0 slacks match the release sign-off (``write_tile``
++156.7 ps from ``hold_wdata``, the worst counter bit +164.1 ps from the
+reset pipeline), and the row's worst setup (+3.1 ps at ``tile_feed3``
+from ``rst_n``) and shift hold (+0.8 ps at channel inputs) lie away from
+the register file.
