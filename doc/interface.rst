@@ -362,9 +362,12 @@ Unused bits read 0 and ignore writes. A transfer completes with
 address, writes a read-only register, writes a limit outside its range or a
 weight of 0, or meets the core in reset. A read with an error returns 0.
 
-A counter counts a flit in the cycle in which the flit is sampled at the
-row's pin. A write to a counter in the same ``clk`` cycle as a counted flit
-leaves the written value plus one, so no flit goes uncounted. A new limit or
+A flit sampled at ``link_rx<c>`` at edge n is counted at edge n + 1, and a
+flit that the row drives onto ``link_tx<c>`` after edge m (sampled by the
+partner at m + 1) is counted at edge m + 2, because each link's flit is
+registered between the pins and the counters. A write to a counter that
+takes effect at the edge at which a flit is counted leaves the written value
+plus one, so no flit goes uncounted. A new limit or
 weight applies within three cycles after the write. An arbiter's pointer and count
 are kept, and a count at or above a new weight moves the pointer at the next
 grant.
@@ -377,11 +380,11 @@ Accesses are performed in the order of the transfers.
 Let edge q be the first ``clk`` edge that samples the request high. The
 access is captured at edge q + 2 and decoded at edge q + 3, and a write takes
 effect at edge q + 4. A read takes each tile's registers as they stand after
-edge q + 3 into a register beside that tile at edge q + 4, and collects these
+edge q + 3 into a register of that tile's own at edge q + 4, and collects these
 into the read data at edge q + 5, when the acknowledge rises. A counter read
 therefore includes every flit counted up to edge q + 3. The read data are
-gathered in these two steps because the registers of the eight tiles lie
-along the whole row, too far apart to be combined within one ``clk`` cycle.
+gathered in these two steps so that the OR across the eight tiles has a
+``clk`` cycle to itself.
 
 Edge q comes at most one ``clk`` cycle after the request rises, so the
 acknowledge rises at most 5.4 ns after it, within the ``pclk`` cycle that
@@ -429,7 +432,9 @@ When it sets ``FREEZE``, every counter still counts at edge q + 4 and counts
 nothing from edge q + 5 on. When a later write clears ``FREEZE`` at its own
 edge q' + 4, every counter still holds at that edge and counts again from
 edge q' + 5. The flits that the sixteen counters would have counted at edges
-q + 5 to q' + 4 inclusive are never counted. Every counter read whose
+q + 5 to q' + 4 inclusive are never counted: at the pins these are the flits
+sampled at ``link_rx<c>`` at edges q + 4 to q' + 3, and the flits driven onto
+``link_tx<c>`` after edges q + 3 to q' + 2. Every counter read whose
 transfer follows the freezing write therefore returns the counter's value
 after edge q + 4, until a write sets it or ``FREEZE`` is cleared.
 
@@ -442,7 +447,11 @@ the first flit it counts after ``FREEZE`` is cleared.
 
 ``FREEZE`` is a register of the ``clk`` domain. The core reset clears it
 like every other register, and a reset of the APB side alone (``presetn``)
-leaves it as it is.
+leaves it as it is. A core reset between two counter reads therefore clears
+the counters and unfreezes them. Firmware that needs to know that its set is
+whole reads ``COUNT_CTRL`` after the last counter read and discards the set
+if ``FREEZE`` reads 0 or any of the transfers completed with
+``apb_pslverr``.
 
 Resets
 ------

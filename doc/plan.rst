@@ -963,18 +963,23 @@ file in the row top.
   the read data.
 
 The eight copies are written on one edge from one decode register, so all
-sixteen counters stop and start on the same edge. The plan allows 11 new
-flops and a few hundred gates. Every counter's next state changes, so the
-ECO replaces the logic in front of all 512 counter bits, about 2,000 cells
-by the 1.0 synthesis.
+sixteen counters stop and start on the same edge. The RTL adds 11 flops and a
+few gates, but every counter's next state changes, so an ECO that brings in
+the changed registers' cones replaces the logic in front of all 512 counter
+bits. The 1.0 layout has 2,369 logic cells and 1,704 buffers there. The cone
+comparison of the two netlists (section ECO flow below) finds 1,247 changed
+register cones and 4,440 gates to bring in, more than the counters alone,
+because it compares structure and synthesis restructured some unchanged
+logic.
 
 Where the new cells go
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The counters and the register file sit in the west-end fence (30 by 180 um),
-so every new path stays inside it. The new cells join the fence and are
-legalized among the locked cells of the released database, next to the
-pins they connect. The new flops become scan flops, hang on the nearest
+The register file's flops sit in the west-end fence (20.2 by 178.7 um), but
+the counters' next-state logic lies at x 24 to 57 um, much of it in the
+north strip over tile 0. The new cells are legalized among the locked cells
+of the released database, next to the pins they connect, and do not join the
+fence. The new flops become scan flops, hang on the nearest
 leaf buffer of the core clock tree and are stitched into the nearest
 row-top chain. The row top's chains all shift on ``scan_clk0`` (stagger
 group 0) and hold at most 400 flops.
@@ -984,8 +989,8 @@ Freeze path budget
 
 The longest new path runs from ``write_ctrl`` to the farthest copy and is
 then one gate in front of a counter's carry chain. At the measured 0.7 to
-0.9 ps/um of row wire, a run across the whole fence (about 180 um) takes at
-most 160 ps.
+0.9 ps/um of row wire, a run of about 210 um across the fence and the
+counters' logic takes at most 190 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1004,6 +1009,25 @@ most 160 ps.
      - 157 ps
 
 The ECO's repair may touch only its own cells and may not spend the 1.0
-margins (setup +3.1 ps, hold +0.8 ps at sign-off). The new paths above
+margins: setup +3.1 ps (func SS), hold +0.8 ps (shift FF) and +1.4 ps (func
+FF), whose worst paths are scan inputs in the register file's own chains,
+where the new flops are stitched. Every scan flop inverts, so a new flop
+changes the polarity of the rest of its chain, and the chain description is
+written again from the ECO's database. The new paths above
 start with more than 100 ps to spare, so repair should have little to do
 beyond hold on the new flops.
+
+ECO flow and closure
+~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reads the released row's final database and the edit that the
+cone comparison writes, removes the released cones' gates once they drive
+nothing, adds the new cones, hangs the new flops on the nearest leaf of the
+core tree and stitches each into the nearest register-file chain with room.
+It then legalizes only the new cells and routes the changed nets. Closure
+needs, beyond that stage, repair of the new nets (the synthesized cones come
+without the layout's buffering), detailed routing, fill, the GDS, the ECO's
+sign-off with its frozen table, equivalence to the 1.1 RTL, the scan and
+reset simulations on the ECO netlist, mutants on the patched RTL, the chain
+description and the hand-off views with their manifest. The 1.0 RTL,
+scripts and databases stay as they are and still build and sign off.
