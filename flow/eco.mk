@@ -7,7 +7,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))')
 
-.PHONY: eco_sources eco_lint eco_synth eco_cones
+.PHONY: eco_sources eco_lint eco_synth eco_cones eco_global
 
 eco_sources: $(ECO_SRC)/design.json
 
@@ -38,3 +38,9 @@ eco_cones: $(ECO_DIR)/edit.tcl
 $(ECO_DIR)/edit.tcl: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v scripts/eco_cones.py
 	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones.json --tcl $@ | tee $(ECO_DIR)/cones.log
+
+# The ECO's layout on the released row's final database, to global route
+eco_global: $(ECO_DIR)/eco_global.odb
+
+$(ECO_DIR)/eco_global.odb: $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze.tcl > $(ECO_DIR)/eco_global.log 2>&1
