@@ -400,6 +400,16 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 6,952.6
      - Closure runs
+   * - 15:00 counter freeze ECO, first edit
+     - row top
+     - ECO to global route
+     - -8,953.8
+     - -2,587,238.9
+     - -152.5
+     - 4% of the die over 100%
+     - 
+     - 
+     - Counter freeze ECO, first runs
 
 Records
 -------
@@ -414,13 +424,3 @@ Records
 * Switch sustained rate (eight-row run over seeds of 50,000 cycles)
 * Passing in the input queues (not adopted)
 * Mutant survivors (the runs that catch them)
-   * - 15:00 counter freeze ECO, first edit
-     - row top
-     - ECO to global route
-     - -8,953.8
-     - -2,587,238.9
-     - -152.5
-     - 4% of the die over 100%
-     - 
-     - 
-     - Counter freeze ECO, first runs
