@@ -282,8 +282,8 @@ CI_DIR := build/ci
 model:
 	$(MAKE) -C model
 
-.PHONY: ci ci_function ci_function_row ci_function_tile ci_flow ci_early ci_checks
-ci: ci_function ci_flow ci_early ci_checks
+.PHONY: ci ci_function ci_function_row ci_function_tile ci_flow ci_early ci_checks ci_eco
+ci: ci_function ci_flow ci_early ci_checks ci_eco
 
 ci_function: ci_function_row ci_function_tile
 
@@ -301,6 +301,13 @@ ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 # The routed tile's own checks, its scan simulation, the reset simulation and their failing inputs
 ci_checks: $(TILE_DIR)/routed.odb
 	$(MAKE) check_skew_tile_func check_skew_tile_shift check_utilization scan_sim_tile scan_rules_bad reset_sim reset_sim_bad strap_sim_bad
+
+# The counter freeze ECO's patches applied to a copy, the patched RTL linted, and its
+# sign-off configuration's design checks
+ECO_FUNCTION_CHECKS ?= lock,design
+
+ci_eco: eco_lint
+	$(PIN) signoff run signoff/$(ROW)_freeze.toml --only $(ECO_FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)_freeze
 
 # Release: both levels from RTL to GDS, the whole sign-off of each, one at a time, then the
 # project's own checks on the routed databases. Each sign-off run empties its folder.
