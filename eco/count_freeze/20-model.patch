@@ -1,8 +1,8 @@
 diff --git a/tb/xbar_apb_driver.sv b/tb/xbar_apb_driver.sv
-index 1164b93..e877853 100644
+index 1164b93..8a18429 100644
 --- a/tb/xbar_apb_driver.sv
 +++ b/tb/xbar_apb_driver.sv
-@@ -22,13 +22,17 @@ package xbar_apb_pkg;
+@@ -22,13 +22,19 @@ package xbar_apb_pkg;
      longint      first_edge;
      longint      last_edge;
      longint      first_pclk;
@@ -17,11 +17,77 @@ index 1164b93..e877853 100644
 -  // bench keeps clk_edge and core_unsettled up to date.
 +  // bench keeps clk_edge and core_unsettled up to date. A transfer of five
 +  // cycles records its edge q, the first clk edge after the pclk edge that
-+  // samples its setup phase, where the request rises.
++  // samples its setup phase, where the request rises. With avoid_coincidence
++  // set, a setup phase that a clk edge would sample at the same instant as
++  // pclk waits one cycle, so that every five-cycle transfer has its edge q.
    class xbar_apb_driver;
  
      localparam int HANG_CYCLES = 40;
-@@ -190,16 +194,47 @@ package xbar_apb_pkg;
+@@ -54,6 +60,11 @@ package xbar_apb_pkg;
+     bit            reset_request;
+     longint        clk_edge;
+     bit            core_unsettled;
++    bit            avoid_coincidence;
++    realtime       clk_rise;
++    realtime       clk_period;
++    realtime       pclk_fall;
++    realtime       pclk_period;
+     longint        pclk_edges;
+     longint        presetn_rise;
+     longint        setups;
+@@ -72,6 +83,11 @@ package xbar_apb_pkg;
+       reset_request = 1;
+       clk_edge = 0;
+       core_unsettled = 1;
++      avoid_coincidence = 0;
++      clk_rise = 0;
++      clk_period = 0;
++      pclk_fall = 0;
++      pclk_period = 0;
+       pclk_edges = 0;
+       presetn_rise = 0;
+       setups = 0;
+@@ -147,12 +163,30 @@ package xbar_apb_pkg;
+       end
+     endfunction
+ 
++    // The bench calls this at every rising edge of clk
++    function void clock_rise();
++      clk_period = $realtime - clk_rise;
++      clk_rise = $realtime;
++    endfunction
++
++    // Whether a setup phase driven now is sampled on a clk edge, so that its edge q would stay open
++    function bit coincides();
++      realtime offset = $realtime + pclk_period / 2 - clk_rise;
++
++      if (clk_period <= 0 || pclk_period <= 0)
++        return 0;
++      offset = offset - clk_period * $floor(offset / clk_period);
++      return offset < 0.001 || clk_period - offset < 0.001;
++    endfunction
++
+     // One falling edge of pclk, with the slave's outputs
+     function void step(logic [31:0] read_data, logic ready, logic slave_error);
+       prdata = read_data;
+       pready = ready;
+       pslverr = slave_error;
+       pclk_edges++;
++      pclk_period = $realtime - pclk_fall;
++      pclk_fall = $realtime;
+ 
+       // the rising edge sampled presetn low
+       if (!presetn) begin
+@@ -165,7 +199,7 @@ package xbar_apb_pkg;
+           current.relaxed = 1;
+         case (phase)
+           IDLE:
+-            if (pending && !reset_request && reset_hold == 0)
++            if (pending && !reset_request && reset_hold == 0 && !(avoid_coincidence && coincides()))
+               start();
+           SETUP, ACCESS:
+             access();
+@@ -190,16 +224,47 @@ package xbar_apb_pkg;
          reset_hold--;
      endfunction
  
@@ -70,7 +136,7 @@ index 1164b93..e877853 100644
        busy = 0;
      endtask
 diff --git a/tb/xbar_ref_model.sv b/tb/xbar_ref_model.sv
-index a4ae555..1daf404 100644
+index a4ae555..504c278 100644
 --- a/tb/xbar_ref_model.sv
 +++ b/tb/xbar_ref_model.sv
 @@ -26,6 +26,122 @@ package xbar_ref_pkg;
@@ -130,29 +196,29 @@ index a4ae555..1daf404 100644
 +      counted[transmit][link].push_back(sampled + COUNT_LATENCY);
 +    endfunction
 +
-+    function bit counts_at(bit transmit, int link, longint edge);
++    function bit counts_at(bit transmit, int link, longint at);
 +      foreach (counted[transmit][link][i])
-+        if (counted[transmit][link][i] == edge)
++        if (counted[transmit][link][i] == at)
 +          return 1;
 +      return 0;
 +    endfunction
 +
-+    function bit freeze_after(longint edge);
++    function bit freeze_after(longint at);
 +      bit value = 0;
 +
 +      foreach (freeze_edges[i])
-+        if (freeze_edges[i] <= edge)
++        if (freeze_edges[i] <= at)
 +          value = freeze_values[i];
 +      return value;
 +    endfunction
 +
-+    function logic [31:0] value_after(bit transmit, int link, longint edge);
++    function logic [31:0] value_after(bit transmit, int link, longint at);
 +      logic [31:0] value = base[transmit][link];
 +
 +      foreach (counted[transmit][link][i]) begin
 +        longint counting = counted[transmit][link][i];
 +
-+        if (counting > edge)
++        if (counting > at)
 +          break;
 +        if (counting >= base_edge[transmit][link] && !freeze_after(counting - 1))
 +          value++;
@@ -160,21 +226,21 @@ index a4ae555..1daf404 100644
 +      return value;
 +    endfunction
 +
-+    // A write taking effect at edge `edge`, merged by byte lane with the value before it
-+    function void write(bit transmit, int link, logic [31:0] data, logic [3:0] strobe, longint edge);
-+      logic [31:0] merged = value_after(transmit, link, edge - 1);
++    // A write taking effect at edge `at`, merged by byte lane with the value before it
++    function void write(bit transmit, int link, logic [31:0] data, logic [3:0] strobe, longint at);
++      logic [31:0] merged = value_after(transmit, link, at - 1);
 +
 +      for (int lane = 0; lane < 4; lane++)
 +        if (strobe[lane])
 +          merged[8*lane +: 8] = data[8*lane +: 8];
 +      base[transmit][link] = merged;
-+      base_edge[transmit][link] = edge;
-+      while (counted[transmit][link].size() > 0 && counted[transmit][link][0] < edge)
++      base_edge[transmit][link] = at;
++      while (counted[transmit][link].size() > 0 && counted[transmit][link][0] < at)
 +        void'(counted[transmit][link].pop_front());
 +    endfunction
 +
-+    function void write_freeze(bit value, longint edge);
-+      freeze_edges.push_back(edge);
++    function void write_freeze(bit value, longint at);
++      freeze_edges.push_back(at);
 +      freeze_values.push_back(value);
 +    endfunction
 +
@@ -196,6 +262,21 @@ index a4ae555..1daf404 100644
    // Flits wait per output, VC and source, so the order of one source on one
    // VC toward one output is kept while sources may overtake each other. An
    // output VC belongs to one source from its head to its tail.
+diff --git a/tb/xbar_row_tb.sv b/tb/xbar_row_tb.sv
+index 4eb8f5b..a15e21f 100644
+--- a/tb/xbar_row_tb.sv
++++ b/tb/xbar_row_tb.sv
+@@ -396,6 +396,10 @@ module xbar_row_tb;
+   always @(posedge clk)
+     edge_index <= edge_index + 1;
+ 
++  always @(posedge clk)
++    if (engine_on)
++      test.apb.clock_rise();
++
+   function automatic void error(string text);
+     test.error(text);
+   endfunction
 diff --git a/tb/xbar_scoreboard.sv b/tb/xbar_scoreboard.sv
 index 26f3266..0990960 100644
 --- a/tb/xbar_scoreboard.sv
