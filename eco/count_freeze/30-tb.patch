@@ -25,10 +25,10 @@ index 9afa7cc..1cee287 100644
      "+test=arbiters",
      "+test=random +seed=1",
 diff --git a/tb/xbar_row_tb.sv b/tb/xbar_row_tb.sv
-index 4eb8f5b..babc1cd 100644
+index a15e21f..85bc1d1 100644
 --- a/tb/xbar_row_tb.sv
 +++ b/tb/xbar_row_tb.sv
-@@ -602,6 +602,7 @@ module xbar_row_tb;
+@@ -606,6 +606,7 @@ module xbar_row_tb;
        "arbiters":     row = 6;
        "rules":        row = 2;
        "scan_capture": row = 4;
@@ -37,7 +37,7 @@ index 4eb8f5b..babc1cd 100644
      endcase
      void'($value$plusargs("row_id=%d", row));
 diff --git a/tb/xbar_row_test.sv b/tb/xbar_row_test.sv
-index 6a3bca8..3a488e6 100644
+index 6a3bca8..7e40c5b 100644
 --- a/tb/xbar_row_test.sv
 +++ b/tb/xbar_row_test.sv
 @@ -51,6 +51,8 @@ package xbar_row_test_pkg;
@@ -76,7 +76,7 @@ index 6a3bca8..3a488e6 100644
        if (mapped(address) && !read_only(address))
          return 32'hFFFF_FFFF;
        return 32'h0;
-@@ -146,7 +152,7 @@ package xbar_row_test_pkg;
+@@ -146,11 +152,13 @@ package xbar_row_test_pkg;
        bit transmit;
  
        if (address[11:2] == 0)
@@ -85,7 +85,13 @@ index 6a3bca8..3a488e6 100644
        if (address[11:2] == 1)
          return {12'h0, 4'(COL_DEPTH), 4'h0, 4'(ROW_DEPTH), 5'h0, 3'(row)};
        if (address[11:2] == 2)
-@@ -241,8 +247,11 @@ package xbar_row_test_pkg;
+         return LIMIT_RESET;
++      if (address[11:2] == word_of(COUNT_CTRL_ADDRESS))
++        return 32'h0;
+       if (mapped(address) && counter_of(address, transmit) < 0)
+         return WEIGHT_RESET;
+       return 32'h0;
+@@ -241,8 +249,11 @@ package xbar_row_test_pkg;
        end
        if (item.status == APB_ERROR && !item.write && item.read_data !== 32'h0)
          error($sformatf("read of %h failed with prdata %h, expected 0", item.address, item.read_data));
@@ -98,7 +104,7 @@ index 6a3bca8..3a488e6 100644
        if (!rst_level)
          expect_error = 1;
  
-@@ -260,17 +269,50 @@ package xbar_row_test_pkg;
+@@ -260,17 +271,50 @@ package xbar_row_test_pkg;
            counter_base[transmit][column] = merged;
            counter_first[transmit][column] = item.first_edge;
            counter_last[transmit][column] = item.last_edge;
@@ -151,7 +157,7 @@ index 6a3bca8..3a488e6 100644
      task write_register(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
        apb_transfer_t item;
  
-@@ -817,7 +859,7 @@ package xbar_row_test_pkg;
+@@ -817,7 +861,7 @@ package xbar_row_test_pkg;
      endtask
  
      task run_registers();
@@ -160,7 +166,7 @@ index 6a3bca8..3a488e6 100644
        logic [11:0]   aliases [] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A};
        logic [31:0]   value;
        apb_transfer_t item;
-@@ -1551,6 +1593,177 @@ package xbar_row_test_pkg;
+@@ -1551,6 +1595,197 @@ package xbar_row_test_pkg;
        input_alternation_phase();
      endtask
  
@@ -257,8 +263,10 @@ index 6a3bca8..3a488e6 100644
 +      longint        frozen;
 +      longint        cleared;
 +      apb_transfer_t item;
++      apb_transfer_t check;
 +
 +      // ID, COUNT_CTRL, its unused bits and pstrb[0]
++      apb.avoid_coincidence = 1;
 +      read_register(ID_ADDRESS);
 +      for (int offset = 0; offset < 4; offset++)
 +        read_register(COUNT_CTRL_ADDRESS + 12'(offset));
@@ -298,8 +306,10 @@ index 6a3bca8..3a488e6 100644
 +      wait_edges(400);
 +      freeze_round(0);
 +
-+      // FREEZE across the core reset, with a read in the first cycle after it ends
++      // FREEZE across a core reset between two reads of the frozen set, with
++      // a read in the first cycle after the reset ends
 +      write_count_control(32'h0000_0001, 4'hF, frozen);
++      expect_counter(0, row, scoreboard.counts.value_after(0, row, frozen), "before the core reset");
 +      core_reset(64);
 +      while (now < release_edge + RESET_LATENCY)
 +        wait_edges(1);
@@ -313,8 +323,24 @@ index 6a3bca8..3a488e6 100644
 +      wait_edges(100);
 +      check_counters();
 +
-+      // FREEZE across an APB reset alone, with a transfer in the first cycle after it
-+      write_count_control(32'h0000_0001, 4'hF, frozen);
++      // A freezing write aborted by an APB reset has taken effect or not, and
++      // COUNT_CTRL tells which. Then FREEZE across an APB reset alone, with a
++      // transfer in the first cycle after it.
++      apb_transfer(1, COUNT_CTRL_ADDRESS, 32'h0000_0001, 4'hF, 2, item);
++      apb_transfer(0, COUNT_CTRL_ADDRESS, 0, 4'h0, 0, check);
++      if (item.status != APB_ABORTED || check.status != APB_OK) begin
++        error($sformatf("freezing write with an APB reset in its second cycle ended as %s, the read after it as %s",
++                        item.status.name(), check.status.name()));
++      end else if (check.read_data === 32'h0000_0001 && item.request_edge >= 0) begin
++        frozen = item.request_edge + WRITE_EDGE;
++        scoreboard.counts.write_freeze(1, frozen);
++        registers[word_of(COUNT_CTRL_ADDRESS)] = 32'h0000_0001;
++      end else if (check.read_data === 32'h0000_0000) begin
++        write_count_control(32'h0000_0001, 4'hF, frozen);
++      end else begin
++        error($sformatf("COUNT_CTRL reads %h after an aborted freezing write", check.read_data));
++      end
++      read_frozen(frozen);
 +      apb_reset_pulse();
 +      apb_transfer(0, COUNT_CTRL_ADDRESS, 0, 4'h0, 0, item);
 +      if (item.first_pclk != apb.presetn_rise + 1)
@@ -338,7 +364,7 @@ index 6a3bca8..3a488e6 100644
      // test mode
  
      // Scan cycles from the bench's scan clocks
-@@ -1594,14 +1807,8 @@ package xbar_row_test_pkg;
+@@ -1594,14 +1829,8 @@ package xbar_row_test_pkg;
      endtask
  
  
@@ -355,7 +381,7 @@ index 6a3bca8..3a488e6 100644
          "workload":     run_workload(0);
          "long_packets": run_workload(1);
          "latency":      run_latency();
-@@ -1614,8 +1821,24 @@ package xbar_row_test_pkg;
+@@ -1614,8 +1843,24 @@ package xbar_row_test_pkg;
          "random":       run_random();
          "rules":        run_rules();
          "scan_capture": run_scan_capture();
@@ -381,7 +407,7 @@ index 6a3bca8..3a488e6 100644
  
        settle();
        if (name == "workload" || name == "registers" || name == "random") begin
-@@ -1631,6 +1854,7 @@ package xbar_row_test_pkg;
+@@ -1631,6 +1876,7 @@ package xbar_row_test_pkg;
        else
          read_register(LIMIT_ADDRESS);
        wait_edges(20);
