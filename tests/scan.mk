@@ -140,3 +140,26 @@ reset_sim_bad: $(foreach case,$(RESET_CASES),$(RESET_DIR)/$(case)/files.f)
 strap_sim_bad: $(RESET_DIR)/files.f
 	! $(call SIM_RTL,$<,reset_tb,+strap_change) > $(RESET_DIR)/strap_change.log 2>&1
 	grep -q "row_id changed from 5 to 2 while the row is out of reset" $(RESET_DIR)/strap_change.log
+
+# Activity dump of the shift on each level's netlist, for the shift-mode IR drop. The run ends
+# with the dump, so the log holds no verdict, only the mismatches found up to then.
+SCAN_DUMP_CYCLES ?= 32
+SCAN_DUMP_BENCH := tests/scan/scan_dump.sv
+
+.PHONY: scan_dump scan_dump_tile scan_dump_row
+scan_dump: scan_dump_tile scan_dump_row
+scan_dump_tile: $(SCAN_TILE_SIM)/shift.vcd
+scan_dump_row: $(SCAN_ROW_SIM)/shift.vcd
+
+SCAN_DUMP_SIM = $(call SIM_NETLIST,$(1),scan_tb --top scan_dump,+shift_dump=$(2) +shift_dump_cycles=$(SCAN_DUMP_CYCLES)) \
+  > $(dir $(2))dump.log 2>&1 || { tail -20 $(dir $(2))dump.log; rm -f $(2); exit 1; }; \
+  ! grep "^FAULT" $(dir $(2))dump.log || { rm -f $(2); exit 1; }; \
+  grep "^scan dump" $(dir $(2))dump.log || { rm -f $(2); exit 1; }
+
+$(SCAN_TILE_SIM)/dump.f $(SCAN_ROW_SIM)/dump.f: %/dump.f: %/files.f $(SCAN_DUMP_BENCH)
+	cat $< > $@
+	echo $(SCAN_DUMP_BENCH) >> $@
+
+$(SCAN_TILE_SIM)/shift.vcd $(SCAN_ROW_SIM)/shift.vcd: %/shift.vcd: %/dump.f
+	rm -f $@
+	$(call SCAN_DUMP_SIM,$<,$@)
