@@ -72,29 +72,97 @@ if {[info exists ::env(SPEF)]} {
   set parasitics "placement estimate"
 }
 
-# activity
-# With the shift simulation's dump, its activity is read. Without it every flop of the active
-# stagger group toggles once a shift cycle, the inputs hold, and the logic follows its flops.
-# The shift constraints hold scan_en high, which keeps every clock gate open.
-set_power_activity -input -activity 0
-if {[info exists ::env(VCD)]} {
-  read_vcd -scope $::env(VCD_SCOPE) $::env(VCD)
-  set activity "dump $::env(VCD)"
-} else {
-  set activity "every flop of the active group toggling once a shift cycle"
+# activity window of the dump
+# The dump holds whole scan cycles of the shift with scan_en high, which keeps every clock gate
+# open. The first and last time stamps bound it, and its length must be whole cycles of the
+# level's scan clock.
+if {![info exists ::env(VCD)] || $::env(VCD) eq ""} {
+  fail "no shift dump given, set VCD to the shift simulation's dump"
 }
+set dump $::env(VCD)
+if {![file exists $dump]} {
+  fail "no shift dump $dump"
+}
+set scope [expr {[info exists ::env(VCD_SCOPE)] ? $::env(VCD_SCOPE) : "scan_tb/harness/dut"}]
 
-# Each register of the named clock toggles once a cycle, all others hold.
-proc group_activity {active_clock} {
-  foreach clock [all_clocks] {
-    set outputs [all_registers -clock $clock -edge_triggered -output_pins]
-    if {![llength $outputs]} {
-      continue
-    }
-    set toggles [expr {[get_name $clock] eq $active_clock ? 1.0 : 0.0}]
-    set_power_activity -pins $outputs -activity $toggles -clock [get_name $clock]
+set file [open $dump]
+set timescale ""
+set begin ""
+while {[gets $file line] >= 0} {
+  if {[string index $line 0] eq "#"} {
+    set begin [string range $line 1 end]
+    break
+  }
+  if {[string match {$timescale*} $line] || ($timescale ne "" && ![string match {*$end*} $timescale])} {
+    append timescale " $line"
   }
 }
+seek $file [expr {max(0, [file size $dump] - 65536)}]
+set end ""
+foreach line [split [read $file] \n] {
+  if {[string index $line 0] eq "#"} {
+    set end [string range $line 1 end]
+  }
+}
+close $file
+if {![regexp {\$timescale\s+1\s*ps\s+\$end} $timescale]} {
+  fail "dump $dump is not in steps of 1 ps"
+}
+if {![string is entier -strict $begin] || ![string is entier -strict $end]} {
+  fail "no time stamps in $dump"
+}
+
+set shift_clock [expr {[info exists tile_master] ? "scan_clk0" : "clk"}]
+set period [expr {round([get_property [get_clocks $shift_clock] period])}]
+set cycles [expr {($end - $begin) / $period}]
+if {$end <= $begin || ($end - $begin) % $period} {
+  fail "dump window $begin to $end ps is not whole $period ps cycles of $shift_clock"
+}
+
+# activity from the dump
+# Every pin of the netlist must take its activity from the dump, or the dump belongs to
+# another netlist or scope.
+set_power_activity -input -activity 0
+read_vcd -scope $scope -begin_time $begin -end_time $end $dump
+report_activity_annotation > $out/activity_annotation.txt
+set file [open $out/activity_annotation.txt]
+set annotation [read $file]
+close $file
+if {![regexp -line {^vcd\s+([0-9]+)$} $annotation -> annotated] || ![regexp -line {^unannotated\s+([0-9]+)$} $annotation -> unannotated]} {
+  fail "unparsed activity annotation in $out/activity_annotation.txt"
+}
+if {$annotated == 0 || $unannotated > 0} {
+  fail "$unannotated pins without activity from $dump under $scope, $annotated with it"
+}
+
+# clocks that the dump holds still
+# Where the dump disagrees with a clock of the constraints, the timer keeps the clock's own
+# activity on its network. The bench holds the functional clocks low in shift, so a clock whose
+# ports the dump never toggles is held at 0 here, or its tree would run at its functional rate.
+set idle_clocks {}
+foreach clock [all_clocks] {
+  set ports [get_ports -quiet [get_property $clock sources]]
+  if {![llength $ports]} {
+    continue
+  }
+  set_case_analysis 0 $ports
+  set toggles 0
+  foreach port $ports {
+    lassign [get_property $port activity] density duty origin
+    if {$origin ne "vcd"} {
+      fail "port [get_name $port] of clock [get_name $clock] has no activity from $dump"
+    }
+    if {$density > 0} {
+      set toggles 1
+    }
+  }
+  if {$toggles} {
+    unset_case_analysis $ports
+  } else {
+    lappend idle_clocks [get_name $clock]
+  }
+}
+set activity "$cycles shift cycles of $dump under $scope ($annotated pins[expr {[llength $idle_clocks] ? ", [join $idle_clocks {, }] held" : ""}])"
 
 # Analyses a net and returns its worst drop in volts with the pin where it lies, from the
 # voltage that the analysis writes for every instance pin.
@@ -121,36 +189,45 @@ proc worst_drop {net supply file sources} {
 }
 
 set results_table {}
+set power [sta::design_power [lindex [sta::scenes] 0]]
+set own_total [lindex $power 3]
+set own_leakage [lindex $power 2]
 
 if {![info exists tile_master]} {
-  # tile: one stagger group, fed over its M6 pins
-  if {![info exists ::env(VCD)]} {
-    group_activity clk
-  }
-  set power [sta::design_power [lindex [sta::scenes] 0]]
-  set total [lindex $power 3]
-  set leakage [lindex $power 2]
+  # tile: fed over its M6 pins
   set file [open $out/shift_power.txt w]
-  puts $file "total_w $total leakage_w $leakage"
+  puts $file "total_w $own_total leakage_w $own_leakage cycles $cycles dump $dump scope $scope"
   close $file
+  set breakdown ""
   foreach net {VDD VSS} {
     set drop [worst_drop $net $supply $out/ir_shift_$net.csv {-source_type FULL}]
-    lappend results_table [list $net all $total {*}$drop]
+    lappend results_table [list $net $own_total {*}$drop]
   }
 } else {
-  # row: the bumps feed M9, and each stagger group switches in turn
-  set tile_power_file [expr {[info exists ::env(TILE_POWER)] ? $::env(TILE_POWER) : "build/checks/xbar_tile/shift_power.txt"}]
-  if {![file exists $tile_power_file]} {
-    fail "no tile shift power in $tile_power_file, run the tile's check first"
-  }
-  set file [open $tile_power_file]
-  set tile_text [read $file]
-  close $file
-  if {![regexp {^total_w (\S+) leakage_w (\S+)$} [string trim $tile_text] -> tile_total tile_leakage]} {
-    fail "unparsed tile power in $tile_power_file"
+  # row: the bumps feed M9
+  # Each tile instance's average power comes from the tile's check on the row's own dump, under
+  # that instance's scope, since the row top drives the tiles' inputs in shift.
+  set tile_power_dir [expr {[info exists ::env(TILE_POWER_DIR)] ? $::env(TILE_POWER_DIR) : "$out/tiles"}]
+  set tiles [tiles]
+  foreach tile $tiles {
+    set name [$tile getName]
+    set tile_power_file $tile_power_dir/$name/shift_power.txt
+    if {![file exists $tile_power_file]} {
+      fail "no shift power of $name in $tile_power_file, run the tile's check on the row's dump first"
+    }
+    set file [open $tile_power_file]
+    set tile_text [string trim [read $file]]
+    close $file
+    if {![regexp {^total_w (\S+) leakage_w \S+ cycles ([0-9]+) dump (\S+) scope (\S+)$} $tile_text -> tile_total tile_cycles tile_dump tile_scope]} {
+      fail "unparsed tile power in $tile_power_file"
+    }
+    if {$tile_dump ne $dump || $tile_scope ne "$scope/$name" || $tile_cycles != $cycles} {
+      fail "shift power of $name in $tile_power_file is from $tile_cycles cycles of $tile_dump under $tile_scope"
+    }
+    set tile_power($name) $tile_total
   }
 
-  set bumps_file $results/bumps.toml
+  set bumps_file [expr {[info exists ::env(BUMPS)] ? $::env(BUMPS) : "$results/bumps.toml"}]
   if {![file exists $bumps_file]} {
     fail "no bump sources in $bumps_file"
   }
@@ -174,40 +251,34 @@ if {![info exists tile_master]} {
     close $file
   }
 
-  # The row top's registers are all on scan_clk0 but the scan_en register, so the row top
-  # switches with group 0. It is counted active in every group, which can only overstate the
-  # drop of groups 1 to 3.
-  if {![info exists ::env(VCD)]} {
-    group_activity scan_clk0
+  # Every stagger group shifts once in each scan cycle, so over the cycle all eight tiles
+  # draw their average shift power at once, beside the row top's own. The tiles' timing views
+  # carry no power, so the row's own figure is the row top's alone.
+  set total $own_total
+  foreach tile $tiles {
+    set_pdnsim_inst_power -inst [$tile getName] -power $tile_power([$tile getName])
+    set total [expr {$total + $tile_power([$tile getName])}]
   }
-  set tiles [tiles]
-  foreach group {0 1 2 3} {
-    set total [lindex [sta::design_power [lindex [sta::scenes] 0]] 3]
-    set index 0
-    foreach tile $tiles {
-      set power [expr {$index / 2 == $group ? $tile_total : $tile_leakage}]
-      set_pdnsim_inst_power -inst [$tile getName] -power $power
-      set total [expr {$total + $power}]
-      incr index
-    }
-    foreach net {VDD VSS} {
-      set drop [worst_drop $net $supply $out/ir_shift_group${group}_$net.csv [list -vsrc $vsrc($net)]]
-      lappend results_table [list $net $group $total {*}$drop]
-    }
+  set tile_values [lsort -real [lmap name [array names tile_power] { set tile_power($name) }]]
+  set breakdown [format " (row top %.2f mW, %d tiles of %.2f to %.2f mW)" [expr {1e3 * $own_total}] \
+    [llength $tiles] [expr {1e3 * [lindex $tile_values 0]}] [expr {1e3 * [lindex $tile_values end]}]]
+  foreach net {VDD VSS} {
+    set drop [worst_drop $net $supply $out/ir_shift_$net.csv [list -vsrc $vsrc($net)]]
+    lappend results_table [list $net $total {*}$drop]
   }
 }
 
 # verdict
-puts "check_ir_shift: $top $::env(STAGE) at the slow corner ($supply V), $activity, parasitics from $parasitics"
+puts "check_ir_shift: $top $::env(STAGE) at the slow corner ($supply V), activity of $activity, parasitics from $parasitics"
 set failed 0
 foreach entry $results_table {
-  lassign $entry net group total drop instance x y
+  lassign $entry net total drop instance x y
   set percent [expr {100.0 * $drop / $supply}]
   set verdict [expr {$percent <= $limit ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     set failed 1
   }
-  puts [format "check_ir_shift: %s %s group %s power %.2f mW drop %.2f mV %.3f%% limit %s%%, worst at %s (%.1f, %.1f)" \
-    $verdict $net $group [expr {1e3 * $total}] [expr {1e3 * $drop}] $percent $limit $instance $x $y]
+  puts [format "check_ir_shift: %s %s average over the scan cycle, power %.2f mW%s, drop %.2f mV %.3f%% limit %s%%, worst at %s (%.1f, %.1f)" \
+    $verdict $net [expr {1e3 * $total}] $breakdown [expr {1e3 * $drop}] $percent $limit $instance $x $y]
 }
 exit $failed

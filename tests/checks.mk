@@ -22,7 +22,7 @@ CHECK_FAILS = @mkdir -p $(CHECKS_DIR)/bad; ! $(2) > $(CHECKS_DIR)/bad/$(1).log 2
   grep -h "^check_" $(CHECKS_DIR)/bad/$(1).log && grep -q "$(3)" $(CHECKS_DIR)/bad/$(1).log
 
 .PHONY: checks check_skew check_slvt check_hold_buffers check_utilization check_channels check_ir_shift
-.PHONY: check_flat_timing check_flat_inputs checks_bad
+.PHONY: check_flat_timing check_flat_inputs checks_bad check_ir_shift_bad
 
 checks: check_skew check_slvt check_hold_buffers check_utilization check_channels check_ir_shift check_flat_timing
 
@@ -55,12 +55,31 @@ check_utilization_end:
 check_channels:
 	$(call RUN_CHECK,channels,STAGE=$(ROW_CHECK_STAGE) SDC=$(ROW_SDC) $(ROW_CHECK) scripts/check_channels.tcl)
 
-# Static IR drop in shift, the tile first since the row takes the tile's power. The row runs
-# whether or not the tile passes.
-check_ir_shift:
-	@mkdir -p $(CHECKS_DIR); rm -f $(CHECKS_DIR)/$(TILE)/shift_power.txt; status=0; \
-	  $(call CHECK_STEP,ir_shift_$(TILE),STAGE=$(CHECK_STAGE) SDC=constraints/$(TILE)_shift.sdc $(TILE_CHECK) scripts/check_ir_shift.tcl); \
-	  $(call CHECK_STEP,ir_shift_$(ROW),STAGE=$(ROW_CHECK_STAGE) SDC=constraints/$(ROW)_shift.sdc $(ROW_CHECK) scripts/check_ir_shift.tcl); \
+# Static IR drop in shift from the shift simulation's dumps: the tile on its own dump, then each
+# tile instance on the row's dump, whose average powers the row takes beside its own. The row
+# runs whether or not a tile passes. Each database, dump and bump file can be given, for a row
+# from another folder with its own dump.
+IR_TILE_RESULTS ?= $(TILE_DIR)
+IR_TILE_STAGE ?= $(CHECK_STAGE)
+IR_TILE_DUMP ?= $(SCAN_TILE_SIM)/shift.vcd
+IR_ROW_RESULTS ?= $(ROW_DIR)
+IR_ROW_STAGE ?= $(ROW_CHECK_STAGE)
+IR_ROW_DUMP ?= $(SCAN_ROW_SIM)/shift.vcd
+IR_ROW_BUMPS ?= $(ROW_DIR)/bumps.toml
+IR_ROW_TILES ?= $(addprefix u_tile,0 1 2 3 4 5 6 7)
+IR_SCOPE := scan_tb/harness/dut
+IR_TILE_CHECK = TOP=$(TILE) RESULTS=$(IR_TILE_RESULTS) STAGE=$(IR_TILE_STAGE) VCD=$(IR_TILE_DUMP) VCD_SCOPE=$(IR_SCOPE) \
+  SDC=constraints/$(TILE)_shift.sdc OUT=$(1) $(2) $(LAYOUT_RUN) scripts/check_ir_shift.tcl
+IR_ROW_CHECK = TOP=$(ROW) RESULTS=$(IR_ROW_RESULTS) STAGE=$(IR_ROW_STAGE) VCD=$(IR_ROW_DUMP) VCD_SCOPE=$(IR_SCOPE) \
+  BUMPS=$(IR_ROW_BUMPS) TILE_POWER_DIR=$(CHECKS_DIR)/$(ROW)/tiles VIEWS=$(ROW_VIEWS) SDC=constraints/$(ROW)_shift.sdc \
+  OUT=$(CHECKS_DIR)/$(ROW) $(LAYOUT_RUN) scripts/check_ir_shift.tcl
+
+check_ir_shift: $(IR_TILE_DUMP) $(IR_ROW_DUMP)
+	@mkdir -p $(CHECKS_DIR); rm -rf $(CHECKS_DIR)/$(TILE)/shift_power.txt $(CHECKS_DIR)/$(ROW)/tiles; status=0; \
+	  $(call CHECK_STEP,ir_shift_$(TILE),$(call IR_TILE_CHECK,$(CHECKS_DIR)/$(TILE))); \
+	  $(foreach tile,$(IR_ROW_TILES),$(call CHECK_STEP,ir_shift_$(ROW)_$(tile),$(call IR_TILE_CHECK,$(CHECKS_DIR)/$(ROW)/tiles/$(tile),\
+	    VCD=$(IR_ROW_DUMP) VCD_SCOPE=$(IR_SCOPE)/$(tile))); ) \
+	  $(call CHECK_STEP,ir_shift_$(ROW),$(IR_ROW_CHECK)); \
 	  exit $$status
 
 # Flat timing, a session for each mode and corner. It reads the sign-off runs' netlists and
@@ -85,12 +104,12 @@ check_flat_inputs:
 
 # Each check must fail on a bad input: the placed tile, which has no clock tree, and one with
 # a late leaf; cell lists over the SLVT and hold limits and one that can't be read; the scan
-# tile thinned out; the row with a wide channel; a drop limit that no tile meets; and flat
-# timing with its tile parasitics missing.
+# tile thinned out; the row with a wide channel; the drop without its shift dump and with a
+# limit that no tile meets; and flat timing with its tile parasitics missing.
 CASES_DIR := $(CHECKS_DIR)/cases
 CASE_DEFS := tests/cases/checks_cells_row.def
 
-checks_bad: $(TILE_DIR)/placed.odb $(ROW_DIR)/placed.odb
+checks_bad: $(TILE_DIR)/placed.odb $(ROW_DIR)/placed.odb check_ir_shift_bad
 	$(call CHECK_FAILS,skew_no_tree,STAGE=placed MODE=func SDC=$(TILE_SDC) $(TILE_CHECK) scripts/check_skew.tcl,clock clk is not propagated)
 	@mkdir -p $(CASES_DIR)
 	STAGE=placed CASE_RESULTS=$(CASES_DIR)/late_leaf SDC=$(TILE_SDC) $(TILE_CHECK) tests/cases/checks_skew_late_leaf.tcl > $(CASES_DIR)/late_leaf.log 2>&1
@@ -106,7 +125,9 @@ checks_bad: $(TILE_DIR)/placed.odb $(ROW_DIR)/placed.odb
 	STAGE=placed CASE_RESULTS=$(CASES_DIR)/wide_channel SDC=$(ROW_SDC) $(ROW_CHECK) tests/cases/checks_channel_wide.tcl > $(CASES_DIR)/wide_channel.log 2>&1
 	$(call CHECK_FAILS,channel_wide,STAGE=placed SDC=$(ROW_SDC) TOP=$(ROW) RESULTS=$(CASES_DIR)/wide_channel VIEWS=$(ROW_VIEWS) OUT=$(CASES_DIR) \
 	  $(LAYOUT_RUN) scripts/check_channels.tcl,check_channels: FAIL widest channel)
-	$(call CHECK_FAILS,ir_tight,STAGE=placed LIMITS=tests/cases/checks_ir_limits_tight.toml SDC=constraints/$(TILE)_shift.sdc \
-	  TOP=$(TILE) RESULTS=$(TILE_DIR) OUT=$(CASES_DIR)/ir_tight $(LAYOUT_RUN) scripts/check_ir_shift.tcl,check_ir_shift: FAIL VDD)
 	$(call CHECK_FAILS,flat_missing_spef,MODE=func CORNER=SS SDC=constraints/$(ROW)_func.sdc TILE_SPEF=tests/cases/checks_flat_missing.spef \
 	  $(ROW_CHECK) scripts/check_flat_timing.tcl,check_flat_timing: FAIL func SS: missing .*tests/cases/checks_flat_missing.spef)
+
+check_ir_shift_bad: $(IR_TILE_DUMP)
+	$(call CHECK_FAILS,ir_no_dump,$(call IR_TILE_CHECK,$(CASES_DIR)/ir_no_dump,VCD=$(CASES_DIR)/ir_no_dump/none.vcd),check_ir_shift: FAIL no shift dump)
+	$(call CHECK_FAILS,ir_tight,$(call IR_TILE_CHECK,$(CASES_DIR)/ir_tight,LIMITS=tests/cases/checks_ir_limits_tight.toml),check_ir_shift: FAIL VDD)
