@@ -62,7 +62,23 @@ cells in the crowded west end, so 4,137 of them moved more than 12 rows and
 the changed nets crowd the gcells at the west end. Removing 6,002 cells
 already misses the ECO's own target of 5,800.
 
-Not run yet: repair of the new nets, detailed routing, fill, GDS, the ECO's
+A second run repairs the new nets with every start cell (53,951) and every
+net that no new cell touches (46,981) held: electrical repair, setup repair
+with a 15 ps margin and hold repair with the ECO's 5 ps margin. Setup at
+global route rose from -8,953.8 to -1,103.5 ps and hold from -152.5 to
+-56.0 ps, but repair added 2,867 buffers (7,318 ECO cells in all, beyond the
+target of 5,800) and the crowding grew to 6% of the die, up to 809% near
+(30.8, 60.4) um. Repair reported that the miss was too large to close.
+
+.. code-block:: text
+
+   eco: held for repair: 53951 cells, 46981 nets
+   [INFO RSZ-0032] Inserted 181 hold buffers.
+   eco: cells of the ECO after repair: 7318
+   [WARNING GRT-9012] 6% of the die asks for more than detailed routing can fill, up to 809% near (30.8, 60.4) um
+   eco: setup slack at global route: -1103.5 ps
+
+Not run yet: a repair that closes, detailed routing, fill, GDS, the ECO's
 sign-off, its project checks and its release. The next run should seed the
 new cells at the places of the cells they replace, repair the new nets'
 electrical limits and timing with every other cell and net held, and narrow
@@ -76,15 +92,20 @@ come in.
    * - Figure
      - Release 1.0 row
      - ECO, global route
+     - ECO with repair, global route
    * - Row-top cells
      - 49,804
      - 48,253 (+4,451, -6,002)
+     - 51,120 (+7,318, -6,002)
    * - Setup WNS, func SS (ps)
      - +3.1 (sign-off)
      - -8,953.8 (flow estimate)
+     - -1,103.5 (flow estimate)
    * - Hold WNS (ps)
      - +0.8 (sign-off, shift FF)
      - -152.5 (flow estimate)
+     - -56.0 (flow estimate)
    * - Congestion
      - routed clean
      - 4% of the die over capacity, up to 679%
+     - 6% of the die over capacity, up to 809%

@@ -410,6 +410,16 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 
      - 
      - Counter freeze ECO, first runs
+   * - 15:10 ECO with repair of its own nets
+     - row top
+     - ECO to global route
+     - -1,103.5
+     - -362,666.3
+     - -56.0
+     - 6% of the die over 100%
+     - 
+     - 
+     - Counter freeze ECO, first runs
 
 Records
 -------

@@ -418,6 +418,48 @@ detailed_placement
 dict for {inst value} $status {
   $inst setPlacementStatus $value
 }
+# Repair of the changed cells only: every start cell, and every net that no new cell
+# touches, is held. The synthesized cones come without the layout's buffering.
+set held_cells 0
+set held_nets 0
+foreach inst [$block getInsts] {
+  if {![dict exists $eco_names [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr held_cells
+  }
+}
+foreach net [$block getNets] {
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $eco_names [[$iterm getInst] getName]]} {
+      set touched 1
+      break
+    }
+  }
+  if {!$touched && [$net getSigType] ni {POWER GROUND}} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+note "held for repair: $held_cells cells, $held_nets nets"
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 15 -sequence "sizeup,swap,buffer"
+repair_timing -hold -hold_margin $eco_hold_margin
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {
+    dict set eco_names [$inst getName] 1
+  }
+}
+dict for {inst value} $status {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst value} $status {
+  $inst setPlacementStatus $value
+}
+note "cells of the ECO after repair: [dict size $eco_names]"
+
 check_placement
 global_connect
 write_db $eco_dir/eco_placed.odb
