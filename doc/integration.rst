@@ -391,7 +391,12 @@ the testbench's full-load run, which is 2.4% at the workload's power. The
 two levels share it: 1.0% in each tile and 1.4% in the row. The func figure
 below comes from the ``ir`` check of each level's sign-off run in the
 release run. The shift figures come from the project's own check on the
-same databases, at SS.
+same databases, at SS. It takes the static drop of the average current over
+the scan cycle, with the row top and all eight tiles shifting at once, on the
+activity of 32 shift cycles dumped from the scan simulation of the final
+netlists (record Shift-mode IR drop from the shift simulation). The row then
+draws 57.43 mW and the tile alone 4.65 mW (4.89 to 4.98 mW for each tile on
+the row's activity).
 
 .. list-table:: Static drop, worst rail
    :header-rows: 1
@@ -400,15 +405,15 @@ same databases, at SS.
    * - Level
      - Share
      - Func, at the workload's power (sign-off ``ir``)
-     - Shift, every flop of the shifting group toggling once a scan cycle (``make check_ir_shift``, SS)
+     - Shift, average over the scan cycle on the shift simulation's activity (``make check_ir_shift``, SS)
    * - Row
      - 1.4%
      - 1.03% (7.23 mV of 0.7 V, VSS), VDD 0.95%
-     - 0.978% (6.16 mV of 0.63 V, VDD, group 0)
+     - 0.456% (2.87 mV of 0.63 V, VDD), VSS 0.396%
    * - Tile
      - 1.0%
      - 0.35% (2.42 mV of 0.7 V, VSS), VDD 0.31%
-     - 0.206% (1.30 mV of 0.63 V, VDD)
+     - 0.127% (0.80 mV of 0.63 V, VDD), VSS 0.121%
 
 Routing layers
 --------------

@@ -434,3 +434,5 @@ Records
 * Switch sustained rate (eight-row run over seeds of 50,000 cycles)
 * Passing in the input queues (not adopted)
 * Mutant survivors (the runs that catch them)
+* Shift-mode IR drop from the shift simulation
+* Counter freeze ECO, first runs
