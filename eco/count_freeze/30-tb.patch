@@ -37,7 +37,7 @@ index a15e21f..85bc1d1 100644
      endcase
      void'($value$plusargs("row_id=%d", row));
 diff --git a/tb/xbar_row_test.sv b/tb/xbar_row_test.sv
-index 6a3bca8..7e40c5b 100644
+index 6a3bca8..bc227d6 100644
 --- a/tb/xbar_row_test.sv
 +++ b/tb/xbar_row_test.sv
 @@ -51,6 +51,8 @@ package xbar_row_test_pkg;
@@ -166,7 +166,7 @@ index 6a3bca8..7e40c5b 100644
        logic [11:0]   aliases [] = '{12'h001, 12'h002, 12'h003, 12'h005, 12'h00A};
        logic [31:0]   value;
        apb_transfer_t item;
-@@ -1551,6 +1595,197 @@ package xbar_row_test_pkg;
+@@ -1551,6 +1595,198 @@ package xbar_row_test_pkg;
        input_alternation_phase();
      endtask
  
@@ -186,19 +186,20 @@ index 6a3bca8..7e40c5b 100644
 +    // A FREEZE change is seen one edge early or late only by counters that
 +    // count at the edges beside it, so most of them must
 +    function void check_edge_load(string change, longint effect);
-+      int earlier = 0;
-+      int later = 0;
++      int counting [2] = '{0, 0};
 +
 +      for (int c = 0; c < 8; c++)
 +        for (int t = 0; t < 2; t++) begin
-+          earlier += scoreboard.counts.counts_at(t, c, effect);
-+          later += scoreboard.counts.counts_at(t, c, effect + 1);
++          if (scoreboard.counts.counts_at(t, c, effect))
++            counting[0]++;
++          if (scoreboard.counts.counts_at(t, c, effect + 1))
++            counting[1]++;
 +        end
 +      $display("%s at edge %0d: %0d and %0d of 16 counters count a flit at edges %0d and %0d",
-+               change, effect, earlier, later, effect, effect + 1);
-+      if (earlier < 10 || later < 10)
++               change, effect, counting[0], counting[1], effect, effect + 1);
++      if (counting[0] < 10 || counting[1] < 10)
 +        error($sformatf("%s at edge %0d: only %0d and %0d of 16 counters count at the edges beside it", change,
-+                        effect, earlier, later));
++                        effect, counting[0], counting[1]));
 +    endfunction
 +
 +    task expect_counter(bit transmit, int column, logic [31:0] expected, string when);
@@ -364,7 +365,7 @@ index 6a3bca8..7e40c5b 100644
      // test mode
  
      // Scan cycles from the bench's scan clocks
-@@ -1594,14 +1829,8 @@ package xbar_row_test_pkg;
+@@ -1594,14 +1830,8 @@ package xbar_row_test_pkg;
      endtask
  
  
@@ -381,7 +382,7 @@ index 6a3bca8..7e40c5b 100644
          "workload":     run_workload(0);
          "long_packets": run_workload(1);
          "latency":      run_latency();
-@@ -1614,8 +1843,24 @@ package xbar_row_test_pkg;
+@@ -1614,8 +1844,24 @@ package xbar_row_test_pkg;
          "random":       run_random();
          "rules":        run_rules();
          "scan_capture": run_scan_capture();
@@ -407,7 +408,7 @@ index 6a3bca8..7e40c5b 100644
  
        settle();
        if (name == "workload" || name == "registers" || name == "random") begin
-@@ -1631,6 +1876,7 @@ package xbar_row_test_pkg;
+@@ -1631,6 +1877,7 @@ package xbar_row_test_pkg;
        else
          read_register(LIMIT_ADDRESS);
        wait_edges(20);
