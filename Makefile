@@ -303,8 +303,8 @@ ci_checks: $(TILE_DIR)/routed.odb
 	$(MAKE) check_skew_tile_func check_skew_tile_shift check_utilization scan_sim_tile scan_rules_bad reset_sim reset_sim_bad strap_sim_bad
 
 # The counter freeze ECO's patches applied to a copy, the patched RTL linted, and its
-# sign-off configuration's design checks
-ECO_FUNCTION_CHECKS ?= lock,design
+# sign-off configuration's design and bench checks
+ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 ci_eco: eco_lint
 	$(PIN) signoff run signoff/$(ROW)_freeze.toml --only $(ECO_FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)_freeze
