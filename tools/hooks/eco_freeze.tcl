@@ -1,0 +1,6 @@
+# laypnr: repair of the counter freeze ECO's cells, with timing plain as in the row's route
+# stage and area priced as there (cheap against period in the west end); the logic of the new
+# cones may be rebuilt, and every other cell is held by its dont-touch mark
+set_signoff_aim -off
+set_signoff_parts -noise_cures 0 -block_copies 0
+set_opt_config -area_per_period 20 -close_reachable 1 -effort high -keep_cones 0
