@@ -4,14 +4,23 @@
 An endpoint is a register's data or clock pin, a hardened block's input pin or an output port.
 Each cone is hashed down to register outputs, block outputs, input ports and tie cells, with
 gate and net names, sizes, threshold voltages, buffers and inverter pairs left out, so that a
-cone the change did not touch hashes alike in both."""
+cone the change did not touch hashes alike in both.
+
+A cone that hashes differently may still compute the same function, where synthesis only
+structured it anew. With --prove, each such endpoint's cone is written out of both netlists as
+combinational logic between the same leaves, and Yosys's SAT-based equivalence proves it equal
+or not; only the endpoints that are not proven equal are brought in. Inside a brought-in cone,
+a net whose hash equals a released net's is taken from the released design, not copied."""
 import argparse
 import collections
 import gzip
 import hashlib
 import json
+import os
 import re
+import subprocess
 import sys
+import tempfile
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w]*)\s+(\\\S+|[A-Za-z_][\w\[\]\.$]*)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
@@ -142,37 +151,48 @@ class Netlist:
         return None
 
     def signature(self, net, endpoint=False):
-        if net in self.memo and not endpoint:
+        """The hash of the logic in front of a net. At an endpoint, an output port's own net
+        is hashed through its driver, where inside a cone it is a leaf."""
+        if endpoint:
+            leaf = self.leaf(net)
+            if leaf is not None and leaf.startswith("output:"):
+                if net in self.driver and self.kind(self.driver[net][0]) == "gate":
+                    return self.gate_hash(net)
+                return f"driver:{self.driver.get(net)}"
+        if net in self.memo:
             return self.memo[net]
         leaf = self.leaf(net)
-        if endpoint and leaf is not None and leaf.startswith("output:"):
-            leaf = None if net in self.driver and self.kind(self.driver[net][0]) == "gate" else f"driver:{self.driver.get(net)}"
         if leaf is not None:
             value = leaf
         else:
-            name, pin = self.driver[net]
-            master, pins = self.cells[name]
             self.memo[net] = "loop"
-            inputs = [(p, self.signature(n)) for p, n in sorted(pins.items())
-                      if pin_direction(self.directions, master, p) != "output"]
-            function = FUNCTION.sub("", master)
-            if function in ("BUF", "HB1", "HB2", "HB3", "HB4"):
-                value = inputs[0][1]
-            elif function == "INV":
-                value = inputs[0][1][4:] if inputs[0][1].startswith("not:") else f"not:{inputs[0][1]}"
-            else:
-                text = ",".join(f"{p}={v}" for p, v in inputs)
-                value = hashlib.sha1(f"{function}.{pin}({text})".encode()).hexdigest()
-        if not endpoint:
-            self.memo[net] = value
+            value = self.gate_hash(net)
+        self.memo[net] = value
         return value
 
-    def cone(self, net, cells):
-        """Adds the gates in front of a net to cells."""
+    def gate_hash(self, net):
+        name, pin = self.driver[net]
+        master, pins = self.cells[name]
+        inputs = [(p, self.signature(n)) for p, n in sorted(pins.items())
+                  if pin_direction(self.directions, master, p) != "output"]
+        function = FUNCTION.sub("", master)
+        if function in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+            return inputs[0][1]
+        if function == "INV":
+            return inputs[0][1][4:] if inputs[0][1].startswith("not:") else f"not:{inputs[0][1]}"
+        text = ",".join(f"{p}={v}" for p, v in inputs)
+        return hashlib.sha1(f"{function}.{pin}({text})".encode()).hexdigest()
+
+    def cone(self, net, cells, released=None, reused=None):
+        """Adds the gates in front of a net to cells. Where released maps a hash to a released
+        net, a net of that hash ends the cone and goes into reused."""
         stack = [net]
         while stack:
             net = stack.pop()
             if self.leaf(net) is not None:
+                continue
+            if released is not None and self.signature(net) in released:
+                reused[net] = released[self.signature(net)]
                 continue
             name, _ = self.driver[net]
             if name in cells:
@@ -199,11 +219,136 @@ class Netlist:
         return result
 
 
+def verilog_name(text):
+    """An escaped Verilog identifier."""
+    return "\\" + text + " "
+
+
+def write_cones(netlist, keys, endpoints, prefix, module, path, extra_inputs=()):
+    """The cones of the endpoints as a combinational module: leaves are inputs named by
+    the leaf, each endpoint pin an output named by the endpoint and pin."""
+    cells = set()
+    for key in keys:
+        for net in endpoints[key].values():
+            netlist.cone(net, cells)
+    inputs = set()
+
+    def name_of(net):
+        leaf = netlist.leaf(net)
+        if leaf is None:
+            return verilog_name(prefix + "/" + net)
+        if leaf.startswith("const:") or leaf.startswith("tie:"):
+            high = leaf.startswith("tie:TIEHI") or leaf.endswith("1")
+            return "1'b1" if high else "1'b0"
+        if leaf == "undriven":
+            sys.exit(f"eco_cones: an undriven net {net} inside a cone of {netlist.path}")
+        inputs.add(leaf)
+        return verilog_name(leaf)
+
+    body = []
+    wires = set()
+    for name in sorted(cells):
+        master, pins = netlist.cells[name]
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if not net:
+                continue
+            text = name_of(net)
+            if text.startswith("\\" + prefix + "/"):
+                wires.add(text)
+            connections.append(f".{pin}({text})")
+        body.append(f"  {master} {verilog_name(prefix + '/' + name)}({', '.join(connections)});")
+    outputs = []
+    for key in keys:
+        for pin, net in sorted(endpoints[key].items()):
+            port = verilog_name(f"{key}/{pin}")
+            outputs.append(port)
+            text = name_of(net)
+            if text.startswith("\\" + prefix + "/"):
+                wires.add(text)
+            body.append(f"  assign {port} = {text};")
+    inputs.update(extra_inputs)
+    ports = [f"  input {verilog_name(leaf)}" for leaf in sorted(inputs)] + [f"  output {port}" for port in outputs]
+    with open(path, "w") as out:
+        out.write(f"module {module}(\n" + ",\n".join(ports) + "\n);\n")
+        for wire in sorted(wires):
+            out.write(f"  wire {wire};\n")
+        out.write("\n".join(body) + "\nendmodule\n")
+    return len(cells), inputs
+
+
+def prove(old, new, keys, old_endpoints, new_endpoints, libraries, folder):
+    """The endpoints among keys whose cones Yosys does not prove equal."""
+    if not keys:
+        return []
+    gold = os.path.join(folder, "released_cones.v")
+    gate = os.path.join(folder, "patched_cones.v")
+    # both modules take every leaf that either reads, so that their ports match
+    _, old_inputs = write_cones(old, keys, old_endpoints, "released", "released", gold)
+    _, new_inputs = write_cones(new, keys, new_endpoints, "patched", "patched", gate)
+    old_cells, _ = write_cones(old, keys, old_endpoints, "released", "released", gold, new_inputs)
+    new_cells, _ = write_cones(new, keys, new_endpoints, "patched", "patched", gate, old_inputs)
+    script = os.path.join(folder, "prove.ys")
+    with open(script, "w") as out:
+        for library in libraries:
+            out.write(f"read_liberty -ignore_miss_func {library}\n")
+        out.write(f"read_verilog {gold} {gate}\n")
+        out.write("hierarchy -check\nflatten\nequiv_make released patched equiv\nhierarchy -top equiv\n")
+        out.write("equiv_simple\nequiv_status\n")
+    log = os.path.join(folder, "prove.log")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-s", script], capture_output=True, text=True,
+                            env=dict(os.environ, TMPDIR="/tmp"))
+    if result.returncode != 0:
+        sys.exit(f"eco_cones: the equivalence run failed ({result.returncode}), see {log}: {result.stderr[-2000:]}")
+    text = open(log).read()
+    found = re.search(r"Found (\d+) \$equiv cells in equiv:\s*Of those cells (\d+) are proven and (\d+) are unproven", text)
+    if not found:
+        sys.exit(f"eco_cones: no equivalence summary in {log}")
+    total, proven, unproven = map(int, found.groups())
+    ports = {f"{key}/{pin}": key for key in keys for pin in new_endpoints[key]}
+    if total != len(ports):
+        sys.exit(f"eco_cones: {total} equivalence points for {len(ports)} endpoint pins, see {log}")
+    failed = set()
+    for line in text.splitlines():
+        match = re.match(r"\s*Unproven \$equiv \S+: \\?(\S+) \\?(\S+)", line)
+        if match:
+            port = match.group(1)
+            port = re.sub(r"_gold$", "", port)
+            if port not in ports:
+                sys.exit(f"eco_cones: unproven point {port} is no endpoint pin ({log})")
+            failed.add(ports[port])
+    listed = sum(1 for line in text.splitlines() if re.match(r"\s*Unproven \$equiv ", line))
+    if listed != unproven:
+        sys.exit(f"eco_cones: {unproven} unproven points, {listed} listed, see {log}")
+    print(f"eco_cones: proof over {old_cells} released and {new_cells} patched gates: "
+          f"{proven} of {total} endpoint pins proven equal, {unproven} not")
+    return sorted(failed)
+
+
+def read_components(path):
+    """Each placed component's master, by its name without escapes."""
+    components = {}
+    with open(path) as text:
+        inside = False
+        for line in text:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif inside:
+                match = re.match(r"\s*-\s+(\S+)\s+(\S+)", line)
+                if match:
+                    components[match.group(1).replace("\\", "")] = match.group(2)
+    if not components:
+        sys.exit(f"eco_cones: no components in {path}")
+    return components
+
+
 def tcl_word(text):
     return "{" + text + "}"
 
 
-def write_edit(path, new, changed, added, cells, new_registers):
+def write_edit(path, new, changed, added, cells, new_registers, reused):
     """The edit as Tcl lists: each new cell with its pins' nets, each net's leaf where the
     cone meets the released design, and each changed endpoint's data pins."""
     unsupported = [key for key in changed + added if not key.startswith("register:")]
@@ -220,24 +365,52 @@ def write_edit(path, new, changed, added, cells, new_registers):
         nets.update(net for net in pins.values() if net)
         lines.append(f"  {{{tcl_word(base_name(name))} {master} {{{connections}}}}}")
     lines.append("}")
+    # each changed endpoint's data pins; their nets may be leaves themselves
+    endpoint_lines = []
+    for key in changed:
+        register = key.split(":", 1)[1]
+        data = None
+        for name, (cell_master, pins) in new.cells.items():
+            if base_name(name) == register and new.kind(name) == "register":
+                data = {pin: net for pin, net in pins.items()
+                        if pin_direction(new.directions, cell_master, pin) != "output" and pin not in ("CLK",)}
+                break
+        if data is None:
+            sys.exit(f"eco_cones: no register {register} in {new.path}")
+        nets.update(data.values())
+        endpoint_lines.append(f"  {tcl_word(register)} {{{' '.join(f'{pin} {tcl_word(net)}' for pin, net in sorted(data.items()))}}}")
     lines.append("set eco_leaves {")
     for net in sorted(nets):
-        leaf = new.leaf(net)
+        leaf = f"released:{reused[net]}" if net in reused else new.leaf(net)
         if leaf is None or leaf.startswith("register:") and f"register:{leaf[9:].split('/')[0]}" in added:
             continue
         lines.append(f"  {tcl_word(net)} {tcl_word(leaf)}")
     lines.append("}")
     lines.append("set eco_endpoints {")
-    for key in changed:
-        register = key.split(":", 1)[1]
-        master = None
-        for name, (cell_master, pins) in new.cells.items():
-            if base_name(name) == register and new.kind(name) == "register":
-                master = cell_master
-                data = {pin: net for pin, net in pins.items()
-                        if pin_direction(new.directions, cell_master, pin) != "output" and pin not in ("CLK",)}
-                break
-        lines.append(f"  {tcl_word(register)} {{{' '.join(f'{pin} {tcl_word(net)}' for pin, net in sorted(data.items()))}}}")
+    lines.extend(endpoint_lines)
+    lines.append("}")
+    # each new cell's anchors: the registers that it feeds through new gates, where the
+    # layout seeds it
+    lines.append("set eco_anchors {")
+    cone_cells = set(new_cells)
+    for name in new_cells:
+        master, pins = new.cells[name]
+        anchors = set()
+        seen = set()
+        stack = [net for pin, net in pins.items() if net and pin_direction(new.directions, master, pin) == "output"]
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for sink, _ in new.sinks.get(net, []):
+                if new.kind(sink) == "register":
+                    anchors.add(base_name(sink))
+                elif sink in cone_cells and new.kind(sink) == "gate":
+                    sink_master, sink_pins = new.cells[sink]
+                    stack.extend(n for p, n in sink_pins.items()
+                                 if n and pin_direction(new.directions, sink_master, p) == "output")
+        lines.append(f"  {tcl_word(base_name(name))} {{{' '.join(tcl_word(a) for a in sorted(anchors))}}}")
     lines.append("}")
     with open(path, "w") as out:
         out.write("\n".join(lines) + "\n")
@@ -251,6 +424,11 @@ def main():
     parser.add_argument("--block-lib", action="append", default=[], help="Liberty of hardened blocks")
     parser.add_argument("--out", required=True, help="JSON of the changed endpoints and the cells to bring in")
     parser.add_argument("--tcl", help="the edit for the layout: new cells, their nets and the endpoints' new drivers")
+    parser.add_argument("--prove", metavar="FOLDER",
+                        help="prove the structurally changed cones equal or not, with the proof's files in FOLDER")
+    parser.add_argument("--reuse", metavar="DEF",
+                        help="inside a brought-in cone, take a net from the released design where its hash is equal "
+                             "and its driver stands in this DEF of the released layout with the same function")
     args = parser.parse_args()
 
     directions = read_directions(args.lib)
@@ -274,32 +452,57 @@ def main():
         new_pins = {pin: new.signature(net, endpoint=True) for pin, net in new_endpoints[key].items()}
         if old_pins != new_pins:
             changed.append(key)
+    structural = list(changed)
+    if args.prove:
+        os.makedirs(args.prove, exist_ok=True)
+        combinational = [lib for lib in args.lib if "_SEQ_" not in os.path.basename(lib)]
+        changed = prove(old, new, changed, old_endpoints, new_endpoints, combinational, args.prove)
+
+    # The released design's nets by hash, each driven by a gate other than a buffer, which a
+    # brought-in cone takes as they are
+    released = None
+    if args.reuse:
+        placed = read_components(args.reuse)
+        released = {}
+        for net, (name, pin) in sorted(old.driver.items()):
+            if old.leaf(net) is not None or old.kind(name) != "gate" or "loop" in old.signature(net):
+                continue
+            function = FUNCTION.sub("", old.cells[name][0])
+            if function in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+                continue
+            if FUNCTION.sub("", placed.get(base_name(name), "")) != function:
+                continue
+            released.setdefault(old.signature(net), f"{base_name(name)}/{pin}")
 
     # The new netlist's gates in front of every changed or added endpoint
     cells = set()
+    reused = {}
     for key in changed + added:
         for net in new_endpoints[key].values():
-            new.cone(net, cells)
+            new.cone(net, cells, released, reused)
     new_registers = {key: name for name in new.cells if new.kind(name) == "register"
                      for key in [f"register:{base_name(name)}"] if key in added}
 
     report = {
         "old": args.old,
         "new": args.new,
+        "structurally_changed": structural,
+        "proved": bool(args.prove),
         "changed": changed,
         "added": added,
         "removed": removed,
         "new_register_cells": new_registers,
         "cone_cells": sorted(cells),
+        "reused_nets": reused,
         "cone_masters": dict(collections.Counter(new.cells[name][0] for name in cells)),
     }
     with open(args.out, "w") as out:
         json.dump(report, out, indent=1)
     if args.tcl:
-        write_edit(args.tcl, new, changed, added, cells, new_registers)
+        write_edit(args.tcl, new, changed, added, cells, new_registers, reused)
     kinds = collections.Counter(key.split(":")[0] for key in changed)
     print(f"eco_cones: {len(changed)} endpoints changed ({', '.join(f'{n} {k}' for k, n in sorted(kinds.items()))}), "
-          f"{len(added)} added, {len(removed)} removed; {len(cells)} gates to bring in")
+          f"{len(added)} added, {len(removed)} removed; {len(cells)} gates to bring in, {len(reused)} released nets reused")
 
 
 if __name__ == "__main__":
