@@ -30,17 +30,39 @@ $(ECO_DIR)/synth.v: $(ECO_SRC)/design.json tools/synth_row.tcl flow/settings.tcl
 	@mkdir -p $(@D) $(dir $(ROW_RUN_LOG))
 	RUN_LOG=$(ROW_RUN_LOG) $(SYNTH_RUN) tools/synth_row.tcl $(ROW) $(ECO_DIR) $(ROW_SYNTH_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ECO_RTL) > $(ECO_DIR)/synth.log 2>&1
 
-# The patched netlist against the released one, cone by cone, and the edit for the layout
+# The patched netlist against the released one, cone by cone: the structurally changed cones
+# proved equal or not by SAT, and the edit for the layout, which takes released nets of equal
+# structure as they are
 ECO_LIBS = $(foreach group,SEQ INVBUF AO OA SIMPLE,$(foreach flavour,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_2*.lib*)))
 
 eco_cones: $(ECO_DIR)/edit.tcl
 
-$(ECO_DIR)/edit.tcl: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v scripts/eco_cones.py
+$(ECO_DIR)/edit.tcl: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.odb scripts/eco_cones.py
 	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
-	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones.json --tcl $@ | tee $(ECO_DIR)/cones.log
+	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones.json --prove $(ECO_DIR)/prove --reuse $(ROW_DIR)/final.def --tcl $@.new > $(ECO_DIR)/cones.log
+	mv $@.new $@
+	cat $(ECO_DIR)/cones.log
 
 # The ECO's layout on the released row's final database, to global route
 eco_global: $(ECO_DIR)/eco_global.odb
 
-$(ECO_DIR)/eco_global.odb: $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+$(ECO_DIR)/eco_global.odb: $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl tools/hooks/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
 	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze.tcl > $(ECO_DIR)/eco_global.log 2>&1
+
+# Detailed routing of the changed nets, repair of the ECO's cells on extracted wires, fillers,
+# and the ECO row's final database and DEF
+.PHONY: eco_route eco_gds eco_layout
+eco_route: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze_route.tcl > $(ECO_DIR)/eco_route.log 2>&1
+
+# GDS of the ECO row with the cells' layouts and the tile's GDS in each tile
+eco_gds: $(ECO_DIR)/final.gds
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(TILE_DIR)/final.gds scripts/gds_merge.py
+	$(GDS_MERGE) $(foreach lef,$(KIT_LEFS) $(ROW_VIEWS)/$(TILE).lef,--lef $(lef)) \
+	  $(foreach gds,$(KIT_GDS) $(TILE_DIR)/final.gds,--gds $(gds)) \
+	  --top $(ROW) $(ECO_DIR)/final.def $@ > $(ECO_DIR)/gds.log 2>&1
+
+eco_layout: eco_gds

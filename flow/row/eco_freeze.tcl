@@ -60,11 +60,12 @@ proc leaf_net {leaf} {
   global block register
   lassign [split $leaf :] kind name
   switch $kind {
-    register {
+    register -
+    released {
       set pin [file tail $name]
       set plain [string range $name 0 end-[expr {[string length $pin] + 1}]]
       if {![info exists register($plain)]} {
-        error "eco: no register $plain in the released row"
+        error "eco: no $kind cell $plain in the released row"
       }
       return [pin_net $register($plain) $pin]
     }
@@ -105,6 +106,10 @@ set nets {}
 foreach {net leaf} $eco_leaves {
   dict set nets $net [leaf_net $leaf]
 }
+set leaf_nets {}
+dict for {name net} $nets {
+  dict set leaf_nets $net 1
+}
 proc edit_net {name} {
   global nets block
   if {![dict exists $nets $name]} {
@@ -135,6 +140,7 @@ foreach cell $eco_cells {
     error "eco: cell $inst_name cannot be created"
   }
   lappend new_cells $inst
+  set new_cell($name) $inst
   dict set eco_names [$inst getName] 1
   foreach {pin net} $pins {
     if {$pin eq "CLK" && [string match "SDFH*" $master_name]} {
@@ -160,6 +166,135 @@ foreach {name pins} $eco_endpoints {
   }
 }
 note "registers with new data cones: [expr {[llength $eco_endpoints] / 2}]"
+
+
+# New cells start at the mean place of the registers that they feed (their anchors): a
+# counter's new cone among the counter's flops, where its dead cone was. A cell whose anchors
+# are all new flops takes their places, found first.
+proc signal_nets {inst} {
+  set result {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend result $net
+    }
+  }
+  return $result
+}
+proc seed {inst anchors} {
+  global register new_cell
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach anchor $anchors {
+    if {[info exists new_cell($anchor)]} {
+      set other $new_cell($anchor)
+    } elseif {[info exists register($anchor)]} {
+      set other $register($anchor)
+    } else {
+      error "eco: anchor $anchor of [$inst getName] is no register"
+    }
+    if {$other eq $inst || ![$other isPlaced]} {
+      continue
+    }
+    lassign [$other getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $inst setPlacementStatus PLACED
+  }
+  return $count
+}
+# new flops, then the gates
+foreach round {1 2 3} {
+  foreach {name anchors} $eco_anchors {
+    set inst $new_cell($name)
+    if {![$inst isPlaced] && [[$inst getMaster] isSequential]} {
+      seed $inst $anchors
+    }
+  }
+}
+foreach {name anchors} $eco_anchors {
+  set inst $new_cell($name)
+  if {![$inst isPlaced]} {
+    seed $inst $anchors
+  }
+}
+set unplaced [llength [lmap inst $new_cells { if {![$inst isPlaced]} { set inst } else continue }]]
+if {$unplaced} {
+  error "eco: $unplaced new cells have no placed neighbour"
+}
+
+
+# A released net that fans out through buffers is taken at the buffer nearest the new cell,
+# as the released cones took it, not at its root: a cone's far leaves (the link flit counts,
+# the APB front end) then come over the released layout's repeaters.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc buffer_tree {root} {
+  global eco_names
+  set tree [list $root]
+  for {set index 0} {$index < [llength $tree]} {incr index} {
+    foreach iterm [[lindex $tree $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [dict exists $eco_names [$inst getName]]} {
+        continue
+      }
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set output [pin_net $inst Y]
+        if {$output ne "NULL" && [$output getSigType] ni {CLOCK POWER GROUND}} {
+          lappend tree $output
+        }
+      }
+    }
+  }
+  return $tree
+}
+set retargeted 0
+foreach inst $new_cells {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || ![dict exists $leaf_nets $net]} {
+      continue
+    }
+    if {![info exists tree_of($net)]} {
+      set tree_of($net) [buffer_tree $net]
+    }
+    if {[llength $tree_of($net)] < 2} {
+      continue
+    }
+    set best $net
+    set best_distance ""
+    foreach candidate $tree_of($net) {
+      set driver [net_driver $candidate]
+      if {$driver eq "" || ![$driver isPlaced]} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      set d [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best_distance eq "" || $d < $best_distance} {
+        set best $candidate
+        set best_distance $d
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr retargeted
+    }
+  }
+}
+note "new cell inputs taken at a released buffer nearer than the net's root: $retargeted"
 
 # Dead gates: starting from the nets that the registers left, each gate that drives nothing
 # any more goes, and the nets in front of it are looked at next.
@@ -240,61 +375,36 @@ while {[llength $candidates]} {
 }
 note "dead cells removed: $removed"
 
+# Fences: the legalizer keeps a cell of no group out of every fence, so a new cell joins the
+# fence it was seeded in.
+proc group_at {inst} {
+  global block
+  lassign [$inst getLocation] x y
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [lindex [$region getGroups] 0]
+      }
+    }
+  }
+  return ""
+}
+proc join_fence {inst} {
+  set group [group_at $inst]
+  if {$group ne ""} {
+    $group addInst $inst
+    return [$group getName]
+  }
+  return none
+}
+set fences {}
+foreach inst $new_cells {
+  dict incr fences [join_fence $inst]
+}
+note "new cells by fence: $fences"
+
 # New flops: clock from the nearest leaf of the core tree, scan enable of their neighbours,
 # and a place in the nearest row-top chain
-# New cells start at the mean of the cells they connect to, the new ones among those taking
-# the place found in the round before.
-proc signal_nets {inst} {
-  set result {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
-      lappend result $net
-    }
-  }
-  return $result
-}
-# Nets of more than 16 pins (the held write data, the decode) would pull every cell to one
-# point, so they are left out.
-foreach round {1 2 3 4} {
-  foreach inst $new_cells {
-    set sum_x 0
-    set sum_y 0
-    set count 0
-    foreach net [signal_nets $inst] {
-      if {[llength [$net getITerms]] > 16} {
-        continue
-      }
-      foreach iterm [$net getITerms] {
-        set other [$iterm getInst]
-        if {$other eq $inst || [$other getPlacementStatus] eq "UNPLACED"} {
-          continue
-        }
-        lassign [$other getLocation] x y
-        incr sum_x $x
-        incr sum_y $y
-        incr count
-      }
-      foreach bterm [$net getBTerms] {
-        lassign [$bterm getFirstPinLocation] found x y
-        if {$found} {
-          incr sum_x $x
-          incr sum_y $y
-          incr count
-        }
-      }
-    }
-    if {$count} {
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
-set unplaced [llength [lmap inst $new_cells { if {[$inst getPlacementStatus] eq "UNPLACED"} { set inst } else continue }]]
-if {$unplaced} {
-  error "eco: $unplaced new cells have no placed neighbour"
-}
-
 # leaf buffers of the core tree: those that clock the changed counters
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -375,10 +485,11 @@ foreach name $new_flops {
   # the nearest flop of the register file whose chain has room, followed by the new flop
   set after ""
   foreach inst $scan_flops {
-    if {![string match "u_regfile.*" [$inst getName]] || ![dict exists $chain_of $inst]} {
+    # no place right after a synchronizer's stage, whose scan path would leave it
+    if {![string match "u_regfile.*" [$inst getName]] || [string match "*u_sync*" [$inst getName]] || ![dict exists $chain_of $inst]} {
       continue
     }
-    if {[dict get $chain_length [dict get $chain_of $inst]] >= 400} {
+    if {[dict get $chain_length [dict get $chain_of $inst]] >= 400 || ![info exists next($inst)]} {
       continue
     }
     if {$after eq "" || [distance $flop $inst] < [distance $flop $after]} {
@@ -422,6 +533,20 @@ dict for {inst value} $status {
 # touches, is held. The synthesized cones come without the layout's buffering.
 set held_cells 0
 set held_nets 0
+# marks that the released database had already stay when the route stage lifts the ECO's
+set marked [open $eco_dir/released_dont_touch.txt w]
+puts $marked "# cells and nets marked dont-touch in the released row's final database"
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    puts $marked "cell [$inst getName]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    puts $marked "net [$net getName]"
+  }
+}
+close $marked
 foreach inst [$block getInsts] {
   if {![dict exists $eco_names [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -442,15 +567,30 @@ foreach net [$block getNets] {
   }
 }
 note "held for repair: $held_cells cells, $held_nets nets"
+stage_hook eco_freeze
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 15 -sequence "sizeup,swap,buffer"
-repair_timing -hold -hold_margin $eco_hold_margin
+# setup and hold in one call, so that a setup move that costs hold is mended, not taken back
+repair_timing -setup_margin 15 -hold_margin $eco_hold_margin
+set repair_cells {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {
     dict set eco_names [$inst getName] 1
+    lappend repair_cells $inst
   }
 }
+# repair's buffers join the fence they were put in
+set fences {}
+foreach inst $repair_cells {
+  set group [group_at $inst]
+  if {$group ne ""} {
+    $group addInst $inst
+    dict incr fences [$group getName]
+  } else {
+    dict incr fences none
+  }
+}
+note "repair cells by fence: $fences"
 dict for {inst value} $status {
   $inst setPlacementStatus LOCKED
 }
@@ -464,9 +604,49 @@ check_placement
 global_connect
 write_db $eco_dir/eco_placed.odb
 
-# global route of the changed nets, where the ECO is judged
+# global route of the changed nets, a second repair of the ECO's cells on the global routes'
+# parasitics (as the row's route stage repairs), and the judgement of the ECO
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+repair_timing -setup_margin 15 -hold_margin $eco_hold_margin
+set added {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {
+    dict set eco_names [$inst getName] 1
+    set group [group_at $inst]
+    if {$group ne ""} {
+      $group addInst $inst
+    }
+    lappend added $inst
+  }
+}
+note "cells that the second repair added: [llength $added]"
+global_route -start_incremental
+dict for {inst value} $status {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst value} $status {
+  $inst setPlacementStatus $value
+}
+check_placement
+global_connect
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+note "cells of the ECO after both repairs: [dict size $eco_names]"
+
+# the ECO's endpoints: the changed registers and the new flops
+set endpoints {}
+foreach {name pins} $eco_endpoints {
+  lappend endpoints [$register($name) getName]/D
+}
+foreach name $new_flops {
+  lappend endpoints $name/D
+}
+set endpoint_pins [get_pins $endpoints]
+report_checks -path_delay max -to $endpoint_pins -format end -group_path_count 10 > $eco_dir/eco_global_endpoints.txt
+report_checks -path_delay min -to $endpoint_pins -format end -group_path_count 10 >> $eco_dir/eco_global_endpoints.txt
+report_checks -path_delay max -to $endpoint_pins -fields {cap slew fanout} > $eco_dir/eco_global_paths.txt
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -1,0 +1,79 @@
+# Counter freeze ECO, second stage: detailed routing of the changed nets on the database that
+# the edit left at global route, repair of the ECO's cells on extracted wires with every other
+# cell and net still held, fillers, and the ECO row's final database and DEF.
+
+source [file join [file dirname [info script]] common.tcl]
+
+set eco_dir $::env(ECO_DIR)
+read_kit
+read_db $eco_dir/eco_global.odb
+read_timing 1
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# The router can stop on a pin without an access point (DRT-1231) on nets that the edit did not
+# touch; those nets lose their wires too and the route runs again, twice at most.
+proc route_changed {tag} {
+  global eco_dir
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    if {![catch {detailed_route -output_drc $eco_dir/eco_route_drc_$tag$attempt.rpt} message]} {
+      return
+    }
+    puts "eco route: detailed route stopped: $message"
+    if {$attempt == 3 || ![regexp {DRT-1231} $message]} {
+      error "eco route: detailed route failed: $message"
+    }
+    set names [regexp -all -inline {net [^ ]+} $message]
+    global_route -start_incremental
+    foreach {word name} [join $names] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+  }
+}
+route_changed first
+
+# repair on extracted wires, only the ECO's cells being free, and mending of the markers
+stage_hook eco_freeze_routed
+
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# The ECO's holds are lifted; the released database's own marks stay.
+set kept {}
+set file [open $eco_dir/released_dont_touch.txt]
+foreach line [split [read $file] \n] {
+  if {[llength $line] == 2} {
+    dict set kept $line 1
+  }
+}
+close $file
+set lifted 0
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && ![dict exists $kept [list cell [$inst getName]]]} {
+    $inst setDoNotTouch 0
+    incr lifted
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] && ![dict exists $kept [list net [$net getName]]]} {
+    $net setDoNotTouch 0
+    incr lifted
+  }
+}
+puts "eco route: dont-touch marks lifted: $lifted, kept: [dict size $kept]"
+
+extract_for_timing
+log_figures eco_freeze
+report_checks -path_delay max -group_path_count 20 -format end > $eco_dir/final_endpoints.txt
+report_checks -path_delay max -group_path_count 5 > $eco_dir/final_paths.txt
+report_checks -path_delay min -group_path_count 5 > $eco_dir/final_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/final_electrical.txt
+report_clock_skew > $eco_dir/final_skew.txt
+write_worst_paths $eco_dir/final_worst.txt
+write_db $eco_dir/final.odb
+write_def $eco_dir/final.def
