@@ -66,3 +66,17 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(TILE_DIR)/final.gds scripts/gds_mer
 	  --top $(ROW) $(ECO_DIR)/final.def $@ > $(ECO_DIR)/gds.log 2>&1
 
 eco_layout: eco_gds
+
+# The cone proof seen to fail: one gate in the cone of a register that the patch leaves alone
+# turns from AND to OR in a copy of the patched netlist, and that register must be listed
+.PHONY: eco_cones_bad
+ECO_BAD_REGISTER := u_credit_stage.credit_q[0]
+eco_cones_bad: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v scripts/eco_cones.py tests/cases/eco_cones_flip.py
+	@mkdir -p $(ECO_DIR)/cones_bad
+	python3 tests/cases/eco_cones_flip.py $(ECO_DIR)/synth.v $(ECO_DIR)/cones_bad/flipped.v '$(ECO_BAD_REGISTER)'
+	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/cones_bad/flipped.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones_bad/cones.json --prove $(ECO_DIR)/cones_bad > $(ECO_DIR)/cones_bad/cones.log
+	cat $(ECO_DIR)/cones_bad/cones.log
+	python3 -c 'import json, sys; changed = json.load(open("$(ECO_DIR)/cones_bad/cones.json"))["changed"]; \
+	  sys.exit(0 if "register:$(ECO_BAD_REGISTER)" in changed and len(changed) == 515 else "eco_cones_bad: the flipped cone was not found")'
+	@echo "eco_cones_bad: the proof lists the flipped register"

@@ -34,6 +34,41 @@ proc route_changed {tag} {
     global_route -end_incremental
   }
 }
+# The new cones crowd the west end, whose released wires were routed tight: among them the
+# changed nets found no room (13,250 violations left, 9,473 of them in the north-west
+# 20 um by 20 um). Every signal net with a pin in the west end's fence, or within 10 um east of
+# it, loses its detailed wires and is routed again with the changed nets, keeping its global
+# route. Clock nets (signal type CLOCK) keep theirs.
+set region [$block findRegion west_end]
+set box [lindex [$region getBoundaries] 0]
+set dbu [$block getDbUnitsPerMicron]
+set x_high [expr {[$box xMax] + 10 * $dbu}]
+global_route -start_incremental
+set opened 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set inside 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {$x < $x_high} {
+      set inside 1
+      break
+    }
+  }
+  if {$inside} {
+    odb::dbWire_destroy [$net getWire]
+    incr opened
+  }
+}
+global_route -end_incremental
+puts "eco route: west-end nets whose wires are routed again: $opened"
+
 route_changed first
 
 # repair on extracted wires, only the ECO's cells being free, and mending of the markers
