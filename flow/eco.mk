@@ -9,6 +9,19 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 
 .PHONY: eco_sources eco_lint eco_synth eco_cones eco_global
 
+# Content stamps, as the release's stages have them: a stage reruns when its inputs' content
+# changes, not their dates
+ECO_INPUTS_synth = $(ECO_SRC)/design.json tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_VIEWS)/$(TILE)_SS.lib
+ECO_INPUTS_cones = $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.def scripts/eco_cones.py
+ECO_INPUTS_global = $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl tools/hooks/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+ECO_INPUTS_route = $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+ECO_INPUTS_gds = $(ECO_DIR)/final.def $(TILE_DIR)/final.gds scripts/gds_merge.py
+
+$(ECO_DIR)/stamps/%.sum: $$(ECO_INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(ECO_INPUTS_$*)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 eco_sources: $(ECO_SRC)/design.json
 
 $(ECO_SRC)/design.json: $(ECO_PATCHES) scripts/eco_sources.py design.json $(wildcard rtl/*.sv tb/*.sv tb/cells/*.sv)
@@ -26,7 +39,7 @@ eco_lint_run:
 eco_synth: $(ECO_DIR)/synth.v
 
 # the release's synthesis script and settings on the patched row top
-$(ECO_DIR)/synth.v: $(ECO_SRC)/design.json tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_VIEWS)/$(TILE)_SS.lib
+$(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
 	@mkdir -p $(@D) $(dir $(ROW_RUN_LOG))
 	RUN_LOG=$(ROW_RUN_LOG) $(SYNTH_RUN) tools/synth_row.tcl $(ROW) $(ECO_DIR) $(ROW_SYNTH_SDC) $(ROW_VIEWS)/$(TILE)_SS.lib $(ECO_RTL) > $(ECO_DIR)/synth.log 2>&1
 
@@ -37,7 +50,7 @@ ECO_LIBS = $(foreach group,SEQ INVBUF AO OA SIMPLE,$(foreach flavour,R L SL,$(wi
 
 eco_cones: $(ECO_DIR)/edit.tcl
 
-$(ECO_DIR)/edit.tcl: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.odb scripts/eco_cones.py
+$(ECO_DIR)/edit.tcl: $(ECO_DIR)/stamps/cones.sum
 	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones.json --prove $(ECO_DIR)/prove --reuse $(ROW_DIR)/final.def --tcl $@.new > $(ECO_DIR)/cones.log
 	mv $@.new $@
@@ -46,7 +59,7 @@ $(ECO_DIR)/edit.tcl: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.odb 
 # The ECO's layout on the released row's final database, to global route
 eco_global: $(ECO_DIR)/eco_global.odb
 
-$(ECO_DIR)/eco_global.odb: $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl tools/hooks/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+$(ECO_DIR)/eco_global.odb: $(ECO_DIR)/stamps/global.sum
 	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze.tcl > $(ECO_DIR)/eco_global.log 2>&1
 
 # Detailed routing of the changed nets, repair of the ECO's cells on extracted wires, fillers,
@@ -54,13 +67,17 @@ $(ECO_DIR)/eco_global.odb: $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco
 .PHONY: eco_route eco_gds eco_layout
 eco_route: $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/route.sum
 	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze_route.tcl > $(ECO_DIR)/eco_route.log 2>&1
 
 # GDS of the ECO row with the cells' layouts and the tile's GDS in each tile
 eco_gds: $(ECO_DIR)/final.gds
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(TILE_DIR)/final.gds scripts/gds_merge.py
+$(ECO_DIR)/final.def: $(ECO_DIR)/final.odb
+
+$(ROW_DIR)/final.def: $(ROW_DIR)/final.odb
+
+$(ECO_DIR)/final.gds: $(ECO_DIR)/stamps/gds.sum
 	$(GDS_MERGE) $(foreach lef,$(KIT_LEFS) $(ROW_VIEWS)/$(TILE).lef,--lef $(lef)) \
 	  $(foreach gds,$(KIT_GDS) $(TILE_DIR)/final.gds,--gds $(gds)) \
 	  --top $(ROW) $(ECO_DIR)/final.def $@ > $(ECO_DIR)/gds.log 2>&1
@@ -80,3 +97,15 @@ eco_cones_bad: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v scripts/eco_cones.py tests/
 	python3 -c 'import json, sys; changed = json.load(open("$(ECO_DIR)/cones_bad/cones.json"))["changed"]; \
 	  sys.exit(0 if "register:$(ECO_BAD_REGISTER)" in changed and len(changed) == 515 else "eco_cones_bad: the flipped cone was not found")'
 	@echo "eco_cones_bad: the proof lists the flipped register"
+
+# The four-state reset simulation on the patched RTL, which reads the ID of version 1.1
+.PHONY: eco_reset_sim
+ECO_RESET_DIR := $(ECO_DIR)/reset
+$(ECO_RESET_DIR)/files.f: $(ECO_SRC)/design.json tests/scan/reset_tb.sv
+	@mkdir -p $(@D)
+	printf '%s\n' $(wildcard $(ECO_SRC)/tb/cells/*.sv) $(ECO_RTL) tests/scan/reset_tb.sv > $@
+
+eco_reset_sim: $(ECO_RESET_DIR)/files.f
+	$(call SIM_RTL,$<,reset_tb,+id=58420101) > $(ECO_RESET_DIR)/sim.log 2>&1 || { tail -20 $(ECO_RESET_DIR)/sim.log; exit 1; }
+	grep "^reset" $(ECO_RESET_DIR)/sim.log
+	grep -q "^RESET PASS" $(ECO_RESET_DIR)/sim.log

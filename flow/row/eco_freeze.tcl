@@ -151,6 +151,104 @@ foreach cell $eco_cells {
 }
 note "new cells: [llength $new_cells], of them flops: [llength $new_flops]"
 
+# Where each changed register's released cone stands: the cells in front of its data pins
+# that feed only changed registers or each other (those that the dead sweep will remove), by
+# their mean place. The released gates stand outside the fences, east of the registers.
+set cone_cells {}
+set changed_inst {}
+foreach {name pins} $eco_endpoints {
+  dict set changed_inst $register($name) 1
+}
+foreach {name pins} $eco_endpoints {
+  set inst $register($name)
+  set visited {}
+  set stack {}
+  foreach {pin net} $pins {
+    set old [[$inst findITerm $pin] getNet]
+    if {$old ne "NULL"} {
+      lappend stack $old
+    }
+  }
+  while {[llength $stack] && [dict size $visited] < 2000} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT"} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      if {[dict exists $visited $driver] || [$master isSequential] || [$master getType] ne "CORE"} {
+        continue
+      }
+      dict set visited $driver 1
+      foreach input [$driver getITerms] {
+        set other [$input getNet]
+        if {[$input getIoType] eq "INPUT" && $other ne "NULL" && [$other getSigType] eq "SIGNAL"} {
+          lappend stack $other
+        }
+      }
+    }
+  }
+  dict set cone_cells $name [dict keys $visited]
+}
+set private {}
+dict for {name cells} $cone_cells {
+  foreach cell $cells {
+    dict set private $cell 1
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach cell [dict keys $private] {
+    foreach iterm [$cell getITerms] {
+      if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[llength [$net getBTerms]]} {
+        dict unset private $cell
+        set changed 1
+        break
+      }
+      foreach load [$net getITerms] {
+        set other [$load getInst]
+        if {$load eq $iterm || [$load getIoType] eq "OUTPUT"} {
+          continue
+        }
+        if {![dict exists $private $other] && ![dict exists $changed_inst $other]} {
+          dict unset private $cell
+          set changed 1
+          break
+        }
+      }
+      if {![dict exists $private $cell]} {
+        break
+      }
+    }
+  }
+}
+foreach {name pins} $eco_endpoints {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach cell [dict get $cone_cells $name] {
+    if {[dict exists $private $cell]} {
+      lassign [$cell getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count} {
+    set old_centre($name) [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  } else {
+    set old_centre($name) [$register($name) getLocation]
+  }
+}
+note "released cone cells that only the changed registers read: [dict size $private]"
+
 # changed registers take their data from the new cones
 set candidates {}
 foreach {name pins} $eco_endpoints {
@@ -182,7 +280,7 @@ proc signal_nets {inst} {
   return $result
 }
 proc seed {inst anchors} {
-  global register new_cell
+  global register new_cell old_centre
   set sum_x 0
   set sum_y 0
   set count 0
@@ -197,7 +295,13 @@ proc seed {inst anchors} {
     if {$other eq $inst || ![$other isPlaced]} {
       continue
     }
-    lassign [$other getLocation] x y
+    # a new gate goes where its changed registers' released cones stood; a new flop beside
+    # the registers that it feeds
+    if {[info exists old_centre($anchor)] && ![[$inst getMaster] isSequential]} {
+      lassign $old_centre($anchor) x y
+    } else {
+      lassign [$other getLocation] x y
+    }
     incr sum_x $x
     incr sum_y $y
     incr count
@@ -227,6 +331,60 @@ set unplaced [llength [lmap inst $new_cells { if {![$inst isPlaced]} { set inst 
 if {$unplaced} {
   error "eco: $unplaced new cells have no placed neighbour"
 }
+
+# Each new gate then takes the place of one released cone cell that goes (the nearest one still
+# free to its seed), so that the new cones fill the room that the dead ones leave and no spot
+# gets more cells than it had. Places are looked up in bins of 5 um.
+set dbu [$block getDbUnitsPerMicron]
+set bin [expr {5 * $dbu}]
+set slots 0
+foreach cell [dict keys $private] {
+  lassign [$cell getLocation] x y
+  lappend free([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
+  incr slots
+}
+set moved 0
+foreach inst $new_cells {
+  if {[[$inst getMaster] isSequential] || !$slots} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set bx [expr {$x / $bin}]
+  set by [expr {$y / $bin}]
+  set best ""
+  for {set ring 0} {$ring < 200 && $best eq ""} {incr ring} {
+    set best_d ""
+    for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
+      for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
+        if {max(abs($i - $bx), abs($j - $by)) != $ring || ![info exists free($i,$j)]} {
+          continue
+        }
+        set index 0
+        foreach place $free($i,$j) {
+          lassign $place px py
+          set d [expr {abs($px - $x) + abs($py - $y)}]
+          if {$best_d eq "" || $d < $best_d} {
+            set best_d $d
+            set best [list $i $j $index $px $py]
+          }
+          incr index
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best i j index px py
+  set free($i,$j) [lreplace $free($i,$j) $index $index]
+  if {![llength $free($i,$j)]} {
+    unset free($i,$j)
+  }
+  incr slots -1
+  $inst setLocation $px $py
+  incr moved
+}
+note "new gates seeded on places of released cone cells: $moved (places left: $slots)"
 
 
 # A released net that fans out through buffers is taken at the buffer nearest the new cell,
@@ -375,31 +533,26 @@ while {[llength $candidates]} {
 }
 note "dead cells removed: $removed"
 
-# Fences: the legalizer keeps a cell of no group out of every fence, so a new cell joins the
-# fence it was seeded in.
-proc group_at {inst} {
-  global block
-  lassign [$inst getLocation] x y
-  foreach region [$block getRegions] {
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        return [lindex [$region getGroups] 0]
+# Fences: the released gates belong to no fence, and stand outside them, and so do the new
+# ones; a new flop joins the fence of the registers that it feeds (the register file's).
+set fences {}
+foreach {name anchors} $eco_anchors {
+  set inst $new_cell($name)
+  set group ""
+  if {[[$inst getMaster] isSequential]} {
+    foreach anchor $anchors {
+      if {[info exists register($anchor)] && [$register($anchor) getGroup] ne "NULL"} {
+        set group [$register($anchor) getGroup]
+        break
       }
     }
   }
-  return ""
-}
-proc join_fence {inst} {
-  set group [group_at $inst]
   if {$group ne ""} {
     $group addInst $inst
-    return [$group getName]
+    dict incr fences [$group getName]
+  } else {
+    dict incr fences none
   }
-  return none
-}
-set fences {}
-foreach inst $new_cells {
-  dict incr fences [join_fence $inst]
 }
 note "new cells by fence: $fences"
 
@@ -579,18 +732,8 @@ foreach inst [$block getInsts] {
     lappend repair_cells $inst
   }
 }
-# repair's buffers join the fence they were put in
-set fences {}
-foreach inst $repair_cells {
-  set group [group_at $inst]
-  if {$group ne ""} {
-    $group addInst $inst
-    dict incr fences [$group getName]
-  } else {
-    dict incr fences none
-  }
-}
-note "repair cells by fence: $fences"
+# repair's buffers, as the released layout's, belong to no fence
+note "cells that repair added: [llength $repair_cells]"
 dict for {inst value} $status {
   $inst setPlacementStatus LOCKED
 }
@@ -613,10 +756,6 @@ set added {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {
     dict set eco_names [$inst getName] 1
-    set group [group_at $inst]
-    if {$group ne ""} {
-      $group addInst $inst
-    }
     lappend added $inst
   }
 }

@@ -36,13 +36,13 @@ proc route_changed {tag} {
 }
 # The new cones crowd the west end, whose released wires were routed tight: among them the
 # changed nets found no room (13,250 violations left, 9,473 of them in the north-west
-# 20 um by 20 um). Every signal net with a pin in the west end's fence, or within 10 um east of
+# 20 um by 20 um). Every signal net with a pin in the west end's fence, or within 40 um east of
 # it, loses its detailed wires and is routed again with the changed nets, keeping its global
 # route. Clock nets (signal type CLOCK) keep theirs.
 set region [$block findRegion west_end]
 set box [lindex [$region getBoundaries] 0]
 set dbu [$block getDbUnitsPerMicron]
-set x_high [expr {[$box xMax] + 10 * $dbu}]
+set x_high [expr {[$box xMax] + 40 * $dbu}]
 global_route -start_incremental
 set opened 0
 foreach net [$block getNets] {

@@ -9,7 +9,13 @@ module reset_tb;
   localparam int RESET_CYCLES = 64;
   localparam int WATCH_CYCLES = 200;
   localparam int APB_TIMEOUT = 40;
-  localparam logic [31:0] ID = 32'h5842_0100;
+  // the ID of the version under test: 1.0 by default, +id=HEX for another (1.1 reads 5842_0101)
+  logic [31:0] ID = 32'h5842_0100;
+  initial begin
+    if ($value$plusargs("id=%h", ID)) begin
+      $display("reset: expected ID %h", ID);
+    end
+  end
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
