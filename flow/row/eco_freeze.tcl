@@ -332,59 +332,82 @@ if {$unplaced} {
   error "eco: $unplaced new cells have no placed neighbour"
 }
 
-# Each new gate then takes the place of one released cone cell that goes (the nearest one still
-# free to its seed), so that the new cones fill the room that the dead ones leave and no spot
-# gets more cells than it had. Places are looked up in bins of 5 um.
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {5 * $dbu}]
-set slots 0
-foreach cell [dict keys $private] {
-  lassign [$cell getLocation] x y
-  lappend free([expr {$x / $bin}],[expr {$y / $bin}]) [list $x $y]
-  incr slots
+# Each new gate then takes the place of one released cone cell that goes, from the cones of
+# its own register group (a counter's 32 bits, say) where one is free, the nearest to its
+# seed: the new cones fill the room that their dead cones leave, spot by spot, and no spot gets
+# more cells than it had. A gate whose group has no free place takes the nearest free one.
+proc register_group {name} {
+  regsub {\[[0-9]+\]$} $name {} group
+  return $group
 }
-set moved 0
-foreach inst $new_cells {
-  if {[[$inst getMaster] isSequential] || !$slots} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set bx [expr {$x / $bin}]
-  set by [expr {$y / $bin}]
-  set best ""
-  for {set ring 0} {$ring < 200 && $best eq ""} {incr ring} {
-    set best_d ""
-    for {set i [expr {$bx - $ring}]} {$i <= $bx + $ring} {incr i} {
-      for {set j [expr {$by - $ring}]} {$j <= $by + $ring} {incr j} {
-        if {max(abs($i - $bx), abs($j - $by)) != $ring || ![info exists free($i,$j)]} {
-          continue
-        }
-        set index 0
-        foreach place $free($i,$j) {
-          lassign $place px py
-          set d [expr {abs($px - $x) + abs($py - $y)}]
-          if {$best_d eq "" || $d < $best_d} {
-            set best_d $d
-            set best [list $i $j $index $px $py]
-          }
-          incr index
-        }
-      }
+set slots 0
+foreach {name pins} $eco_endpoints {
+  set group [register_group $name]
+  foreach cell [dict get $cone_cells $name] {
+    if {[dict exists $private $cell] && ![info exists slot_taken($cell)]} {
+      set slot_taken($cell) 0
+      lappend group_slots($group) $cell
+      incr slots
     }
   }
-  if {$best eq ""} {
+}
+proc nearest_free {cells x y} {
+  global slot_taken
+  set best ""
+  set best_d ""
+  foreach cell $cells {
+    if {$slot_taken($cell)} {
+      continue
+    }
+    lassign [$cell getLocation] px py
+    set d [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best_d eq "" || $d < $best_d} {
+      set best $cell
+      set best_d $d
+    }
+  }
+  return $best
+}
+set all_slots [array names slot_taken]
+set moved 0
+set outside 0
+foreach {name anchors} $eco_anchors {
+  set inst $new_cell($name)
+  if {[[$inst getMaster] isSequential]} {
     continue
   }
-  lassign $best i j index px py
-  set free($i,$j) [lreplace $free($i,$j) $index $index]
-  if {![llength $free($i,$j)]} {
-    unset free($i,$j)
+  set votes {}
+  foreach anchor $anchors {
+    dict incr votes [register_group $anchor]
   }
+  set group ""
+  set most 0
+  dict for {candidate count} $votes {
+    if {$count > $most && [info exists group_slots($candidate)]} {
+      set group $candidate
+      set most $count
+    }
+  }
+  lassign [$inst getLocation] x y
+  set slot ""
+  if {$group ne ""} {
+    set slot [nearest_free $group_slots($group) $x $y]
+  }
+  if {$slot eq ""} {
+    set slot [nearest_free $all_slots $x $y]
+    incr outside
+  }
+  if {$slot eq ""} {
+    continue
+  }
+  set slot_taken($slot) 1
   incr slots -1
+  lassign [$slot getLocation] px py
   $inst setLocation $px $py
   incr moved
 }
-note "new gates seeded on places of released cone cells: $moved (places left: $slots)"
+note "new gates seeded on places of released cone cells: $moved, $outside of them outside their register group's cones (places left: $slots)"
+
 
 
 # A released net that fans out through buffers is taken at the buffer nearest the new cell,
@@ -670,7 +693,13 @@ foreach name $new_flops {
   note "flop $name: clock [$nearest getName], chain after [$after getName] ([dict get $chain_length $head] flops)"
 }
 
-# Only the new cells move: everything else is locked around the legalization.
+# Only the new cells move: everything else is locked. Seeded on the dead cells' places, a
+# cone's gates stand in the right area but in no order (legalized and annealed so, repair
+# added 1,800 buffers and the global routes reached 231% of capacity). So the placer spreads
+# them for short wires and room for routes, from the seeds, among the locked cells; at the
+# density of 0.55 it drew them west towards the register file's fence and doubled the cells in
+# some 10 um bins there, where the router left 11,923 violations, so each bin here may fill to
+# 0.4 of its area at most, locked cells included.
 set status {}
 foreach inst [$block getInsts] {
   if {![dict exists $eco_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -678,7 +707,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# A site of room on each side of a new cell leaves the router ways into its pins, which the
+# first routes of the west end lacked (end-of-line keep-out faults on M2 and M4 among packed
+# cells). The legalized new cells are then annealed for wire length and room for routes,
+# within 10 rows, every start cell locked.
+set_placement_padding -instances $new_cells -left 1 -right 1
+global_placement -incremental -routability_driven -density 0.4 -keep_resize_below_overflow 0
 detailed_placement
+improve_placement -max_displacement 10
 dict for {inst value} $status {
   $inst setPlacementStatus $value
 }

@@ -12,11 +12,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # The router can stop on a pin without an access point (DRT-1231) on nets that the edit did not
-# touch; those nets lose their wires too and the route runs again, twice at most.
+# touch; those nets lose their wires too and the route runs again, twice at most. Without a time
+# limit the router rests once its count falls slowly (5,090 violations left after 7 rounds in
+# the west end); with one it makes new starts while they gain.
 proc route_changed {tag} {
   global eco_dir
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -output_drc $eco_dir/eco_route_drc_$tag$attempt.rpt} message]} {
+    if {![catch {detailed_route -spread_off_track -droute_time_limit 2400 -output_drc $eco_dir/eco_route_drc_$tag$attempt.rpt} message]} {
       return
     }
     puts "eco route: detailed route stopped: $message"
@@ -34,11 +36,13 @@ proc route_changed {tag} {
     global_route -end_incremental
   }
 }
-# The new cones crowd the west end, whose released wires were routed tight: among them the
-# changed nets found no room (13,250 violations left, 9,473 of them in the north-west
-# 20 um by 20 um). Every signal net with a pin in the west end's fence, or within 40 um east of
-# it, loses its detailed wires and is routed again with the changed nets, keeping its global
-# route. Clock nets (signal type CLOCK) keep theirs.
+# The new cones stand where the dead ones stood, east of the west end's fence, among released
+# wires that were routed tight: the changed nets alone, routed among the released wires, left
+# 13,250 violations, and a global route made anew for all nets sent the router over every net
+# of the row top (22,296 left). So the nets near the change are routed again with it: every
+# signal net with a pin west of 40 um east of the fence loses its detailed wires and keeps its
+# global route, the changed nets get theirs, and wires may leave the tracks where that makes
+# room. Clock nets (signal type CLOCK) and nets elsewhere keep their wires.
 set region [$block findRegion west_end]
 set box [lindex [$region getBoundaries] 0]
 set dbu [$block getDbUnitsPerMicron]
@@ -66,7 +70,7 @@ foreach net [$block getNets] {
     incr opened
   }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 puts "eco route: west-end nets whose wires are routed again: $opened"
 
 route_changed first
