@@ -698,8 +698,11 @@ foreach name $new_flops {
 # added 1,800 buffers and the global routes reached 231% of capacity). So the placer spreads
 # them for short wires and room for routes, from the seeds, among the locked cells; at the
 # density of 0.55 it drew them west towards the register file's fence and doubled the cells in
-# some 10 um bins there, where the router left 11,923 violations, so each bin here may fill to
-# 0.4 of its area at most, locked cells included.
+# some 10 um bins there, where the router left 11,923 violations. At 0.4 of each bin's area
+# (locked cells included) the router still left 3,187, nearly all within 20 um of tile 0's
+# north-west corner, where the new cells stood 30 to 40% denser than the released ones. At 0.3
+# repair added 740 more buffers and 3,519 stayed, so 0.4 stands, and the route stage opens a
+# wider area.
 set status {}
 foreach inst [$block getInsts] {
   if {![dict exists $eco_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -712,6 +715,8 @@ foreach inst [$block getInsts] {
 # cells). The legalized new cells are then annealed for wire length and room for routes,
 # within 10 rows, every start cell locked.
 set_placement_padding -instances $new_cells -left 1 -right 1
+# (A placement blockage for new cells over the corner where tile 0's north edge meets the feed
+# column, where 1,520 violations stayed, moved 91 cells over 65 um and left the router 18,175.)
 global_placement -incremental -routability_driven -density 0.4 -keep_resize_below_overflow 0
 detailed_placement
 improve_placement -max_displacement 10

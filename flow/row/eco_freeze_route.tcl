@@ -40,13 +40,16 @@ proc route_changed {tag} {
 # wires that were routed tight: the changed nets alone, routed among the released wires, left
 # 13,250 violations, and a global route made anew for all nets sent the router over every net
 # of the row top (22,296 left). So the nets near the change are routed again with it: every
-# signal net with a pin west of 40 um east of the fence loses its detailed wires and keeps its
+# signal net with a pin in the area loses its detailed wires and keeps its
 # global route, the changed nets get theirs, and wires may leave the tracks where that makes
-# room. Clock nets (signal type CLOCK) and nets elsewhere keep their wires.
+# room. Clock nets (signal type CLOCK) and nets elsewhere keep their wires. With 40 um, 3,187
+# violations stayed, nearly all within 15 um of tile 0's north-west corner, where the nets to
+# the tile's north pins and along the north strip pass; so the area reaches past tile 0's east
+# edge, 110 um east of the fence.
 set region [$block findRegion west_end]
 set box [lindex [$region getBoundaries] 0]
 set dbu [$block getDbUnitsPerMicron]
-set x_high [expr {[$box xMax] + 40 * $dbu}]
+set x_high [expr {[$box xMax] + 110 * $dbu}]
 global_route -start_incremental
 set opened 0
 foreach net [$block getNets] {
