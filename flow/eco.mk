@@ -109,3 +109,17 @@ eco_reset_sim: $(ECO_RESET_DIR)/files.f
 	$(call SIM_RTL,$<,reset_tb,+id=58420101) > $(ECO_RESET_DIR)/sim.log 2>&1 || { tail -20 $(ECO_RESET_DIR)/sim.log; exit 1; }
 	grep "^reset" $(ECO_RESET_DIR)/sim.log
 	grep -q "^RESET PASS" $(ECO_RESET_DIR)/sim.log
+
+# The [frozen] table of the ECO's sign-off configuration, generated from the released and the
+# ECO's DEF (the removed start cells and the added flops are its exceptions)
+.PHONY: eco_frozen
+ECO_FROZEN := signoff/xbar_row_freeze.frozen.toml
+eco_frozen: $(ECO_DIR)/final.def $(ROW_DIR)/final.def scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py --start $(ROW_DIR)/final.def --final $(ECO_DIR)/final.def \
+	  --start-db $(ROW_DIR)/final.odb --out $(ECO_FROZEN) --new-cells $(ECO_DIR)/new_cells.txt
+
+# Picture of the ECO row's west end and tile 0, the new cells highlighted
+.PHONY: eco_picture
+eco_picture: eco_frozen
+	VIEWS=$(ROW_VIEWS) DEF=$(ECO_DIR)/final.def NEW_CELLS=$(ECO_DIR)/new_cells.txt IMAGE=$(ECO_DIR)/west_end \
+	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/row/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
