@@ -116,7 +116,7 @@ eco_reset_sim: $(ECO_RESET_DIR)/files.f
 ECO_FROZEN := signoff/xbar_row_freeze.frozen.toml
 eco_frozen: $(ECO_DIR)/final.def $(ROW_DIR)/final.def scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py --start $(ROW_DIR)/final.def --final $(ECO_DIR)/final.def \
-	  --start-db $(ROW_DIR)/final.odb --out $(ECO_FROZEN) --new-cells $(ECO_DIR)/new_cells.txt
+	  --start-db $(ROW_DIR)/final.def --out $(ECO_FROZEN) --new-cells $(ECO_DIR)/new_cells.txt
 
 # Picture of the ECO row's west end and tile 0, the new cells highlighted
 .PHONY: eco_picture
