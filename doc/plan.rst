@@ -1020,14 +1020,31 @@ beyond hold on the new flops.
 ECO flow and closure
 ~~~~~~~~~~~~~~~~~~~~
 
-The ECO stage reads the released row's final database and the edit that the
-cone comparison writes, removes the released cones' gates once they drive
-nothing, adds the new cones, hangs the new flops on the nearest leaf of the
-core tree and stitches each into the nearest register-file chain with room.
-It then legalizes only the new cells and routes the changed nets. Closure
-needs, beyond that stage, repair of the new nets (the synthesized cones come
-without the layout's buffering), detailed routing, fill, the GDS, the ECO's
-sign-off with its frozen table, equivalence to the 1.1 RTL, the scan and
-reset simulations on the ECO netlist, mutants on the patched RTL, the chain
-description and the hand-off views with their manifest. The 1.0 RTL,
+The cone comparison hashes each register's fan-in cone in both netlists and
+proves the cones that hash differently equal or not by SAT (Yosys
+equivalence between the two cones, cut at the same register outputs, block
+pins and ports); only the cones not proved equal come in (514: the 512
+counter bits, the read of ``COUNT_CTRL`` and the error flag), with the 11
+new flops. Inside them, a net whose structure equals a released net's is
+taken from the released layout.
+
+The ECO stage reads the released row's final database and that edit. Each
+new gate is seeded on the place of a released cone cell of its own register
+group that the edit removes; the placer then spreads the new cells among the
+locked start cells for wire length, at a bin density of 0.4 with a site of
+padding, the legalizer puts them on sites and annealing shortens their
+wires. The released gates belong to no fence and stand east of the register
+file's fence; the new gates do the same, and the new flops join the register
+file's fence. A cone's leaf is taken at the released repeater of its net
+nearest the new cell. The dead cones go once nothing reads them. The new
+flops hang on the nearest leaf of the core tree and join the nearest
+register-file chain with room (never right after a synchronizer's stage).
+Repair of setup and hold runs on placement and again on the global routes,
+with every start cell and every net that no new cell touches held. The route
+stage takes the detailed wires off every signal net with a pin within 110 um
+east of the fence, routes them again with the changed nets, repairs the ECO
+cells on extracted wires, lays fill, lifts the holds and writes the final
+database and DEF; the GDS merges the tiles. Closure then needs the ECO's
+sign-off with its frozen table, the project's checks on the ECO row, the
+chain description and the hand-off views with their manifest. The 1.0 RTL,
 scripts and databases stay as they are and still build and sign off.

@@ -764,8 +764,10 @@ note "held for repair: $held_cells cells, $held_nets nets"
 stage_hook eco_freeze
 estimate_parasitics -placement
 repair_design
-# setup and hold in one call, so that a setup move that costs hold is mended, not taken back
-repair_timing -setup_margin 15 -hold_margin $eco_hold_margin
+# setup and hold in one call, so that a setup move that costs hold is mended, not taken back;
+# no cell moves, which shifted 189 held start cells by a site or two (off sagging rails, along
+# late paths) and broke the frozen placement
+repair_timing -setup_margin 15 -hold_margin $eco_hold_margin -skip_cell_moves
 set repair_cells {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {
@@ -792,7 +794,7 @@ write_db $eco_dir/eco_placed.odb
 # parasitics (as the row's route stage repairs), and the judgement of the ECO
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup_margin 15 -hold_margin $eco_hold_margin
+repair_timing -setup_margin 15 -hold_margin $eco_hold_margin -skip_cell_moves
 set added {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {
