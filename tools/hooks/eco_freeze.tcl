@@ -4,3 +4,6 @@
 set_signoff_aim -off
 set_signoff_parts -noise_cures 0 -block_copies 0
 set_opt_config -area_per_period 20 -close_reachable 1 -effort high -keep_cones 0
+# laypnr: repair makes no cell moves (off sagging rails, along late paths), which may shift
+# held start cells
+set ::eco_repair_args {-skip_cell_moves}
