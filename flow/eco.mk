@@ -14,7 +14,7 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 ECO_INPUTS_synth = $(ECO_SRC)/design.json tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_VIEWS)/$(TILE)_SS.lib
 ECO_INPUTS_cones = $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.def scripts/eco_cones.py
 ECO_INPUTS_global = $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl tools/hooks/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
-ECO_INPUTS_route = $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+ECO_INPUTS_route = $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
 ECO_INPUTS_gds = $(ECO_DIR)/final.def $(TILE_DIR)/final.gds scripts/gds_merge.py
 
 $(ECO_DIR)/stamps/%.sum: $$(ECO_INPUTS_$$*) FORCE

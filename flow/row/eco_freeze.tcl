@@ -765,9 +765,9 @@ stage_hook eco_freeze
 estimate_parasitics -placement
 repair_design
 # setup and hold in one call, so that a setup move that costs hold is mended, not taken back;
-# no cell moves, which shifted 189 held start cells by a site or two (off sagging rails, along
-# late paths) and broke the frozen placement
-repair_timing -setup_margin 15 -hold_margin $eco_hold_margin -skip_cell_moves
+# the tool hook's arguments keep repair from moving cells (off sagging rails, along late
+# paths), which may shift held start cells
+repair_timing -setup_margin 15 -hold_margin $eco_hold_margin {*}$::eco_repair_args
 set repair_cells {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {
@@ -794,7 +794,7 @@ write_db $eco_dir/eco_placed.odb
 # parasitics (as the row's route stage repairs), and the judgement of the ECO
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
-repair_timing -setup_margin 15 -hold_margin $eco_hold_margin -skip_cell_moves
+repair_timing -setup_margin 15 -hold_margin $eco_hold_margin {*}$::eco_repair_args
 set added {}
 foreach inst [$block getInsts] {
   if {![$inst isDoNotTouch] && ![dict exists $eco_names [$inst getName]]} {

@@ -10,15 +10,17 @@ read_db $eco_dir/eco_global.odb
 read_timing 1
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
+# the router's own settings for the ECO (::eco_route_args)
+stage_hook eco_freeze_route
 
 # The router can stop on a pin without an access point (DRT-1231) on nets that the edit did not
-# touch; those nets lose their wires too and the route runs again, twice at most. Without a time
-# limit the router rests once its count falls slowly (5,090 violations left after 7 rounds in
-# the west end); with one it makes new starts while they gain.
+# touch; those nets lose their wires too and the route runs again, twice at most. The hook's
+# arguments give the router a time limit, since without one it rested once its count fell
+# slowly (5,090 violations left after 7 rounds in the west end), and off-track wires.
 proc route_changed {tag} {
   global eco_dir
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
-    if {![catch {detailed_route -spread_off_track -droute_time_limit 2400 -output_drc $eco_dir/eco_route_drc_$tag$attempt.rpt} message]} {
+    if {![catch {detailed_route {*}$::eco_route_args -output_drc $eco_dir/eco_route_drc_$tag$attempt.rpt} message]} {
       return
     }
     puts "eco route: detailed route stopped: $message"
