@@ -109,3 +109,201 @@ come in.
      - routed clean
      - 4% of the die over capacity, up to 679%
      - 6% of the die over capacity, up to 809%
+
+Functional cone comparison and placement of the new cones
+----------------------------------------------------------
+
+``make eco_cones`` now proves each structurally changed cone equal or not:
+both netlists' cones are written as combinational modules between the same
+leaves (register outputs, block pins, ports) and Yosys's SAT-based
+equivalence (``equiv_make``, ``equiv_simple``) decides each endpoint pin.
+Inside a brought-in cone, a net whose structural hash equals a released
+net's, and whose driver still stands in the released DEF with the same
+function, is taken from the released design. The check is seen to fail:
+``make eco_cones_bad`` turns one AND into an OR in a credit register's cone
+of a copy of the patched netlist, and the proof lists that register.
+
+.. code-block:: text
+
+   eco_cones: proof over 4277 released and 4224 patched gates: 1398 of 1912 endpoint pins proven equal, 514 not
+   eco_cones: 514 endpoints changed (514 register), 11 added, 0 removed; 2660 gates to bring in, 588 released nets reused
+
+The 514 are the 512 counter bits, ``acknowledge_rdata[0]`` (the read of
+``COUNT_CTRL``) and ``perform_error``, the change the plan expects. An
+earlier version of the comparison left each endpoint net's hash marked as a
+loop, which let unrelated nets match; that was fixed before these figures.
+
+The layout edit then went through these runs (``make eco_global`` and
+``make eco_route``; figures are the flow's estimates at global route unless
+named otherwise, the ECO's endpoints being the 514 registers and the 11 new
+flops):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result and what it showed
+   * - New cells seeded at the mean of their neighbours, no fence
+     - legalizer kept them out of the register file's fence (a cell of no
+       group stays out of every fence): 377 moved over 12 rows; setup
+       -500 ps
+   * - Seeded among the registers they feed, joined to the fence they
+       stand in; cone leaves taken at the nearest released repeater of
+       their net; dead sweep after that
+     - ECO endpoints +15.5 ps setup, +28.8 ps hold after a second repair on
+       global routes; but the fence held registers only (the released
+       gates stand outside it), and cell density there reached 1.0: the
+       detailed route left 13,250 violations, 9,473 of them in one
+       20 um square
+   * - Gates outside the fences, seeded at their registers' dead cones'
+       mean places
+     - 1,896 cells moved over 12 rows, global route refused (GRT-0232)
+   * - Gates seeded one by one on the dead cells' places
+     - density as released, but the cones in no order: 1,800 repair
+       buffers, global routes up to 231% of capacity
+   * - Seeded on the dead cells' places, then global placement of the new
+       cells among the locked ones (density 0.55)
+     - wire 26,902 um against 37,483 at the seeds, overflow down to 156%,
+       but the cells drawn west to the fence, twice as many in some 10 um
+       bins: 11,923 violations after a reroute of the nets within 40 um
+   * - The same at a bin density of 0.4, one site of padding, annealed
+       (``improve_placement``); router given a time limit and off-track
+       wires
+     - no overflow warning at global route; ECO endpoints +12.3 ps setup,
+       +35.7 ps hold; detailed route 19,173 to 1,947 at best, 3,187 left,
+       nearly all within 15 um of tile 0's north-west corner
+   * - Density 0.3
+     - 740 more repair buffers, 3,519 violations left in the same place
+   * - Density 0.4, the route stage opening every signal net with a pin
+       within 110 um east of the fence (8,810 nets with the changed ones)
+     - detailed route 32,475 to 1,520 violations; 1,502 markers after the
+       router's mending, all within 15 um of tile 0's north-west corner
+       (x 20 to 45 um, y 148 to 170 um). This is the ECO row of record
+   * - The same with a placement blockage for new cells over that corner
+     - 91 cells moved over 65 um in legalization, and the router gave up at
+       18,175 violations; dropped
+
+Runs repeat exactly at eight threads: the configuration of record was run
+twice, before and after the blockage trial (the second at commit a4e3d17),
+and gave the same 3,245 ECO cells, 1,520 violations and 1,502 markers.
+
+The ECO row of record
+---------------------
+
+``make eco_route eco_gds`` at commit a4e3d17 (placement density 0.4,
+reroute area 110 um), from the released row's final database of 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 row
+     - ECO row
+   * - Row-top cells added / removed
+     - 
+     - 3,074 added (11 flops, 2,660 cone gates, the rest repair
+       buffers), 2,814 removed (dead cones), fill laid anew
+   * - ECO endpoints at global route (flow estimate)
+     - counters +48 to +67 ps (the same estimate on the released database)
+     - setup +12.3 ps, hold +35.7 ps
+   * - Worst setup, routed and extracted (flow, layout SDC)
+     - -11.4 ps (``chan_rx0_3_flit[23]``)
+     - -11.4 ps, the same endpoint; the counters are not among the worst
+   * - Router markers left
+     - 0
+     - 1,502, all near tile 0's north-west corner
+
+The router's markers are the ECO's open item: the area where tile 0's north
+edge, the west end's feed column and the north strip meet carries the nets
+to the tile's north pins and along the strip, and the new cones add cells
+and nets beside it. Not tried yet: keeping the repair's buffers out of that
+area, a wider or narrower reroute area, and a full reroute of the row top's
+signal nets (which would reroute every net, beyond the goal of 15,000).
+
+Sign-off of the ECO row
+-----------------------
+
+A whole ``signoff run signoff/xbar_row_freeze.toml`` on the ECO row of
+record (layout of commit a4e3d17, configuration of commit 79352e6, 19:19 to
+19:50; excerpt in ``runs/signoff/xbar_row_freeze_first.txt``):
+SIGNOFF FAIL, 23 checks passed; failed: frozen, routing, drc, lvs,
+electrical, levels, goals, record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 22 30
+
+   * - Figure or check
+     - Release 1.0 row (sign-off)
+     - ECO row (sign-off)
+     - Remark
+   * - Setup WNS, func SS
+     - +3.1 ps
+     - +3.9 ps
+     - slack passes in all 54 items (3 modes, 3 corners)
+   * - Hold WNS, shift FF
+     - +0.8 ps
+     - +0.1 ps
+     - same endpoints (``chan_rx2_3_flit[11]`` to its channel stage), far
+       from the change: the port budgets follow the tree's mean arrival,
+       which the 11 new flops on the core tree's leaves moved
+   * - equiv, rtl
+     - pass
+     - pass
+     - the ECO netlist is proved equal to the patched synthesis and matches
+       the 1.1 RTL (functional mode)
+   * - bench, gatesim, coverage, mutants
+     - pass
+     - pass
+     - bench 20 of 20 runs; mutants 100% and 100%
+   * - Power (workload), IR drop
+     - 
+     - 35.40 mW, 0.96%
+     - both pass
+   * - Router markers (sign-off's routing check)
+     - 0
+     - 1,794 rule faults; drc 174 faults; lvs 143 shorts
+     - all near tile 0's north-west corner
+   * - electrical
+     - pass
+     - 21 pins over the 320 ps slew limit at SS
+     - worst ``eco_26229_/B1`` 562 ps: ECO cells whose repair on
+       extracted wires did not run, since the router left the route open
+   * - frozen
+     - 
+     - placement: 189 start cells moved by one or two sites
+     - near tile 0's south-west corner (x 31 to 36 um, y 57 to 59 um);
+       clock tree, ports, pins, pin order and outline kept
+   * - cells added / removed (goal at most 5,800 each)
+     - 
+     - 3,074 / 2,814
+     - both met
+   * - cells moved (goal 0)
+     - 
+     - 189
+     - missed
+   * - nets rerouted (goal at most 15,000)
+     - 
+     - 16,213
+     - missed: the reroute area of 110 um takes 8,810 nets besides the
+       changed ones
+   * - levels
+     - pass
+     - fail
+     - the tile's own sign-off run was not in this build folder; the tile
+       is unchanged and its 1.0 run passed, but the check wants a run on
+       this GDS in the same build
+   * - record
+     - pass
+     - error
+     - ``runs/signoff.csv`` has no row for the ECO configuration yet; one
+       is written with ``--record`` once the run passes
+
+After the run, the repair calls of the layout edit were set to make no cell
+moves (``-skip_cell_moves`` through the tool hook), since the moved start
+cells were held by dont-touch marks. A partial run (``--only frozen,goals``)
+on the rebuilt layout still found 190 start cells moved, the same cells, so
+the moves come from another step of the edit (legalization or annealing
+with the start cells locked), not yet found; that rebuilt layout left 2,599
+router markers where the run of record left 1,502.

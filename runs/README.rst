@@ -420,6 +420,46 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 
      - 
      - Counter freeze ECO, first runs
+   * - 16:30 ECO, proved cones, new cells in the fence
+     - row top
+     - ECO detailed route
+     - -71.4 (ECO ends +15.5)
+     - -1,626.8
+     - -48.5
+     - none reported
+     - 13,250
+     - 
+     - Counter freeze ECO, first runs
+   * - 18:00 ECO placed at density 0.4, 40 um reroute
+     - row top
+     - ECO detailed route
+     - -77.2 (ECO ends +12.3)
+     - 
+     - -48.9
+     - none reported
+     - 3,187
+     - 
+     - Counter freeze ECO, first runs
+   * - 19:14 ECO, 110 um reroute (ECO row of record)
+     - row top
+     - ECO final
+     - -11.4 (routed, flow)
+     - -32.6
+     - 
+     - 
+     - 1,502
+     - 
+     - Counter freeze ECO, first runs
+   * - 19:50 ECO sign-off (first whole run)
+     - row top
+     - sign-off
+     - +3.9 (sign-off)
+     - 
+     - +0.1
+     - 
+     - 1,794
+     - 6,957.2
+     - Counter freeze ECO, first runs
 
 Records
 -------
