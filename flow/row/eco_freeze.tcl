@@ -720,9 +720,6 @@ set_placement_padding -instances $new_cells -left 1 -right 1
 global_placement -incremental -routability_driven -density 0.4 -keep_resize_below_overflow 0
 detailed_placement
 improve_placement -max_displacement 10
-dict for {inst value} $status {
-  $inst setPlacementStatus $value
-}
 # Repair of the changed cells only: every start cell, and every net that no new cell
 # touches, is held. The synthesized cones come without the layout's buffering.
 set held_cells 0
@@ -781,9 +778,6 @@ dict for {inst value} $status {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
-dict for {inst value} $status {
-  $inst setPlacementStatus $value
-}
 note "cells of the ECO after repair: [dict size $eco_names]"
 
 check_placement
@@ -808,9 +802,6 @@ dict for {inst value} $status {
   $inst setPlacementStatus LOCKED
 }
 detailed_placement
-dict for {inst value} $status {
-  $inst setPlacementStatus $value
-}
 check_placement
 global_connect
 global_route -end_incremental -allow_congestion
@@ -833,5 +824,11 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 note "setup slack at global route: [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps"
+# the start cells stood locked through every repair and legalization of the edit: repair
+# moved held start cells otherwise (189 of them by a site or two, with the dont-touch mark
+# alone); they get their own status back for the saved database
+dict for {inst value} $status {
+  $inst setPlacementStatus $value
+}
 write_db $eco_dir/eco_global.odb
 close $report

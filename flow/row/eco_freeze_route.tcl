@@ -80,8 +80,19 @@ puts "eco route: west-end nets whose wires are routed again: $opened"
 
 route_changed first
 
-# repair on extracted wires, only the ECO's cells being free, and mending of the markers
+# repair on extracted wires, only the ECO's cells being free (the held start cells locked in
+# place too, since repair moved held cells otherwise), and mending of the markers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 stage_hook eco_freeze_routed
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 filler_placement $filler_cells
 global_connect
