@@ -303,7 +303,15 @@ electrical, levels, goals, record.
 After the run, the repair calls of the layout edit were set to make no cell
 moves (``-skip_cell_moves`` through the tool hook), since the moved start
 cells were held by dont-touch marks. A partial run (``--only frozen,goals``)
-on the rebuilt layout still found 190 start cells moved, the same cells, so
-the moves come from another step of the edit (legalization or annealing
-with the start cells locked), not yet found; that rebuilt layout left 2,599
-router markers where the run of record left 1,502.
+on the rebuilt layout still found 190 start cells moved, the same cells.
+Probes of the edit's location of one of them (``_19851_``) after each step
+showed it in place after placement, legalization and annealing, and moved
+by setup repair, which moves held cells with the dont-touch mark alone. The
+start cells now stay locked through every repair and legalization of the
+edit and through the route stage's repair (commit e4b511a). On that build a
+partial run (``runs/signoff/xbar_row_freeze_frozen.txt``) passes frozen, 7
+of 7 items, with cells moved 0; nets rerouted is 16,363, still over the
+goal. The router left 2,662 markers on that build (1,502 on the row of
+record); the counts move with the changed repair, and both builds keep
+them at tile 0's north-west corner. The whole sign-off was not run again on
+it.
