@@ -45,14 +45,15 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
 
 # The patched netlist against the released one, cone by cone: the structurally changed cones
 # proved equal or not by SAT, and the edit for the layout, which takes released nets of equal
-# structure as they are
+# structure as they are, and released nets of equal function (proposed by simulation, proved
+# by SAT) where a new cone reaches them
 ECO_LIBS = $(foreach group,SEQ INVBUF AO OA SIMPLE,$(foreach flavour,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_2*.lib*)))
 
 eco_cones: $(ECO_DIR)/edit.tcl
 
 $(ECO_DIR)/edit.tcl: $(ECO_DIR)/stamps/cones.sum
 	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
-	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones.json --prove $(ECO_DIR)/prove --reuse $(ROW_DIR)/final.def --tcl $@.new > $(ECO_DIR)/cones.log
+	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/cones.json --prove $(ECO_DIR)/prove --reuse $(ROW_DIR)/final.def --match $(ECO_DIR)/match --tcl $@.new > $(ECO_DIR)/cones.log
 	mv $@.new $@
 	cat $(ECO_DIR)/cones.log
 
@@ -123,3 +124,70 @@ eco_frozen: $(ECO_DIR)/final.def $(ROW_DIR)/final.def scripts/eco_frozen.py
 eco_picture: eco_frozen
 	VIEWS=$(ROW_VIEWS) DEF=$(ECO_DIR)/final.def NEW_CELLS=$(ECO_DIR)/new_cells.txt IMAGE=$(ECO_DIR)/west_end \
 	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/row/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
+
+# The net matching's proof seen to refuse: with four random values a leaf, the simulation
+# proposes pairs of nets whose functions differ, and the proof must refuse some of them; the
+# edit then brings in the same endpoints
+.PHONY: eco_match_bad
+eco_match_bad: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.def scripts/eco_cones.py
+	@mkdir -p $(ECO_DIR)/match_bad
+	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
+	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/match_bad/cones.json --prove $(ECO_DIR)/match_bad/prove \
+	  --reuse $(ROW_DIR)/final.def --match $(ECO_DIR)/match_bad/pairs --match-bits 4 > $(ECO_DIR)/match_bad/cones.log
+	cat $(ECO_DIR)/match_bad/cones.log
+	python3 -c 'import re, sys; text = open("$(ECO_DIR)/match_bad/cones.log").read(); \
+	  found = re.search(r"(\d+) of (\d+) net pairs proven equal, (\d+) not", text); \
+	  sys.exit(0 if found and int(found.group(3)) > 0 else "eco_match_bad: the proof refused no pair")'
+	@echo "eco_match_bad: the proof refuses the pairs that the short simulation proposed wrongly"
+
+# The project's own checks on the ECO row, as on the release's row: clock skew, SLVT share,
+# hold-cell area, channels, flat timing in each mode and corner (from the ECO configuration's
+# sign-off run), the pin order of its DEF, the chain rules and the scan simulation of its
+# netlist with the stagger, and the shift-mode IR drop from that simulation's dump. The tile is
+# the release's.
+ECO_CHECKS_DIR := $(CHECKS_DIR)/$(ROW)_freeze
+ECO_CHECK = TOP=$(ROW) RESULTS=$(ECO_DIR) VIEWS=$(ROW_VIEWS) OUT=$(ECO_CHECKS_DIR) $(LAYOUT_RUN)
+ECO_SIGNOFF_DIR := build/signoff/$(ROW)_freeze
+ECO_SCAN_SIM := $(SCAN_DIR)/eco/$(ECO)/final
+
+.PHONY: eco_checks eco_check_skew eco_check_slvt eco_check_hold_buffers eco_check_channels
+.PHONY: eco_check_flat_timing eco_check_pin_order eco_scan_checks eco_check_ir_shift
+
+eco_checks: eco_check_skew eco_check_slvt eco_check_hold_buffers eco_check_channels eco_check_flat_timing \
+  eco_check_pin_order eco_scan_checks eco_check_ir_shift
+
+eco_check_skew: eco_check_skew_func eco_check_skew_shift
+
+eco_check_skew_%:
+	$(call RUN_CHECK,skew_$(ROW)_freeze_$*,STAGE=final MODE=$* SDC=constraints/$(ROW)_$*.sdc $(ECO_CHECK) scripts/check_skew.tcl)
+
+eco_check_slvt:
+	$(call RUN_CHECK,slvt_$(ROW)_freeze,python3 -B scripts/check_slvt.py $(ECO_DIR)/final.def $(TILE_DIR)/$(CHECK_STAGE).def)
+
+eco_check_hold_buffers:
+	$(call RUN_CHECK,hold_buffers_$(ROW)_freeze,python3 -B scripts/check_hold_buffers.py $(ECO_DIR)/final.def $(TILE_DIR)/$(CHECK_STAGE).def $(CHECK_LEFS))
+
+eco_check_channels:
+	$(call RUN_CHECK,channels_$(ROW)_freeze,STAGE=final SDC=$(ROW_SDC) $(ECO_CHECK) scripts/check_channels.tcl)
+
+eco_check_flat_timing: $(foreach mode,func shift capture,$(foreach corner,SS FF,eco_check_flat_timing_$(mode)_$(corner)))
+
+eco_check_flat_timing_%:
+	$(call RUN_CHECK,flat_timing_$(ROW)_freeze_$*,MODE=$(call MODE_OF,$*) CORNER=$(call CORNER_OF,$*) SDC=constraints/$(ROW)_$(call MODE_OF,$*).sdc \
+	  ROW_NETLIST=$(ECO_SIGNOFF_DIR)/layout/final.v ROW_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/$(call CORNER_OF,$*).spef \
+	  ROW_EFFECTIVE_SDC=$(ECO_SIGNOFF_DIR)/timing/$(call MODE_OF,$*)/$(call CORNER_OF,$*)/effective.sdc \
+	  $(ECO_CHECK) scripts/check_flat_timing.tcl)
+
+eco_check_pin_order: $(ECO_DIR)/final.def
+	python3 scripts/check_pin_order.py $(ECO_DIR)/final.def tests/fixtures/spine_pin_order.csv
+
+# chains traced in the ECO row's final database, their rules, and the scan simulation and shift
+# dump of its netlist, through the scan rules of tests/scan.mk with the ECO's folder
+eco_scan_checks: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory SCAN_ROW_SIM=$(ECO_SCAN_SIM) $(ECO_SCAN_SIM)/chains.csv
+	python3 scripts/chain_report.py rules --limit $(SCAN_CHAIN_LIMIT) $(ECO_SCAN_SIM)/chains.csv
+	$(MAKE) --no-print-directory SCAN_ROW_SIM=$(ECO_SCAN_SIM) scan_sim_row
+
+eco_check_ir_shift: $(ECO_DIR)/final.odb
+	$(MAKE) --no-print-directory SCAN_ROW_SIM=$(ECO_SCAN_SIM) CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	  IR_ROW_RESULTS=$(ECO_DIR) IR_ROW_STAGE=final IR_ROW_DUMP=$(ECO_SCAN_SIM)/shift.vcd check_ir_shift

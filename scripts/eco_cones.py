@@ -10,13 +10,20 @@ A cone that hashes differently may still compute the same function, where synthe
 structured it anew. With --prove, each such endpoint's cone is written out of both netlists as
 combinational logic between the same leaves, and Yosys's SAT-based equivalence proves it equal
 or not; only the endpoints that are not proven equal are brought in. Inside a brought-in cone,
-a net whose hash equals a released net's is taken from the released design, not copied."""
+a net whose hash equals a released net's is taken from the released design, not copied.
+
+With --match, a net inside a brought-in cone is also taken from the released design where it
+computes the same function as a released net of the changed cones: both netlists' cone nets
+are simulated on the same random values at the leaves, and each pair of nets with equal
+values is proved equal by the same SAT-based equivalence before the released net is taken.
+A pair that the proof does not settle is not taken."""
 import argparse
 import collections
 import gzip
 import hashlib
 import json
 import os
+import random
 import re
 import subprocess
 import sys
@@ -60,6 +67,89 @@ def read_directions(libraries):
 def pin_direction(directions, master, pin):
     pins = directions.get(master, {})
     return pins.get(pin, pins.get(re.sub(r"\[\d+\]$", "", pin)))
+
+
+def read_functions(libraries):
+    """Each cell's output functions in the Liberty files, by pin."""
+    functions = {}
+    for path in libraries:
+        cell = None
+        pin = None
+        with (gzip.open(path, "rt") if path.endswith(".gz") else open(path)) as text:
+            for line in text:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*(?:pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
+                if match and cell and pin:
+                    expression = match.group(1).strip()
+                    if not re.fullmatch(r"[\w\s!*+^()]+", expression):
+                        sys.exit(f"eco_cones: a function this script does not read: {cell}/{pin} {expression}")
+                    functions.setdefault(cell, {})[pin] = expression
+    return functions
+
+
+class Simulator:
+    """Values of a netlist's nets, as bit vectors of random leaf values: the same leaf gets the
+    same value in each netlist, so that nets of equal function get equal values."""
+
+    def __init__(self, netlist, functions, bits, seed):
+        self.netlist = netlist
+        self.functions = functions
+        self.mask = (1 << bits) - 1
+        self.bits = bits
+        self.seed = seed
+        self.values = {}
+        self.compiled = {}
+
+    def leaf_value(self, leaf):
+        if leaf.startswith("const:"):
+            return self.mask if leaf.endswith("1") else 0
+        if leaf.startswith("tie:"):
+            return self.mask if leaf.startswith("tie:TIEHI") else 0
+        return random.Random(f"{self.seed}:{leaf}").getrandbits(self.bits)
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.compiled:
+            text = self.functions.get(master, {}).get(pin)
+            if text is None:
+                sys.exit(f"eco_cones: no function for {master}/{pin}")
+            expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+            expression = re.sub(r"\b0\b", "ZERO", re.sub(r"\b1\b", "ONE", expression))
+            self.compiled[key] = compile(expression, f"{master}/{pin}", "eval")
+        return self.compiled[key]
+
+    def value(self, net):
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.values:
+                stack.pop()
+                continue
+            leaf = self.netlist.leaf(top)
+            if leaf is not None:
+                self.values[top] = self.leaf_value(leaf)
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[top]
+            master, pins = self.netlist.cells[name]
+            inputs = {p: n for p, n in pins.items()
+                      if n and pin_direction(self.netlist.directions, master, p) != "output"}
+            missing = [n for n in inputs.values() if n not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            scope = {p: self.values[n] for p, n in inputs.items()}
+            scope.update(ZERO=0, ONE=self.mask)
+            self.values[top] = eval(self.function(master, pin), {"__builtins__": {}}, scope) & self.mask
+            stack.pop()
+        return self.values[net]
 
 
 def read_netlist(path):
@@ -183,9 +273,10 @@ class Netlist:
         text = ",".join(f"{p}={v}" for p, v in inputs)
         return hashlib.sha1(f"{function}.{pin}({text})".encode()).hexdigest()
 
-    def cone(self, net, cells, released=None, reused=None):
+    def cone(self, net, cells, released=None, reused=None, matched=None):
         """Adds the gates in front of a net to cells. Where released maps a hash to a released
-        net, a net of that hash ends the cone and goes into reused."""
+        net, a net of that hash ends the cone and goes into reused; so does a net that matched
+        maps to a released net proved equal."""
         stack = [net]
         while stack:
             net = stack.pop()
@@ -193,6 +284,9 @@ class Netlist:
                 continue
             if released is not None and self.signature(net) in released:
                 reused[net] = released[self.signature(net)]
+                continue
+            if matched is not None and net in matched:
+                reused[net] = matched[net]
                 continue
             name, _ = self.driver[net]
             if name in cells:
@@ -277,7 +371,7 @@ def write_cones(netlist, keys, endpoints, prefix, module, path, extra_inputs=())
     return len(cells), inputs
 
 
-def prove(old, new, keys, old_endpoints, new_endpoints, libraries, folder):
+def prove(old, new, keys, old_endpoints, new_endpoints, libraries, folder, what="endpoint pins"):
     """The endpoints among keys whose cones Yosys does not prove equal."""
     if not keys:
         return []
@@ -321,7 +415,7 @@ def prove(old, new, keys, old_endpoints, new_endpoints, libraries, folder):
     if listed != unproven:
         sys.exit(f"eco_cones: {unproven} unproven points, {listed} listed, see {log}")
     print(f"eco_cones: proof over {old_cells} released and {new_cells} patched gates: "
-          f"{proven} of {total} endpoint pins proven equal, {unproven} not")
+          f"{proven} of {total} {what} proven equal, {unproven} not")
     return sorted(failed)
 
 
@@ -426,6 +520,11 @@ def main():
     parser.add_argument("--tcl", help="the edit for the layout: new cells, their nets and the endpoints' new drivers")
     parser.add_argument("--prove", metavar="FOLDER",
                         help="prove the structurally changed cones equal or not, with the proof's files in FOLDER")
+    parser.add_argument("--match", metavar="FOLDER",
+                        help="with --reuse, also take a released net of the changed cones that computes the same "
+                             "function, found by simulation and proved by SAT, with the proof's files in FOLDER")
+    parser.add_argument("--match-bits", type=int, default=256,
+                        help="random values a leaf gets in the simulation that proposes the pairs (default 256)")
     parser.add_argument("--reuse", metavar="DEF",
                         help="inside a brought-in cone, take a net from the released design where its hash is equal "
                              "and its driver stands in this DEF of the released layout with the same function")
@@ -461,25 +560,88 @@ def main():
     # The released design's nets by hash, each driven by a gate other than a buffer, which a
     # brought-in cone takes as they are
     released = None
+    matched = None
+    if args.match and not args.reuse:
+        sys.exit("eco_cones: --match takes released nets and needs --reuse")
     if args.reuse:
         placed = read_components(args.reuse)
-        released = {}
-        for net, (name, pin) in sorted(old.driver.items()):
-            if old.leaf(net) is not None or old.kind(name) != "gate" or "loop" in old.signature(net):
-                continue
+
+        def usable(net):
+            """A released net that a new cone may read: driven by a gate other than a buffer,
+            which stands in the released layout with the same function."""
+            if old.leaf(net) is not None or net not in old.driver:
+                return False
+            name, pin = old.driver[net]
+            if old.kind(name) != "gate" or "loop" in old.signature(net):
+                return False
             function = FUNCTION.sub("", old.cells[name][0])
             if function in ("BUF", "HB1", "HB2", "HB3", "HB4"):
-                continue
-            if FUNCTION.sub("", placed.get(base_name(name), "")) != function:
-                continue
-            released.setdefault(old.signature(net), f"{base_name(name)}/{pin}")
+                return False
+            return FUNCTION.sub("", placed.get(base_name(name), "")) == function
+
+        released = {}
+        for net, (name, pin) in sorted(old.driver.items()):
+            if usable(net):
+                released.setdefault(old.signature(net), f"{base_name(name)}/{pin}")
+
+        if args.match:
+            # the nets of both netlists' cones of the changed endpoints, simulated at equal leaves
+            functions = read_functions(args.lib)
+            old_cells = set()
+            for key in changed:
+                if key in old_endpoints:
+                    for net in old_endpoints[key].values():
+                        old.cone(net, old_cells)
+            new_cells = set()
+            for key in changed + added:
+                for net in new_endpoints[key].values():
+                    new.cone(net, new_cells)
+
+            def outputs(netlist, names):
+                for name in sorted(names):
+                    master, pins = netlist.cells[name]
+                    for pin, net in sorted(pins.items()):
+                        if net and pin_direction(netlist.directions, master, pin) == "output":
+                            yield net
+
+            old_sim = Simulator(old, functions, args.match_bits, 1)
+            new_sim = Simulator(new, functions, args.match_bits, 1)
+            # up to four released nets a value, since a sparse value (a wide AND) can meet
+            # another function's on every random vector
+            by_value = collections.defaultdict(list)
+            for net in outputs(old, old_cells):
+                value = old_sim.value(net)
+                if usable(net) and len(by_value[value]) < 4 and net not in by_value[value]:
+                    by_value[value].append(net)
+            pairs = []
+            for net in outputs(new, new_cells):
+                if new.leaf(net) is not None:
+                    continue
+                value = new_sim.value(net)
+                if value in (0, new_sim.mask):
+                    continue
+                pairs.extend((net, candidate) for candidate in by_value.get(value, []))
+            keys = [f"pair:{index}" for index in range(len(pairs))]
+            new_pairs = {key: {"": pair[0]} for key, pair in zip(keys, pairs)}
+            old_pairs = {key: {"": pair[1]} for key, pair in zip(keys, pairs)}
+            os.makedirs(args.match, exist_ok=True)
+            combinational = [lib for lib in args.lib if "_SEQ_" not in os.path.basename(lib)]
+            failed = set(prove(old, new, keys, old_pairs, new_pairs, combinational, args.match, "net pairs"))
+            matched = {}
+            for key, (net, candidate) in zip(keys, pairs):
+                if key not in failed and net not in matched:
+                    name, pin = old.driver[candidate]
+                    matched[net] = f"{base_name(name)}/{pin}"
+            print(f"eco_cones: simulation proposed {len(pairs)} pairs for "
+                  f"{len(set(net for net, _ in pairs))} patched cone nets, "
+                  f"{len(matched)} nets proved equal to a released net and taken where the cone reaches them")
 
     # The new netlist's gates in front of every changed or added endpoint
     cells = set()
     reused = {}
     for key in changed + added:
         for net in new_endpoints[key].values():
-            new.cone(net, cells, released, reused)
+            new.cone(net, cells, released, reused, matched)
     new_registers = {key: name for name in new.cells if new.kind(name) == "register"
                      for key in [f"register:{base_name(name)}"] if key in added}
 
@@ -494,6 +656,7 @@ def main():
         "new_register_cells": new_registers,
         "cone_cells": sorted(cells),
         "reused_nets": reused,
+        "matched_nets": matched,
         "cone_masters": dict(collections.Counter(new.cells[name][0] for name in cells)),
     }
     with open(args.out, "w") as out:
