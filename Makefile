@@ -306,7 +306,7 @@ ci_checks: $(TILE_DIR)/routed.odb
 # sign-off configuration's design and bench checks
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
-ci_eco: eco_lint eco_reset_sim
+ci_eco: eco_lint eco_reset_sim eco_freeze_asserts
 	$(PIN) signoff run signoff/$(ROW)_freeze.toml --only $(ECO_FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)_freeze
 
 # Release: both levels from RTL to GDS, the whole sign-off of each, one at a time, then the

@@ -11,7 +11,7 @@ ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_
 
 # Content stamps, as the release's stages have them: a stage reruns when its inputs' content
 # changes, not their dates
-ECO_INPUTS_synth = $(ECO_SRC)/design.json tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_VIEWS)/$(TILE)_SS.lib
+ECO_INPUTS_synth = $(ECO_SRC)/design.json $(ECO_PATCHES) $(wildcard rtl/*.sv) tools/synth_row.tcl flow/settings.tcl $(ROW_SDC_FILES) $(ROW_VIEWS)/$(TILE)_SS.lib
 ECO_INPUTS_cones = $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.def scripts/eco_cones.py
 ECO_INPUTS_global = $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl tools/hooks/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
 ECO_INPUTS_route = $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
@@ -191,3 +191,34 @@ eco_scan_checks: $(ECO_DIR)/final.odb
 eco_check_ir_shift: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory SCAN_ROW_SIM=$(ECO_SCAN_SIM) CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	  IR_ROW_RESULTS=$(ECO_DIR) IR_ROW_STAGE=final IR_ROW_DUMP=$(ECO_SCAN_SIM)/shift.vcd check_ir_shift
+
+# The review's assertions on the patched RTL (the copies of FREEZE equal at every edge, a frozen
+# counter held unless written) in the bench's freeze test, passing on the patched RTL and seen
+# to fail on two broken copies: tile 3's copy never written, and tile 5's flits not gated
+.PHONY: eco_freeze_asserts
+ECO_ASSERT_DIR := $(ECO_DIR)/asserts
+ECO_ASSERT_RUN = +test=registers +then=freeze +period_ns=0.8888
+ECO_ASSERT_CASES := copy_unwritten flits_ungated
+ECO_ASSERT_SED_copy_unwritten := s/end else if (write_ctrl) begin/end else if (write_ctrl \&\& c != 3) begin/
+ECO_ASSERT_NAME_copy_unwritten := freeze_copies_equal
+ECO_ASSERT_SED_flits_ungated := s/\& {2{~freeze_q}};/\& {2{~freeze_q | (c == 5)}};/
+ECO_ASSERT_NAME_flits_ungated := frozen_count_holds
+
+eco_freeze_asserts: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_ASSERT_DIR)
+	python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $(ECO_ASSERT_DIR)/files.f
+	$(call SIM_RTL,$(ECO_ASSERT_DIR)/files.f,xbar_row_tb,$(ECO_ASSERT_RUN)) > $(ECO_ASSERT_DIR)/patched.log 2>&1 || { tail -20 $(ECO_ASSERT_DIR)/patched.log; exit 1; }
+	grep -q "^BENCH PASS" $(ECO_ASSERT_DIR)/patched.log && ! grep -q "^BENCH FAIL" $(ECO_ASSERT_DIR)/patched.log
+	@for case in $(ECO_ASSERT_CASES); do \
+	  mkdir -p $(ECO_ASSERT_DIR)/$$case; \
+	  if [ $$case = copy_unwritten ]; then expr='$(ECO_ASSERT_SED_copy_unwritten)'; name=$(ECO_ASSERT_NAME_copy_unwritten); \
+	  else expr='$(ECO_ASSERT_SED_flits_ungated)'; name=$(ECO_ASSERT_NAME_flits_ungated); fi; \
+	  sed "$$expr" $(ECO_SRC)/rtl/xbar_regfile.sv > $(ECO_ASSERT_DIR)/$$case/xbar_regfile.sv; \
+	  ! cmp -s $(ECO_SRC)/rtl/xbar_regfile.sv $(ECO_ASSERT_DIR)/$$case/xbar_regfile.sv || { echo "eco_freeze_asserts: $$case changed nothing"; exit 1; }; \
+	  sed "s#$(ECO_SRC)/rtl/xbar_regfile.sv#$(ECO_ASSERT_DIR)/$$case/xbar_regfile.sv#" $(ECO_ASSERT_DIR)/files.f > $(ECO_ASSERT_DIR)/$$case/files.f; \
+	  line=$$(grep -n "$$name:" $(ECO_ASSERT_DIR)/$$case/xbar_regfile.sv | cut -d: -f1); \
+	  if $(call SIM_RTL,$(ECO_ASSERT_DIR)/$$case/files.f,xbar_row_tb,$(ECO_ASSERT_RUN)) > $(ECO_ASSERT_DIR)/$$case/sim.log 2>&1; then \
+	    echo "eco_freeze_asserts: $$case passed the bench"; exit 1; fi; \
+	  grep -q "xbar_regfile.sv:$$line: .*assertion failed" $(ECO_ASSERT_DIR)/$$case/sim.log || { echo "eco_freeze_asserts: $$case did not fail $$name"; exit 1; }; \
+	  echo "eco_freeze_asserts: $$case fails $$name (line $$line)"; \
+	done

@@ -1,6 +1,6 @@
 diff -ruN a/rtl/xbar_regfile.sv b/rtl/xbar_regfile.sv
 --- a/rtl/xbar_regfile.sv
-+++ b/rtl/xbar_regfile.sv	2026-12-24 14:40:02.931111288 +0000
++++ b/rtl/xbar_regfile.sv
 @@ -4,7 +4,9 @@
  // registers each tile's value beside that tile's registers as it is performed, and those
  // values are collected in the next cycle, when the acknowledge rises. Configuration
@@ -124,3 +124,34 @@ diff -ruN a/rtl/xbar_regfile.sv b/rtl/xbar_regfile.sv
  
      // arbiter weights, one clock gate per byte lane
      for (genvar r = SUB_WEIGHT; r <= OUT_WEIGHT; r++) begin : g_weight
+@@ -388,4 +414,30 @@
+     assign cfg_out_weight[c] = tile_value[c][OUT_WEIGHT];
+   end
+ 
++`ifndef SYNTHESIS
++  // Checks of the counter freeze (version 1.1): the copies of FREEZE beside the tiles are equal
++  // at every edge, and a frozen counter keeps its value unless a write sets it. They start one
++  // edge after a reset has acted, as every register is unknown before it.
++  logic freeze_reset_seen = 1'b0;
++  logic freeze_checks_on = 1'b0;
++  logic freeze_checks_off;
++
++  always_ff @(posedge clk) begin
++    if (!rst_n) begin
++      freeze_reset_seen <= 1'b1;
++    end
++    freeze_checks_on <= freeze_reset_seen;
++  end
++
++  assign freeze_checks_off = (freeze_checks_on !== 1'b1) || (rst_n !== 1'b1);
++
++  freeze_copies_equal: assert property (@(posedge clk) disable iff (freeze_checks_off) freeze == {TILES{freeze[0]}});
++  for (genvar c = 0; c < TILES; c++) begin : g_check_freeze
++    for (genvar r = RX_COUNT; r <= TX_COUNT; r++) begin : g_count
++      frozen_count_holds: assert property (@(posedge clk) disable iff (freeze_checks_off)
++        freeze[c] && write_tile[c][r] == '0 |=> tile_value[c][r] == $past(tile_value[c][r]));
++    end
++  end
++`endif
++
+ endmodule
