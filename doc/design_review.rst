@@ -524,7 +524,11 @@ plan yet.
        ``pstrb`` cases. Assertions check that the copies are equal at every
        edge and that no counter changes while frozen except by a write.
      - ``+test=freeze``, and a mutant run over the freeze logic with the
-       five mutants above killed (planned)
+       five mutants above killed (planned); the two assertions are in the
+       patched register file (``freeze_copies_equal``,
+       ``frozen_count_holds``), pass the bench's freeze test, and fail it on
+       a copy with tile 3's ``FREEZE`` never written and on one with tile
+       5's flits not gated (``make eco_freeze_asserts``, run)
    * - F8, the 1.0 bench contradicts version 1.1
      - ``+test=registers`` uses 0x00C as an unmapped address and expects
        ``apb_pslverr`` there, and the reference model and the four-state

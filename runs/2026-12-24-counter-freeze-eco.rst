@@ -315,3 +315,81 @@ goal. The router left 2,662 markers on that build (1,502 on the row of
 record); the counts move with the changed repair, and both builds keep
 them at tile 0's north-west corner. The whole sign-off was not run again on
 it.
+
+Functional net matching and the corner (second round)
+-----------------------------------------------------
+
+``make eco_cones`` now also takes released nets of equal function: both
+netlists' cone nets are simulated on the same 256 random values a leaf, and
+each pair of equal values is proved by the same SAT-based equivalence before
+the released net is taken (``--match``). ``make eco_match_bad`` runs it with
+four values a leaf, where the simulation proposes pairs of different
+function, and sees the proof refuse them (8,177 of 8,492 pairs refused).
+
+.. code-block:: text
+
+   eco_cones: proof over 2879 released and 2920 patched gates: 1357 of 2322 net pairs proven equal, 965 not
+   eco_cones: simulation proposed 2322 pairs for 1989 patched cone nets, 1338 nets proved equal to a released net and taken where the cone reaches them
+   eco_cones: 514 endpoints changed (514 register), 11 added, 0 removed; 1807 gates to bring in, 1025 released nets reused
+
+The layout edit then brings in 1,807 gates and 11 flops (2,660 before) and
+removes 1,606 dead cells (2,814 before); 2,202 ECO cells after both
+repairs at global route (3,306 before). The synthesized counter logic
+folds the flit input into the carry chain, so the top of each bit's cone
+still changes and comes in.
+
+With fewer cells, the route stage as before (the nets within 110 um east
+of the fence rerouted from their released global routes) still left 1,681
+violations, 1,667 markers after mending, at tile 0's north-west corner.
+The corner was then studied before any further run:
+
+* Inside the 16 um square north-east of the corner (x 24 to 40 um, y 152
+  to 168 um) the edited layout held 892 cells, 3,278 signal pins and 1,338
+  nets against 750, 2,795 and 1,163 released. The nets that join the
+  register file's fence and the north strip cross there (1,075 released,
+  1,109 edited). Both netlists' counter registers stand in the fence and
+  their logic in the north strip, so the demand is of the same kind, 15 to
+  19% higher.
+* The global routes of the edit overflow the adjusted capacity there by one
+  or two tracks on about 90 gcell edges (all with free tracks), right along
+  tile 0's north edge west of x = 40 um.
+* In the 8 by 2.5 um beside the corner, the repairs had put 41 buffers and
+  remapped gates, and the cones 9 gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Route-stage trial (layout of the matched cones)
+     - Result
+   * - Changed nets only
+     - 3,543 violations, at the corner
+   * - Changed nets and the 1,516 nets whose wires meet {12 140 50 180}
+     - 3,270 violations, 3,381 markers
+   * - 110 um reach, those 9,632 nets also routed globally anew
+     - 585 markers
+   * - Every signal net with a cell pin (50,357) rerouted from the kept
+       global routes
+     - down to 39 after 40 minutes, still at the corner; stopped (it
+       would reroute every net of the row top)
+   * - 110 um, routed globally anew, global capacity cut by half on every
+       signal layer in {26 151.5 34 157}
+     - 312 after the first call, 114 markers after the routed repair and
+       mending; three more router calls from its wires went 108, 230, 252
+   * - The same with a partial placement blockage of 50% over
+       {24 152.8 40 168} for the placer (188 new cells inside, from 343)
+     - 26 markers at seven threads, 38 at eight; but the cones' wires grew
+       and counter paths (``g_tile[4].g_count[3]``) missed setup by 96 ps
+       after the routed repair, with 22 slew misses; not adopted
+   * - Mending by rerouting every net within 1 um of the 26 markers (1,646
+       nets, routed globally anew)
+     - 3,113 markers; stopped
+   * - A hard placement blockage for new and repair cells over
+       {26 152.8 34 156}
+     - 53 cells legalized over 12 rows away (up to 69 um); stopped before
+       routing
+
+The route stage now routes the 110 um nets globally anew, cuts the corner's
+global capacity by half, frees held nets that break a slew or capacitance
+limit after the first route for the routed repair, and calls the router
+again from its wires while the marker count falls (tool hook).

@@ -717,7 +717,49 @@ foreach inst [$block getInsts] {
 set_placement_padding -instances $new_cells -left 1 -right 1
 # (A placement blockage for new cells over the corner where tile 0's north edge meets the feed
 # column, where 1,520 violations stayed, moved 91 cells over 65 um and left the router 18,175.)
+# North-east of tile 0's north-west corner, the 16 um square above the corner held 892 cells
+# and 1,338 nets after the edit against 750 and 1,163 released, and the router found more nets
+# than tracks there in every trial. ECO_PLACE_WINDOW {x1 y1 x2 y2 percent} lays a partial
+# placement blockage over such a window for the placer alone, which keeps the new cells to
+# that share; it goes before legalization. Tried at 50% over {24 152.8 40 168} (188 new cells
+# inside, from 343), it left 38 markers, but the cones' wires grew and counter paths missed
+# setup by 96 ps after the routed repair, so none is laid by default.
+set place_window [expr {[info exists ::env(ECO_PLACE_WINDOW)] ? $::env(ECO_PLACE_WINDOW) : {}}]
+set window_blockage {}
+if {[llength $place_window] == 5} {
+  lassign $place_window wx1 wy1 wx2 wy2 percent
+  set dbu [$block getDbUnitsPerMicron]
+  set window_blockage [odb::dbBlockage_create $block [expr {round($wx1 * $dbu)}] [expr {round($wy1 * $dbu)}] \
+    [expr {round($wx2 * $dbu)}] [expr {round($wy2 * $dbu)}]]
+  $window_blockage setMaxDensity $percent
+  note "placement blockage of $percent% over {$wx1 $wy1 $wx2 $wy2} for the placer"
+}
 global_placement -incremental -routability_driven -density 0.4 -keep_resize_below_overflow 0
+if {$window_blockage ne ""} {
+  odb::dbBlockage_destroy $window_blockage
+  set inside 0
+  foreach inst $new_cells {
+    lassign [$inst getLocation] x y
+    if {$x >= $wx1 * $dbu && $x <= $wx2 * $dbu && $y >= $wy1 * $dbu && $y <= $wy2 * $dbu} {
+      incr inside
+    }
+  }
+  note "new cells placed inside the window: $inside"
+}
+# Right at the corner, repair stacked its buffers on the nets that pass it (41 repair cells and
+# 9 cone gates in 8 by 2.5 um in one trial, where the last 26 markers stayed). A hard placement
+# blockage there (ECO_KEEP_OUT {x1 y1 x2 y2}, an empty value none) keeps new and repair cells
+# out through both stages' legalization; the route stage takes it away before the fillers.
+set keep_out [expr {[info exists ::env(ECO_KEEP_OUT)] ? $::env(ECO_KEEP_OUT) : {}}]
+set keep_file [open $eco_dir/keep_out.txt w]
+if {[llength $keep_out] == 4} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [lmap value $keep_out {expr {round($value * $dbu)}}] kx1 ky1 kx2 ky2
+  odb::dbBlockage_create $block $kx1 $ky1 $kx2 $ky2
+  puts $keep_file "$kx1 $ky1 $kx2 $ky2"
+  note "placement blockage for new and repair cells over {$keep_out}"
+}
+close $keep_file
 detailed_placement
 improve_placement -max_displacement 10
 # Repair of the changed cells only: every start cell, and every net that no new cell

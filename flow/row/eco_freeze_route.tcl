@@ -48,13 +48,33 @@ proc route_changed {tag} {
 # violations stayed, nearly all within 15 um of tile 0's north-west corner, where the nets to
 # the tile's north pins and along the north strip pass; so the area reaches past tile 0's east
 # edge, 110 um east of the fence.
+# ECO_REROUTE_UM sets the reach east of the fence; below 0, only the changed nets are routed.
+# ECO_REROUTE_WINDOW {x1 y1 x2 y2} in um adds the nets whose wires' box meets that window.
+set reroute_um [expr {[info exists ::env(ECO_REROUTE_UM)] ? $::env(ECO_REROUTE_UM) : 110}]
+set reroute_window [expr {[info exists ::env(ECO_REROUTE_WINDOW)] ? $::env(ECO_REROUTE_WINDOW) : {}}]
+# Those nets are also routed globally anew (ECO_REGLOBAL, default 1): with the released global
+# routes kept, 1,681 violations stayed at tile 0's north-west corner; routed anew, 585.
+set reglobal [expr {[info exists ::env(ECO_REGLOBAL)] ? $::env(ECO_REGLOBAL) : 1}]
 set region [$block findRegion west_end]
 set box [lindex [$region getBoundaries] 0]
 set dbu [$block getDbUnitsPerMicron]
-set x_high [expr {[$box xMax] + 110 * $dbu}]
+set x_high [expr {[$box xMax] + $reroute_um * $dbu}]
+# The corner where tile 0's north edge meets the feed column, where the detailed router found
+# more nets than tracks in every trial, gets half of its global routing capacity on every
+# signal layer, so that global routes pass it only where their pins need it (114 markers after
+# the first route, from 585). ECO_CORNER_ADJUST {x1 y1 x2 y2 share} sets another window, and
+# an empty value none.
+set corner_adjust [expr {[info exists ::env(ECO_CORNER_ADJUST)] ? $::env(ECO_CORNER_ADJUST) : {26 151.5 34 157 0.5}}]
+if {[llength $corner_adjust] == 5} {
+  lassign $corner_adjust ax1 ay1 ax2 ay2 share
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_region_adjustment [list $ax1 $ay1 $ax2 $ay2] -layer $layer -adjustment $share
+  }
+  puts "eco route: global routing capacity cut by $share in {$ax1 $ay1 $ax2 $ay2}"
+}
 global_route -start_incremental
 set opened 0
-foreach net [$block getNets] {
+foreach net [expr {$reroute_um < 0 ? {} : [$block getNets]}] {
   if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
     continue
   }
@@ -73,12 +93,70 @@ foreach net [$block getNets] {
   if {$inside} {
     odb::dbWire_destroy [$net getWire]
     incr opened
+    # with ECO_REGLOBAL, the net's pin is taken off and put back, so that the session routes it
+    # globally anew among the changed nets rather than keeping its global route
+    if {$reglobal} {
+      set iterm [lindex [$net getITerms] 0]
+      if {$iterm ne ""} {
+        set inst [$iterm getInst]
+        set held [$inst isDoNotTouch]
+        set net_held [$net isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $inst setDoNotTouch $held
+        $net setDoNotTouch $net_held
+      }
+    }
+  }
+}
+set through 0
+if {[llength $reroute_window] == 4} {
+  lassign [lmap value $reroute_window {expr {round($value * $dbu)}}] wx1 wy1 wx2 wy2
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set rect [[$net getWire] getBBox]
+    if {[$rect xMax] >= $wx1 && [$rect xMin] <= $wx2 && [$rect yMax] >= $wy1 && [$rect yMin] <= $wy2} {
+      odb::dbWire_destroy [$net getWire]
+      incr through
+    }
   }
 }
 global_route -end_incremental -allow_congestion
-puts "eco route: west-end nets whose wires are routed again: $opened"
+puts "eco route: west-end nets whose wires are routed again: $opened, and $through more whose wires meet the window {$reroute_window}"
 
 route_changed first
+
+# Nets whose rerouted wires or new loads now break a slew or capacitance limit lose their
+# dont-touch mark (their cells keep theirs), so that the routed repair may buffer them.
+extract_for_timing
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+set freed 0
+foreach line [split $violations \n] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+    continue
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    continue
+  }
+  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+    $net setDoNotTouch 0
+    incr freed
+  }
+}
+puts "eco route: held nets over a slew or capacitance limit after the route, freed for repair: $freed"
 
 # repair on extracted wires, only the ECO's cells being free (the held start cells locked in
 # place too, since repair moved held cells otherwise), and mending of the markers
@@ -94,6 +172,21 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# the edit's placement blockage goes before the fillers
+if {[file exists $eco_dir/keep_out.txt]} {
+  set file [open $eco_dir/keep_out.txt]
+  set keep_out [string trim [read $file]]
+  close $file
+  if {[llength $keep_out] == 4} {
+    foreach blockage [$block getBlockages] {
+      set b [$blockage getBBox]
+      if {[list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] eq $keep_out} {
+        odb::dbBlockage_destroy $blockage
+        puts "eco route: placement blockage {$keep_out} taken away"
+      }
+    }
+  }
+}
 filler_placement $filler_cells
 global_connect
 check_placement
