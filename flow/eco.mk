@@ -126,14 +126,15 @@ eco_picture: eco_frozen
 	  QT_QPA_PLATFORM=offscreen $(PIN) openroad -gui -no_splash -exit flow/row/eco_picture.tcl > $(ECO_DIR)/picture.log 2>&1
 
 # The net matching's proof seen to refuse: with four random values a leaf, the simulation
-# proposes pairs of nets whose functions differ, and the proof must refuse some of them; the
-# edit then brings in the same endpoints
+# proposes pairs of nets whose functions differ, and the proof must refuse some of them in its
+# first round (three rounds are given, which need not settle: the run may then stop)
 .PHONY: eco_match_bad
 eco_match_bad: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.def scripts/eco_cones.py
 	@mkdir -p $(ECO_DIR)/match_bad
 	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	  --block-lib $(ROW_VIEWS)/$(TILE)_SS.lib --out $(ECO_DIR)/match_bad/cones.json --prove $(ECO_DIR)/match_bad/prove \
-	  --reuse $(ROW_DIR)/final.def --match $(ECO_DIR)/match_bad/pairs --match-bits 4 > $(ECO_DIR)/match_bad/cones.log
+	  --reuse $(ROW_DIR)/final.def --match $(ECO_DIR)/match_bad/pairs --match-bits 4 --match-rounds 3 > $(ECO_DIR)/match_bad/cones.log 2>&1; \
+	  echo "eco_cones exit $$?" >> $(ECO_DIR)/match_bad/cones.log
 	cat $(ECO_DIR)/match_bad/cones.log
 	python3 -c 'import re, sys; text = open("$(ECO_DIR)/match_bad/cones.log").read(); \
 	  found = re.search(r"(\d+) of (\d+) net pairs proven equal, (\d+) not", text); \
@@ -158,8 +159,10 @@ eco_checks: eco_check_skew eco_check_slvt eco_check_hold_buffers eco_check_chann
 
 eco_check_skew: eco_check_skew_func eco_check_skew_shift
 
+# skew on the sign-off run's slow-corner parasitics, which the flow's extraction refuses to
+# write while the router's markers stay
 eco_check_skew_%:
-	$(call RUN_CHECK,skew_$(ROW)_freeze_$*,STAGE=final MODE=$* SDC=constraints/$(ROW)_$*.sdc $(ECO_CHECK) scripts/check_skew.tcl)
+	$(call RUN_CHECK,skew_$(ROW)_freeze_$*,STAGE=final MODE=$* SDC=constraints/$(ROW)_$*.sdc SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef $(ECO_CHECK) scripts/check_skew.tcl)
 
 eco_check_slvt:
 	$(call RUN_CHECK,slvt_$(ROW)_freeze,python3 -B scripts/check_slvt.py $(ECO_DIR)/final.def $(TILE_DIR)/$(CHECK_STAGE).def)
@@ -190,7 +193,8 @@ eco_scan_checks: $(ECO_DIR)/final.odb
 
 eco_check_ir_shift: $(ECO_DIR)/final.odb
 	$(MAKE) --no-print-directory SCAN_ROW_SIM=$(ECO_SCAN_SIM) CHECKS_DIR=$(ECO_CHECKS_DIR) \
-	  IR_ROW_RESULTS=$(ECO_DIR) IR_ROW_STAGE=final IR_ROW_DUMP=$(ECO_SCAN_SIM)/shift.vcd check_ir_shift
+	  IR_ROW_RESULTS=$(ECO_DIR) IR_ROW_STAGE=final IR_ROW_DUMP=$(ECO_SCAN_SIM)/shift.vcd \
+	  IR_ROW_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef check_ir_shift
 
 # The review's assertions on the patched RTL (the copies of FREEZE equal at every edge, a frozen
 # counter held unless written) in the bench's freeze test, passing on the patched RTL and seen

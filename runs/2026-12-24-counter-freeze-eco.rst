@@ -393,3 +393,68 @@ The route stage now routes the 110 um nets globally anew, cuts the corner's
 global capacity by half, frees held nets that break a slew or capacitance
 limit after the first route for the routed repair, and calls the router
 again from its wires while the marker count falls (tool hook).
+
+That route stage at eight threads (``make eco_global eco_route``, commit
+3f1bc5e) left 105 markers, all at the same corner, and 20 slew misses; the
+flow's worst setup paths were the release's (-11.2 ps at
+``chan_rx0_3_flit[23]``, layout SDC). The project's checks that read the
+DEF, the chains or the netlist passed on it, beside the release row's
+figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 row
+     - ECO row (commit 3f1bc5e layout)
+   * - SLVT share, row top / row with tiles (``make eco_check_slvt``)
+     - 26.00% / 20.74%
+     - 25.91% / 20.73% (limit 28%)
+   * - Hold-buffer area, row top / row with tiles
+     - 6.72% / 1.97%
+     - 6.70% / 1.97% (limit 8%)
+   * - Widest channel (``make eco_check_channels``)
+     - 10.044 um
+     - 10.044 um (limit 12 um)
+   * - Pin order of the DEF (``make eco_check_pin_order``)
+     - pass
+     - pass
+   * - Chains (``make eco_scan_checks``)
+     - 152 chains, at most 387 flops, 58,715 flops
+     - 152 chains, at most 387 flops, 58,726 flops, each in one group
+   * - Scan shift, capture and unload of the netlist with the stagger
+     - pass
+     - pass (0 mismatches, 0 faults)
+
+Skew and shift IR drop did not run on it: the flow's extraction refuses a
+layout with shorts (RCX-0577), so these checks now read the sign-off run's
+slow-corner parasitics.
+
+Its sign-off run was stopped after 22 checks, at 678 s: lock, size,
+structure, design, placement, grid, crossings, bench (20 of 20), frozen (7
+of 7), coverage, macros, parasitics, corners and slack (54 of 54) passed;
+equiv failed (165 of 6,238 registers' next states differ from the patched
+synthesis, all counter bits), and so did rtl and gatesim, and power and ir
+stopped because the workload run reads wrong counts on the final netlist.
+A simulation of the ECO netlist against the patched synthesis, new cell by
+new cell on the same random leaf values, found the first wrong gates in the
+repair's own output: a remapped AND2 in place of an OR2 whose inverting load
+stayed, and a released net beside the cones that no longer computed its
+function. The database after the edit's first repair already had all six
+wrong gates; the netlist before any repair was not written. The repair of the ECO's cells had been allowed to rebuild
+cones from nets nearby (the tool hook's option); it now rebuilds no logic
+and swaps no pins, and the layout is built again.
+
+The same simulation, with the repair's logic kept (the rebuilt layout's
+database at global route), still found two new gates wrong, both fed by
+matched released nets. Three of the 1,338 matched pairs differ on other
+random values: the first matching proved all pairs in one run, and Yosys's
+equivalence takes each pair's two signals as one in the cones of the
+others, so a pair refused in that run could carry a wrong proof of a pair
+downstream, and a net in several pairs tied its candidates together. The
+matching now gives each patched and each released net one pair a round
+and runs the proof again on the pairs that it proved, until a round proves
+all that it is given (round 16: 1,203 pairs); a second simulation on 1,024
+other values a leaf must agree with every proved pair, or the run stops.
+2,035 gates now come in, and 1,015 released nets are reused. All 1,015
+reused nets then equal their patched nets on another seed.

@@ -460,6 +460,46 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 1,794
      - 6,957.2
      - Counter freeze ECO, first runs
+   * - 22:36 ECO, matched cones, 110 um reroute (released global routes)
+     - row top
+     - ECO final
+     - 
+     - 
+     - 
+     - 
+     - 1,667
+     - 
+     - Counter freeze ECO, first runs
+   * - 23:38 ECO, nets rerouted globally anew, corner capacity halved (7 threads)
+     - row top
+     - ECO final
+     - -11.2 (routed, flow)
+     - 
+     - 
+     - 
+     - 114
+     - 
+     - Counter freeze ECO, first runs
+   * - 01:06 ECO at eight threads, commit 3f1bc5e
+     - row top
+     - ECO final
+     - -11.2 (routed, flow)
+     - 
+     - 
+     - 
+     - 105
+     - 
+     - Counter freeze ECO, first runs
+   * - 01:18 ECO sign-off of that layout (stopped after 22 checks)
+     - row top
+     - sign-off
+     - slack pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Counter freeze ECO, first runs
 
 Records
 -------

@@ -523,6 +523,8 @@ def main():
     parser.add_argument("--match", metavar="FOLDER",
                         help="with --reuse, also take a released net of the changed cones that computes the same "
                              "function, found by simulation and proved by SAT, with the proof's files in FOLDER")
+    parser.add_argument("--match-rounds", type=int, default=40,
+                        help="rounds of the pairs' proof before the run stops unsettled (default 40)")
     parser.add_argument("--match-bits", type=int, default=256,
                         help="random values a leaf gets in the simulation that proposes the pairs (default 256)")
     parser.add_argument("--reuse", metavar="DEF",
@@ -621,17 +623,47 @@ def main():
                 if value in (0, new_sim.mask):
                     continue
                 pairs.extend((net, candidate) for candidate in by_value.get(value, []))
-            keys = [f"pair:{index}" for index in range(len(pairs))]
-            new_pairs = {key: {"": pair[0]} for key, pair in zip(keys, pairs)}
-            old_pairs = {key: {"": pair[1]} for key, pair in zip(keys, pairs)}
+            # Yosys's equivalence takes each pair's signals as one in the cones of the other
+            # pairs, so a proof holds only where every pair in its cone holds too. The proof is
+            # therefore run again on the pairs it proved, until it proves all that it is given;
+            # each patched and each released net stands in one pair a round.
             os.makedirs(args.match, exist_ok=True)
             combinational = [lib for lib in args.lib if "_SEQ_" not in os.path.basename(lib)]
-            failed = set(prove(old, new, keys, old_pairs, new_pairs, combinational, args.match, "net pairs"))
+            candidates = list(pairs)
+            for attempt in range(1, args.match_rounds + 1):
+                used_new = set()
+                used_old = set()
+                chosen = []
+                for net, candidate in candidates:
+                    if net in used_new or candidate in used_old:
+                        continue
+                    used_new.add(net)
+                    used_old.add(candidate)
+                    chosen.append((net, candidate))
+                keys = [f"pair:{index}" for index in range(len(chosen))]
+                new_pairs = {key: {"": pair[0]} for key, pair in zip(keys, chosen)}
+                old_pairs = {key: {"": pair[1]} for key, pair in zip(keys, chosen)}
+                folder = os.path.join(args.match, f"round{attempt}")
+                os.makedirs(folder, exist_ok=True)
+                failed = set(prove(old, new, keys, old_pairs, new_pairs, combinational, folder, "net pairs"))
+                if not failed:
+                    break
+                refused = {pair for key, pair in zip(keys, chosen) if key in failed}
+                candidates = [pair for pair in candidates if pair not in refused]
+            else:
+                sys.exit(f"eco_cones: the net pairs' proof did not settle in {args.match_rounds} rounds")
+            print(f"eco_cones: the net pairs' proof settled in round {attempt}: {len(chosen)} pairs proved together")
+            # A pair that the proof holds but the simulation on other random values tells apart
+            # would show the proof unsound: the run stops.
+            check_old = Simulator(old, functions, 1024, 2)
+            check_new = Simulator(new, functions, 1024, 2)
+            for net, candidate in chosen:
+                if check_new.value(net) != check_old.value(candidate):
+                    sys.exit(f"eco_cones: proved pair {net} = {candidate} differs in simulation")
             matched = {}
-            for key, (net, candidate) in zip(keys, pairs):
-                if key not in failed and net not in matched:
-                    name, pin = old.driver[candidate]
-                    matched[net] = f"{base_name(name)}/{pin}"
+            for net, candidate in chosen:
+                name, pin = old.driver[candidate]
+                matched[net] = f"{base_name(name)}/{pin}"
             print(f"eco_cones: simulation proposed {len(pairs)} pairs for "
                   f"{len(set(net for net, _ in pairs))} patched cone nets, "
                   f"{len(matched)} nets proved equal to a released net and taken where the cone reaches them")

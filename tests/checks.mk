@@ -66,12 +66,14 @@ IR_ROW_RESULTS ?= $(ROW_DIR)
 IR_ROW_STAGE ?= $(ROW_CHECK_STAGE)
 IR_ROW_DUMP ?= $(SCAN_ROW_SIM)/shift.vcd
 IR_ROW_BUMPS ?= $(ROW_DIR)/bumps.toml
+# the row's parasitics for the drop; empty, the check extracts them itself
+IR_ROW_SPEF ?=
 IR_ROW_TILES ?= $(addprefix u_tile,0 1 2 3 4 5 6 7)
 IR_SCOPE := scan_tb/harness/dut
 IR_TILE_CHECK = TOP=$(TILE) RESULTS=$(IR_TILE_RESULTS) STAGE=$(IR_TILE_STAGE) VCD=$(IR_TILE_DUMP) VCD_SCOPE=$(IR_SCOPE) \
   SDC=constraints/$(TILE)_shift.sdc OUT=$(1) $(2) $(LAYOUT_RUN) scripts/check_ir_shift.tcl
 IR_ROW_CHECK = TOP=$(ROW) RESULTS=$(IR_ROW_RESULTS) STAGE=$(IR_ROW_STAGE) VCD=$(IR_ROW_DUMP) VCD_SCOPE=$(IR_SCOPE) \
-  BUMPS=$(IR_ROW_BUMPS) TILE_POWER_DIR=$(CHECKS_DIR)/$(ROW)/tiles VIEWS=$(ROW_VIEWS) SDC=constraints/$(ROW)_shift.sdc \
+  BUMPS=$(IR_ROW_BUMPS) TILE_POWER_DIR=$(CHECKS_DIR)/$(ROW)/tiles VIEWS=$(ROW_VIEWS) SDC=constraints/$(ROW)_shift.sdc $(if $(IR_ROW_SPEF),SPEF=$(IR_ROW_SPEF)) \
   OUT=$(CHECKS_DIR)/$(ROW) $(LAYOUT_RUN) scripts/check_ir_shift.tcl
 
 check_ir_shift: $(IR_TILE_DUMP) $(IR_ROW_DUMP)
