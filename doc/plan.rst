@@ -1026,7 +1026,11 @@ equivalence between the two cones, cut at the same register outputs, block
 pins and ports); only the cones not proved equal come in (514: the 512
 counter bits, the read of ``COUNT_CTRL`` and the error flag), with the 11
 new flops. Inside them, a net whose structure equals a released net's is
-taken from the released layout.
+taken from the released layout, and so is a net of equal function: both
+netlists' cone nets are simulated on the same random leaf values, and the
+pairs of equal values are proved by the same SAT equivalence, again and
+again on the pairs it proved, until a round proves all that it is given; a
+second simulation on other values must agree with each proved pair.
 
 The ECO stage reads the released row's final database and that edit. Each
 new gate is seeded on the place of a released cone cell of its own register
@@ -1040,11 +1044,15 @@ nearest the new cell. The dead cones go once nothing reads them. The new
 flops hang on the nearest leaf of the core tree and join the nearest
 register-file chain with room (never right after a synchronizer's stage).
 Repair of setup and hold runs on placement and again on the global routes,
-with every start cell and every net that no new cell touches held. The route
-stage takes the detailed wires off every signal net with a pin within 110 um
-east of the fence, routes them again with the changed nets, repairs the ECO
-cells on extracted wires, lays fill, lifts the holds and writes the final
-database and DEF; the GDS merges the tiles. Closure then needs the ECO's
+with every start cell and every net that no new cell touches held, by sizing
+and buffering only (no logic rebuilt, no pins swapped). The route stage
+takes the detailed wires off every signal net with a pin within 110 um east
+of the fence, routes those nets globally anew with the changed nets, with
+half the global capacity at tile 0's north-west corner, routes them in
+detail, frees held nets that then break a slew or capacitance limit for
+the repair on extracted wires, calls the router again while its markers
+fall, lays fill, lifts the holds and writes the final database and DEF;
+the GDS merges the tiles. Closure then needs the ECO's
 sign-off with its frozen table, the project's checks on the ECO row, the
 chain description and the hand-off views with their manifest. The 1.0 RTL,
 scripts and databases stay as they are and still build and sign off.
