@@ -458,3 +458,62 @@ all that it is given (round 16: 1,203 pairs); a second simulation on 1,024
 other values a leaf must agree with every proved pair, or the run stops.
 2,035 gates now come in, and 1,015 released nets are reused. All 1,015
 reused nets then equal their patched nets on another seed.
+
+The rebuilt ECO row
+-------------------
+
+``make eco_cones eco_global eco_route eco_gds eco_frozen`` at commit 97aee9a
+(the sound pair proof, repair without logic rebuilds, the route stage as
+above, eight threads): 2,046 new cells before repair (2,035 gates, 11
+flops), 2,476 after both repairs at global route, 2,031 dead cells removed;
+the router left 26 markers after the routed repair, 25 and 23 after two
+further calls, all at tile 0's north-west corner. A simulation of its
+netlist at global route against the patched synthesis (a probe, new cell
+by new cell on random leaf values) found every new cell's pins and outputs
+equal. The flow's worst setup at SS (layout SDC) was -26.3 ps on
+``write_tile[100]`` to the enable of a weight clock gate of tile 6, against
+-11.4 ps on the release, and 40 pins broke the slew limit.
+
+The project's checks on it, beside the release row (skew on each run's
+sign-off parasitics; the release's earlier skew figures came from the
+flow's extraction: 69.6 and 47.2 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 row
+     - ECO row (layout of commit 97aee9a)
+   * - Skew, func ``clk`` / shift ``scan_clk0`` (``make eco_check_skew``)
+     - 83.8 / 56.9 ps
+     - 89.0 / 60.7 ps (limit 100 ps)
+   * - SLVT share, row top / row with tiles
+     - 26.00% / 20.74%
+     - 25.66% / 20.68% (limit 28%)
+   * - Hold-buffer area, row top / row with tiles
+     - 6.72% / 1.97%
+     - 6.71% / 1.97% (limit 8%)
+   * - Widest channel; pin order of the DEF
+     - 10.044 um; pass
+     - 10.044 um; pass
+   * - Chains; scan shift, capture and unload with the stagger
+     - 152 chains, at most 387 flops; pass
+     - 152 chains, at most 387 flops, 58,726 flops; pass
+   * - Flat timing, func SS setup / func FF hold / shift FF hold
+       (``make eco_check_flat_timing``, all six passed)
+     - +3.4 / +1.4 / +1.0 ps
+     - +3.1 / +0.7 / +0.2 ps
+   * - Shift-mode IR drop, row, VDD / VSS (``make eco_check_ir_shift``)
+     - 57.43 mW, 0.456% / 0.396%
+     - 56.84 mW, 0.466% / 0.388% (limit 1.4%)
+
+Its whole sign-off run (configuration of commit b52ac5e, started 02:23;
+``runs/signoff/xbar_row_freeze_rebuilt.txt``) had, when this record was
+written, passed 25 checks, among them slack (54 of 54), equiv, rtl,
+gatesim (24 of 24), frozen (7 of 7), bench, mutants, power and ir, and
+failed electrical (37 pins at SS, worst ``_22187_/A`` 0.70 ns against
+0.32), routing (24 rule faults) and lvs (12 shorts). The faults sit at tile
+0's north-west corner and in a line along x = 32.6 um from y = 157 to 179
+um, which the next layout run should look at first (what stands on that
+line: a strap, a track offset, or the new cells' pins). Its drc, goals,
+levels and record had not reported.

@@ -500,6 +500,26 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 
      - 
      - Counter freeze ECO, first runs
+   * - 02:16 rebuilt ECO row (sound pair proof, repair without logic rebuilds)
+     - row top
+     - ECO final
+     - -26.3 (routed, flow)
+     - 
+     - 
+     - 
+     - 23
+     - 
+     - Counter freeze ECO, first runs
+   * - 02:23 its sign-off (drc and goals not reported when recorded)
+     - row top
+     - sign-off
+     - slack pass
+     - 
+     - 
+     - 
+     - 24
+     - 
+     - Counter freeze ECO, first runs
 
 Records
 -------
