@@ -516,4 +516,8 @@ failed electrical (37 pins at SS, worst ``_22187_/A`` 0.70 ns against
 0's north-west corner and in a line along x = 32.6 um from y = 157 to 179
 um, which the next layout run should look at first (what stands on that
 line: a strap, a track offset, or the new cells' pins). Its drc, goals,
-levels and record had not reported.
+levels and record had not reported when this paragraph was written; the
+run ended at 03:12 with SIGNOFF FAIL, 26 passed (drc and levels among
+them), failed routing, lvs, electrical, goals (nets rerouted 15,604 against
+15,000) and record; setup +2.8 ps, hold +0.01 ps; power 99.26 mW against
+35.40 mW on the first ECO run, not yet explained.
