@@ -332,5 +332,5 @@ include tests/switch.mk
 # Scan chains, scan and reset simulation, and the project's own layout checks
 include tests/scan.mk
 include tests/checks.mk
-include flow/handoff.mk
 include flow/eco.mk
+include flow/handoff.mk

@@ -15,6 +15,7 @@ ECO_INPUTS_synth = $(ECO_SRC)/design.json $(ECO_PATCHES) $(wildcard rtl/*.sv) to
 ECO_INPUTS_cones = $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.def scripts/eco_cones.py
 ECO_INPUTS_global = $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl tools/hooks/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
 ECO_INPUTS_route = $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+ECO_INPUTS_mend = $(ECO_DIR)/eco_routed.odb flow/row/eco_freeze_mend.tcl tools/hooks/eco_freeze_mend.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
 ECO_INPUTS_gds = $(ECO_DIR)/final.def $(TILE_DIR)/final.gds scripts/gds_merge.py
 
 $(ECO_DIR)/stamps/%.sum: $$(ECO_INPUTS_$$*) FORCE
@@ -63,13 +64,19 @@ eco_global: $(ECO_DIR)/eco_global.odb
 $(ECO_DIR)/eco_global.odb: $(ECO_DIR)/stamps/global.sum
 	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze.tcl > $(ECO_DIR)/eco_global.log 2>&1
 
-# Detailed routing of the changed nets, repair of the ECO's cells on extracted wires, fillers,
-# and the ECO row's final database and DEF
-.PHONY: eco_route eco_gds eco_layout
-eco_route: $(ECO_DIR)/final.odb
+# Detailed routing of the changed nets and repair of the ECO's cells on extracted wires
+.PHONY: eco_route eco_mend eco_gds eco_layout
+eco_route: $(ECO_DIR)/eco_routed.odb
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/route.sum
+$(ECO_DIR)/eco_routed.odb: $(ECO_DIR)/stamps/route.sum
 	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze_route.tcl > $(ECO_DIR)/eco_route.log 2>&1
+
+# Mending of the router's last markers and slew misses on the routed database, fillers, and the
+# ECO row's final database and DEF
+eco_mend: $(ECO_DIR)/final.odb
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/stamps/mend.sum
+	ECO_DIR=$(ECO_DIR) $(ROW_STAGE) flow/row/eco_freeze_mend.tcl > $(ECO_DIR)/eco_mend.log 2>&1
 
 # GDS of the ECO row with the cells' layouts and the tile's GDS in each tile
 eco_gds: $(ECO_DIR)/final.gds

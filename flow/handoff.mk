@@ -1,7 +1,20 @@
 # Hand-off views of both levels from their final databases, the chain descriptions, and the
 # checks of both
 
+# HANDOFF_RELEASE=1.1 takes the row's views from the counter freeze ECO's final database into
+# a folder of their own; the tile's are those of 1.0, as the ECO leaves the tile as it is.
+HANDOFF_RELEASE ?= 1.0
+ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_DIR := build/handoff
+HANDOFF_ROW_SOURCE := $(ROW_DIR)
+SCAN_DESCRIPTION_DIR := build/scan_description
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR := build/handoff_1.1
+HANDOFF_ROW_SOURCE := $(ECO_DIR)
+SCAN_DESCRIPTION_DIR := build/scan_description_1.1
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
@@ -10,9 +23,9 @@ HANDOFF_MODES := func shift capture
 # never starts a layout run. They are named by their full path, which no rule of the flow
 # has, and their dates alone decide what is written again.
 HANDOFF_DB_$(TILE) := $(CURDIR)/$(TILE_DIR)/routed.odb
-HANDOFF_DB_$(ROW) := $(CURDIR)/$(ROW_DIR)/final.odb
+HANDOFF_DB_$(ROW) := $(CURDIR)/$(HANDOFF_ROW_SOURCE)/final.odb
 HANDOFF_GDS_$(TILE) := $(CURDIR)/$(TILE_DIR)/final.gds
-HANDOFF_GDS_$(ROW) := $(CURDIR)/$(ROW_DIR)/final.gds
+HANDOFF_GDS_$(ROW) := $(CURDIR)/$(HANDOFF_ROW_SOURCE)/final.gds
 HANDOFF_TILE_VIEWS := $(foreach view,$(TILE_VIEWS),$(CURDIR)/$(view))
 
 # The row reads the tile's views that its layout and sign-off read.
@@ -83,7 +96,6 @@ $(HANDOFF_DIR)/model_sdc/%.sdc: constraints/%.sdc
 	grep -v '^ *set_driving_cell ' $< > $@
 
 # Chain descriptions from the final databases
-SCAN_DESCRIPTION_DIR := build/scan_description
 SCAN_DESCRIBE = python3 scripts/chain_report.py describe
 
 $(SCAN_DESCRIPTION_DIR)/%/trace.csv: $$(HANDOFF_DB_$$*) scripts/chain_report.tcl
@@ -97,7 +109,7 @@ $(SCAN_DESCRIPTION_DIR)/$(TILE)_chains.txt: $(SCAN_DESCRIPTION_DIR)/$(TILE)/trac
 $(SCAN_DESCRIPTION_DIR)/$(ROW)_chains.txt $(SCAN_DESCRIPTION_DIR)/$(ROW)_chain_order.csv &: \
   $(SCAN_DESCRIPTION_DIR)/$(ROW)/trace.csv $(SCAN_DESCRIPTION_DIR)/$(TILE)_chains.txt scripts/chain_report.py \
   constraints/$(ROW)_shift.sdc
-	$(SCAN_DESCRIBE) --design $(ROW) --trace $< --database $(ROW_DIR)/final.odb \
+	$(SCAN_DESCRIBE) --design $(ROW) --trace $< --database $(HANDOFF_ROW_SOURCE)/final.odb \
 	  --tile $(SCAN_DESCRIPTION_DIR)/$(TILE)/chains.csv --shift-sdc constraints/$(ROW)_shift.sdc \
 	  --csv $(SCAN_DESCRIPTION_DIR)/$(ROW)/chains.csv --order $(SCAN_DESCRIPTION_DIR)/$(ROW)_chain_order.csv \
 	  --text $(SCAN_DESCRIPTION_DIR)/$(ROW)_chains.txt
@@ -114,7 +126,7 @@ $(HANDOFF_DIR)/$(ROW)/$(ROW)_chain_order.csv: $(SCAN_DESCRIPTION_DIR)/$(ROW)_cha
 handoff: $(HANDOFF_DIR)/MANIFEST.txt handoff_liberty
 	@cat $(HANDOFF_LOGS)/*.time
 
-HANDOFF_SOURCES := $(TILE_DIR)/routed.odb $(TILE_DIR)/final.gds $(ROW_DIR)/final.odb $(ROW_DIR)/final.gds $(TILE_VIEWS)
+HANDOFF_SOURCES := $(TILE_DIR)/routed.odb $(TILE_DIR)/final.gds $(HANDOFF_ROW_SOURCE)/final.odb $(HANDOFF_ROW_SOURCE)/final.gds $(TILE_VIEWS)
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --out $@ $(foreach source,$(HANDOFF_SOURCES),--source $(source)) $(HANDOFF_FILES)

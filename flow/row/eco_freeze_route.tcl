@@ -1,6 +1,7 @@
 # Counter freeze ECO, second stage: detailed routing of the changed nets on the database that
-# the edit left at global route, repair of the ECO's cells on extracted wires with every other
-# cell and net still held, fillers, and the ECO row's final database and DEF.
+# the edit left at global route, and repair of the ECO's cells on extracted wires with every
+# other cell and net still held. The third stage (eco_freeze_mend.tcl) mends what the router
+# left and writes the ECO row's final database.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -49,8 +50,16 @@ proc route_changed {tag} {
 # the tile's north pins and along the north strip pass; so the area reaches past tile 0's east
 # edge, 110 um east of the fence.
 # ECO_REROUTE_UM sets the reach east of the fence; below 0, only the changed nets are routed.
+# That reach holds in the north strip (cells at or above ECO_REROUTE_NORTH_Y, default 140 um),
+# where the new cones and the corner are; below it the reach is ECO_REROUTE_LOW_UM (default 40),
+# which takes the channel west of tile 0 and the 292 new cells at tile 0's south-west corner.
+# The south strip's nets within 110 um (5,831 of the 9,632) had been rerouted for nothing, and
+# sign-off counted 15,604 nets rerouted against the goal of 15,000 at most; rerouted long held
+# nets also came back longer, and some then broke the slew limit.
 # ECO_REROUTE_WINDOW {x1 y1 x2 y2} in um adds the nets whose wires' box meets that window.
 set reroute_um [expr {[info exists ::env(ECO_REROUTE_UM)] ? $::env(ECO_REROUTE_UM) : 110}]
+set reroute_low_um [expr {[info exists ::env(ECO_REROUTE_LOW_UM)] ? $::env(ECO_REROUTE_LOW_UM) : 40}]
+set reroute_north_y [expr {[info exists ::env(ECO_REROUTE_NORTH_Y)] ? $::env(ECO_REROUTE_NORTH_Y) : 140}]
 set reroute_window [expr {[info exists ::env(ECO_REROUTE_WINDOW)] ? $::env(ECO_REROUTE_WINDOW) : {}}]
 # Those nets are also routed globally anew (ECO_REGLOBAL, default 1): with the released global
 # routes kept, 1,681 violations stayed at tile 0's north-west corner; routed anew, 585.
@@ -59,6 +68,8 @@ set region [$block findRegion west_end]
 set box [lindex [$region getBoundaries] 0]
 set dbu [$block getDbUnitsPerMicron]
 set x_high [expr {[$box xMax] + $reroute_um * $dbu}]
+set x_low [expr {[$box xMax] + $reroute_low_um * $dbu}]
+set y_north [expr {round($reroute_north_y * $dbu)}]
 # The corner where tile 0's north edge meets the feed column, where the detailed router found
 # more nets than tracks in every trial, gets half of its global routing capacity on every
 # signal layer, so that global routes pass it only where their pins need it (114 markers after
@@ -85,7 +96,7 @@ foreach net [expr {$reroute_um < 0 ? {} : [$block getNets]}] {
       continue
     }
     lassign [$inst getLocation] x y
-    if {$x < $x_high} {
+    if {$x < $x_low || ($x < $x_high && $y >= $y_north)} {
       set inside 1
       break
     }
@@ -172,56 +183,5 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# the edit's placement blockage goes before the fillers
-if {[file exists $eco_dir/keep_out.txt]} {
-  set file [open $eco_dir/keep_out.txt]
-  set keep_out [string trim [read $file]]
-  close $file
-  if {[llength $keep_out] == 4} {
-    foreach blockage [$block getBlockages] {
-      set b [$blockage getBBox]
-      if {[list [$b xMin] [$b yMin] [$b xMax] [$b yMax]] eq $keep_out} {
-        odb::dbBlockage_destroy $blockage
-        puts "eco route: placement blockage {$keep_out} taken away"
-      }
-    }
-  }
-}
-filler_placement $filler_cells
-global_connect
-check_placement
-
-# The ECO's holds are lifted; the released database's own marks stay.
-set kept {}
-set file [open $eco_dir/released_dont_touch.txt]
-foreach line [split [read $file] \n] {
-  if {[llength $line] == 2} {
-    dict set kept $line 1
-  }
-}
-close $file
-set lifted 0
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch] && ![dict exists $kept [list cell [$inst getName]]]} {
-    $inst setDoNotTouch 0
-    incr lifted
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch] && ![dict exists $kept [list net [$net getName]]]} {
-    $net setDoNotTouch 0
-    incr lifted
-  }
-}
-puts "eco route: dont-touch marks lifted: $lifted, kept: [dict size $kept]"
-
-extract_for_timing
-log_figures eco_freeze
-report_checks -path_delay max -group_path_count 20 -format end > $eco_dir/final_endpoints.txt
-report_checks -path_delay max -group_path_count 5 > $eco_dir/final_paths.txt
-report_checks -path_delay min -group_path_count 5 > $eco_dir/final_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $eco_dir/final_electrical.txt
-report_clock_skew > $eco_dir/final_skew.txt
-write_worst_paths $eco_dir/final_worst.txt
-write_db $eco_dir/final.odb
-write_def $eco_dir/final.def
+# the routed, repaired database, held marks and all, for the mend stage
+write_db $eco_dir/eco_routed.odb
