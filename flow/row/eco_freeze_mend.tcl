@@ -1,7 +1,8 @@
-# Counter freeze ECO, third stage: on the routed, repaired database, the router's last markers
-# are mended by routing their nets again, one try at a time, each kept only if the markers
-# fall; pins over a slew or capacitance limit get a repair round on the nets they sit on; then
-# fillers, and the ECO row's final database and DEF.
+# Counter freeze ECO, third stage: on the routed, repaired database, pins over a slew or
+# capacitance limit get a repair round on the nets they sit on (whose routing also mends
+# markers), kept only if fewer pins are over and the markers did not grow; markers that are
+# left get router tries, each kept only if the markers fall; then fillers, and the ECO row's
+# final database and DEF.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -17,7 +18,7 @@ stage_hook eco_freeze_mend
 
 # ECO_MEND_TRIES: tries of routing the markers' nets again, in all (default 6); ECO_MEND_REACH:
 # the nets with a pin this near a marker (um) are routed again with the nets it names (0.3)
-set tries [expr {[info exists ::env(ECO_MEND_TRIES)] ? $::env(ECO_MEND_TRIES) : 6}]
+set tries [expr {[info exists ::env(ECO_MEND_TRIES)] ? $::env(ECO_MEND_TRIES) : 4}]
 set reach [expr {[info exists ::env(ECO_MEND_REACH)] ? $::env(ECO_MEND_REACH) : 0.3}]
 # ECO_MEND_RIP: 1 takes the wires of those nets away before each try; 0 (the default) has each
 # try route on from the wires as they are, with a seed of its own. On the rebuilt ECO row (23
@@ -213,13 +214,14 @@ proc limit_pins {} {
   return [lsort -unique $pins]
 }
 
-lassign [mend_markers 0] markers used
+lassign [count_markers start] markers report
+set used 0
 
 # Slew and capacitance: the held nets of the pins over a limit are freed, so that repair may
 # buffer them (the held start cells stay locked in place and keep their size), and the round
 # is kept only if fewer pins are over and the markers did not grow.
 set pins [limit_pins]
-puts "eco mend: pins over a slew or capacitance limit: [llength $pins]"
+puts "eco mend: pins over a slew or capacitance limit: [llength $pins] [lrange $pins 0 19]"
 if {[llength $pins] > 0} {
   set freed 0
   foreach pin $pins {
@@ -263,9 +265,10 @@ if {[llength $pins] > 0} {
       $inst setPlacementStatus PLACED
     }
   }
-  if {$markers > 0 && $used < $tries} {
-    lassign [mend_markers $used] markers used
-  }
+}
+# then router tries from the wires as they stand, while markers are left
+if {$markers > 0} {
+  lassign [mend_markers 0] markers used
 }
 puts "eco mend: markers left: $markers; pins over a limit: [llength [limit_pins]]"
 
