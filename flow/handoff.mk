@@ -8,10 +8,12 @@ ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_DIR := build/handoff
 HANDOFF_ROW_SOURCE := $(ROW_DIR)
 SCAN_DESCRIPTION_DIR := build/scan_description
+SCAN_DOC_DIR := doc/scan
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := build/handoff_1.1
 HANDOFF_ROW_SOURCE := $(ECO_DIR)
 SCAN_DESCRIPTION_DIR := build/scan_description_1.1
+SCAN_DOC_DIR := doc/scan/1.1
 else
 $(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
 endif
@@ -171,14 +173,14 @@ SCAN_DESCRIPTION_SAME = cmp -s $(1) $(2) || { echo "scan_description: FAIL $(1) 
 scan_description: $(foreach file,$(SCAN_DESCRIPTIONS),$(SCAN_DESCRIPTION_DIR)/$(file))
 
 scan_description_check: scan_description
-	@for file in $(SCAN_DESCRIPTIONS); do $(call SCAN_DESCRIPTION_SAME,doc/scan/$$file,$(SCAN_DESCRIPTION_DIR)/$$file); done
-	@echo "scan_description: PASS doc/scan equals the description of the final databases"
+	@for file in $(SCAN_DESCRIPTIONS); do $(call SCAN_DESCRIPTION_SAME,$(SCAN_DOC_DIR)/$$file,$(SCAN_DESCRIPTION_DIR)/$$file); done
+	@echo "scan_description: PASS $(SCAN_DOC_DIR) equals the description of the final databases"
 
 # The comparison must fail on a copy of the row's description with two flops of a chain swapped.
 scan_description_bad: scan_description
 	@mkdir -p $(SCAN_DESCRIPTION_DIR)/bad
 	python3 tests/cases/scan_description_swap.py $(SCAN_DESCRIPTION_DIR)/$(ROW)_chains.txt $(SCAN_DESCRIPTION_DIR)/bad/$(ROW)_chains.txt
-	! ( $(call SCAN_DESCRIPTION_SAME,doc/scan/$(ROW)_chains.txt,$(SCAN_DESCRIPTION_DIR)/bad/$(ROW)_chains.txt) ) \
+	! ( $(call SCAN_DESCRIPTION_SAME,$(SCAN_DOC_DIR)/$(ROW)_chains.txt,$(SCAN_DESCRIPTION_DIR)/bad/$(ROW)_chains.txt) ) \
 	  > $(SCAN_DESCRIPTION_DIR)/bad/check.log
 	cat $(SCAN_DESCRIPTION_DIR)/bad/check.log
-	grep -q "scan_description: FAIL doc/scan/$(ROW)_chains.txt differs" $(SCAN_DESCRIPTION_DIR)/bad/check.log
+	grep -q "scan_description: FAIL $(SCAN_DOC_DIR)/$(ROW)_chains.txt differs" $(SCAN_DESCRIPTION_DIR)/bad/check.log
