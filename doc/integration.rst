@@ -473,3 +473,91 @@ insertion less the row's wire and the tile's input path (206.3 ps at SS
 against an insertion of 434.7 ps). On the final row of the pass all six
 models pass at every corner, the row's with hold arcs of 206.3 to 426.5 ps
 at SS and 121.8 to 263.8 ps at FF.
+
+Release 1.1
+-----------
+
+Release 1.1 is the counter freeze ECO on the released row. The tile is not
+changed. What the chip sees change:
+
+- ``COUNT_CTRL`` at 0x00C (RW, reset 0x0000_0000, bit 0 ``FREEZE``, bits
+  31:1 read 0), which stops all sixteen flit counters on one ``clk`` edge
+  and starts them on one; the edges against the write's edge and the flits
+  a freeze leaves uncounted are in Stord-XBAR interface, section Counter
+  freeze. Firmware that reads a consistent set writes ``FREEZE``, reads the
+  counters, and clears it.
+- ``ID`` reads 0x5842_0101 (0x5842_0100 in 1.0).
+- Nothing else: no port, pin, strap, clock, reset or scan port changes.
+
+The hand-off of 1.1 (``make handoff HANDOFF_RELEASE=1.1``, into
+``build/handoff_1.1/``, manifest at commit f28c6ba) takes the row's views
+from the ECO row's final database and the tile's from 1.0's:
+
+- LEF: the row's abstract is byte for byte the 1.0 abstract (outline, pins
+  and their order, power pins, obstructions), so the spine and the row
+  placement need no change. The pin order check of the ECO row's DEF passes
+  (``make eco_check_pin_order``).
+- GDS, netlists, SPEF and SDC: new, from the ECO row. The tile's views are
+  byte for byte 1.0's.
+- Chains: 152 chains as before, at most 387 flops each, each in one stagger
+  group; the 11 new flops (the eight copies of ``FREEZE``, one for each
+  tile's counters, and the write, read and collect strobes of
+  ``COUNT_CTRL``) stand in chains 9 to 14, all of stagger group 0, so
+  58,726 flops in all (58,715 in 1.0). The 1.1 descriptions are
+  ``doc/scan/1.1/``.
+
+The row's Liberty models of 1.0 (hand-off at commit 2acb882) and 1.1 (hand-
+off at commit f28c6ba), as the hand-off's Liberty check reads them (clock
+insertion on ``clk``, ``clk`` to output over the 1,920 outputs, and the
+setup and hold arcs of the 1,920 inputs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 20 20 20 20
+
+   * - Corner
+     - Release
+     - Clock insertion (ps)
+     - ``clk`` to output (ps)
+     - Input setup (ps)
+     - Input hold (ps)
+   * - SS
+     - 1.0
+     - 434.7 to 550.4
+     - 565.4 to 836.8
+     - -327.3 to -37.3
+     - 206.4 to 426.5
+   * - SS
+     - 1.1
+     - 434.7 to 551.4
+     - 565.4 to 838.9
+     - -327.3 to -37.4
+     - 208.4 to 426.5
+   * - TT
+     - 1.0
+     - 329.8 to 418.2
+     - 417.6 to 646.3
+     - -245.9 to -33.2
+     - 152.8 to 320.3
+   * - TT
+     - 1.1
+     - 329.8 to 418.3
+     - 417.6 to 648.0
+     - -245.9 to -33.8
+     - 153.4 to 320.3
+   * - FF
+     - 1.0
+     - 266.5 to 347.6
+     - 333.1 to 538.7
+     - -202.3 to -18.8
+     - 121.5 to 263.8
+   * - FF
+     - 1.1
+     - 266.5 to 347.7
+     - 333.1 to 540.2
+     - -202.3 to -19.2
+     - 122.1 to 263.8
+
+The ECO moved the clock insertion's upper end by 1 ps and the slowest
+output by up to 2.1 ps; port budgets at the chip that hold for 1.0 with
+that much in hand hold for 1.1. The tile's models are unchanged.

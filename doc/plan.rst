@@ -1047,12 +1047,16 @@ Repair of setup and hold runs on placement and again on the global routes,
 with every start cell and every net that no new cell touches held, by sizing
 and buffering only (no logic rebuilt, no pins swapped). The route stage
 takes the detailed wires off every signal net with a pin within 110 um east
-of the fence, routes those nets globally anew with the changed nets, with
-half the global capacity at tile 0's north-west corner, routes them in
-detail, frees held nets that then break a slew or capacitance limit for
-the repair on extracted wires, calls the router again while its markers
-fall, lays fill, lifts the holds and writes the final database and DEF;
-the GDS merges the tiles. Closure then needs the ECO's
+of the fence in the north strip, or within 40 um of it elsewhere, routes
+those nets globally anew with the changed nets, with half the global
+capacity at tile 0's north-west corner, routes them in detail, frees held
+nets that then break a slew or capacitance limit for the repair on
+extracted wires, and calls the router again while its markers fall. A mend
+stage on the routed database then runs one more repair round for the pins
+over a slew or capacitance limit (whose routing mends markers too) and
+router calls with their own seeds while markers are left, each kept only
+if it does better; it lays fill, lifts the holds and writes the final
+database and DEF; the GDS merges the tiles. Closure then needs the ECO's
 sign-off with its frozen table, the project's checks on the ECO row, the
 chain description and the hand-off views with their manifest. The 1.0 RTL,
 scripts and databases stay as they are and still build and sign off.

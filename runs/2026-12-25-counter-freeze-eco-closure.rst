@@ -1,0 +1,181 @@
+Counter freeze ECO, closure runs
+================================
+
+These runs took the counter freeze ECO from the rebuilt row of the record
+Counter freeze ECO, first runs (23 router markers, 37 pins over the slew
+limit, 15,604 nets rerouted against the goal of 15,000) to a row without
+markers. Every layout run here starts from the same edit and global-route
+database (``eco_global.odb``, commit 97aee9a's flow), on the release 1.0
+databases; the route and mend stages ran at eight threads on cores 7 to 14
+unless a line says otherwise.
+
+What the markers were
+---------------------
+
+The router names the cause of each marker it leaves. On the rebuilt row
+(read again by the mend stage's check, ``detailed_route -check_only``):
+
+.. code-block:: text
+
+   10 at ( 29.94 152.50 ) - ( 30.32 153.13 ): more nets than tracks
+   3 at ( 32.60 157.13 ) - ( 32.83 158.38 ): more nets than tracks
+   3 at ( 32.60 179.15 ) - ( 32.63 179.17 ): more nets than tracks
+   1 at ( 30.92 156.40 ) - ( 30.93 156.42 ): more nets than tracks
+
+* The first window is tile 0's north-west corner (the tile stands at x =
+  30.24 um, its north edge at y = 152.82 um). No cell stands within it: 51
+  nets' wires pass a 0.7 by 0.9 um window there, against 48 in the release
+  row. They join the register file's fence and the channel west of tile 0
+  (x 15 to 28 um, y 108 to 143 um) with the north strip (x 36 to 70 um),
+  and some of the ECO's nets join the north strip with the south strip
+  through that channel.
+* The line along x = 32.6 um is a pair of M5 straps (VSS at 32.52 to 32.64
+  um, VDD at 32.71 to 32.83 um) with their via stacks down to the rails in
+  every row; the cells under it reach their pins on M2 beside the vias.
+* The slew misses were on held release nets that the route stage had
+  rerouted, such as ``net41940`` (a BUFx3 of the release driving 51 um from
+  the fence to the north strip), and on release hold buffers (HB2xp67)
+  that drive tile 0's ``cfg_*_weight`` pins over 59 um of the channel.
+
+Nets rerouted by strip
+----------------------
+
+The route stage had rerouted every signal net with a cell within 110 um
+east of the fence, 9,632 nets, of which 5,831 had their cells in the south
+strip, where only 292 new cells stand (at tile 0's south-west corner, x 20
+to 40 um). The reach now holds in the north strip only (cells at y of 140
+um or more); below it the reach is 40 um (``ECO_REROUTE_LOW_UM``), which
+still takes the channel west of tile 0 and those 292 cells. Counted on the
+edit's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - North strip reach / elsewhere
+     - Nets routed again
+   * - 110 / 110 um (before)
+     - 9,632
+   * - 110 / 40 um (adopted)
+     - 6,502
+   * - 110 / 20 um
+     - 5,928
+   * - 90 / 40 um
+     - 5,897
+   * - 110 / 60 um
+     - 7,012
+
+Route stage with the reach by strip (``make eco_route``, commit dff2cbc)
+-----------------------------------------------------------------------
+
+.. code-block:: text
+
+   eco route: global routing capacity cut by 0.5 in {26 151.5 34 157}
+   eco route: west-end nets whose wires are routed again: 6502, and 0 more whose wires meet the window {}
+   [WARNING DRT-9910] 43 violations are left after 6 rounds; this call does not close the route.
+   eco route: held nets over a slew or capacitance limit after the route, freed for repair: 7
+   [WARNING DRT-9910] 5 violations are left after 20 rounds; this call does not close the route.
+   markers after finish_route: 5
+   markers after router call 1 and finish_route: 4
+   markers after router call 2 and finish_route: 3
+
+Three markers were left (23 on the rebuilt row), one short each on M2, M3
+and M6, at (27.28, 156.71), (29.20, 152.85) and (30.13, 153.60) um. The
+stage took 44 minutes.
+
+The mend stage
+--------------
+
+The route stage now ends at the routed, repaired database
+(``eco_routed.odb``), and a mend stage (``make eco_mend``,
+``flow/row/eco_freeze_mend.tcl``) writes the final one. Each of its steps
+runs as a trial that is kept only if it does better, else taken back with
+its wiring. Trials on the way:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Mend trial
+     - Result
+   * - Rebuilt row (23 markers; seven threads): wires of the markers' nets
+       and of the nets with a pin within 0.3 um taken away (94 nets),
+       routed globally anew
+     - 54 and 84 markers in two tries; taken back
+   * - The same with the markers' nets alone (50 nets), global routes kept
+     - 40; taken back
+   * - The same with the nets whose wires pass within 0.2 um (344 nets),
+       global capacity cut by 0.85 at the corner
+     - 65; taken back
+   * - Router calls from the wires as they stand, each with its own seed
+     - 23, 21, 21: one kept (21)
+   * - Route stage's row (3 markers; seven threads): the markers' 7 nets
+       taken away and routed again
+     - 7 and 24; taken back
+   * - Then one round of repair on extracted wires for the 20 pins over a
+       slew or capacitance limit (no cell moves, no hold repair)
+     - 10 buffers on 10 nets and a few ECO cells resized; its routing also
+       mended the 3 markers: 0 markers, 0 pins over a limit; kept
+   * - The route stage's row, eight threads: two seeded router calls
+     - 3, 2 (one kept); stopped, as the repair round came first next
+
+The mend stage now runs the repair round first, and seeded router calls
+after it only while markers are left. At eight threads (``make eco_mend``,
+commit f28c6ba):
+
+.. code-block:: text
+
+   eco mend: markers (start): 3
+   eco mend: pins over a slew or capacitance limit: 20 _23925_/B2 _25419_/A eco_24989_/A eco_25163_/A eco_25376_/B3 hold89828/Y hold89878/Y hold89921/Y hold90008/Y hold90012/Y hold90080/Y load_slew50356/Y ...
+   eco mend: held nets freed for the repair round: 0
+   eco mend: markers (repair): 0
+   eco mend: repair round kept: pins over a limit 20 to 0, markers 3 to 0
+   eco mend: markers left: 0; pins over a limit: 0
+
+The flow's worst setup paths at SS (layout SDC) on the final row are the
+release's own (-11.4 ps on ``chan_rx0_3_flit[23]``, -7.2 ps on
+``chan_rx7_2_flit[12]``, as on the release row), and one near the change,
+-9.6 ps from ``u_tile_feed0.tile_row_limit[3]`` to tile 0's
+``cfg_row_limit[3]``; its worst hold is +0.63 ps. Sign-off's timing, not
+the flow's, decides (below).
+
+Project checks on the final ECO row
+-----------------------------------
+
+Run with seven threads on cores 0 to 6 while its sign-off ran:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.0 row
+     - ECO row (layout of commit f28c6ba)
+   * - SLVT share, row top / row with tiles
+     - 26.00% / 20.74%
+     - 25.66% / 20.68% (limit 28%)
+   * - Hold-buffer area, row top / row with tiles
+     - 6.72% / 1.97%
+     - 6.71% / 1.97% (limit 8%)
+   * - Widest channel; pin order of the DEF
+     - 10.044 um; pass
+     - 10.044 um; pass
+   * - Chains (``make eco_scan_checks``)
+     - 152 chains, at most 387 flops, 58,715 flops
+     - 152 chains, at most 387 flops, 58,726 flops, each in one group
+   * - Scan shift, capture and unload of the netlist with the stagger
+     - pass
+     - pass: 774 shift cycles, 0 mismatches, 0 enable, clock or state
+       faults, 0 unload mismatches
+   * - Reset simulation with the 1.1 ID; F7 assertions
+     - 
+     - pass; pass on the patched RTL, and fail on both broken copies
+
+Hand-off 1.1
+------------
+
+``make handoff HANDOFF_RELEASE=1.1`` (seven threads, manifest at commit
+f28c6ba) wrote every view of both levels into ``build/handoff_1.1/``; the
+row's LEF is byte for byte the 1.0 hand-off's, the tile's views are the
+1.0 ones, and the Liberty check passed on all six models. The chain
+descriptions (``doc/scan/1.1/``) show the 11 new flops in chains 9 to 14,
+all of stagger group 0. The Liberty figures of both releases stand side by
+side in Stord-XBAR integration notes, section Release 1.1.
