@@ -310,16 +310,17 @@ ci_eco: eco_lint eco_reset_sim eco_freeze_asserts
 	$(PIN) signoff run signoff/$(ROW)_freeze.toml --only $(ECO_FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)_freeze
 
 # Release: both levels from RTL to GDS, then the counter freeze ECO on the released row, the
-# whole sign-off of the tile, the 1.0 row and the ECO row, one at a time, then the project's own
-# checks on the routed databases of both rows. Each sign-off run empties its folder.
+# whole sign-off of the tile, the 1.0 row and the ECO row, one at a time and with the release
+# bars (--release: figures within the record, nothing open), then the project's own checks on
+# the routed databases of both rows. Each sign-off run empties its folder.
 ECO_ROW := $(ROW)_freeze
 .PHONY: signoff
 signoff: gds row_gds
 	$(MAKE) eco_gds eco_frozen
 	@mkdir -p build/signoff
-	-$(PIN) signoff run signoff/$(TILE).toml --out build/signoff/$(TILE) > build/signoff/$(TILE).log 2>&1
-	-$(PIN) signoff run signoff/$(ROW).toml --out build/signoff/$(ROW) > build/signoff/$(ROW).log 2>&1
-	-$(PIN) signoff run signoff/$(ECO_ROW).toml --out build/signoff/$(ECO_ROW) > build/signoff/$(ECO_ROW).log 2>&1
+	-$(PIN) signoff run signoff/$(TILE).toml --release --out build/signoff/$(TILE) > build/signoff/$(TILE).log 2>&1
+	-$(PIN) signoff run signoff/$(ROW).toml --release --out build/signoff/$(ROW) > build/signoff/$(ROW).log 2>&1
+	-$(PIN) signoff run signoff/$(ECO_ROW).toml --release --out build/signoff/$(ECO_ROW) > build/signoff/$(ECO_ROW).log 2>&1
 	$(MAKE) -k checks scan_checks eco_checks eco_reset_sim eco_freeze_asserts > build/signoff/checks.log 2>&1; echo "checks exit $$?" >> build/signoff/checks.log
 	grep -h "^SIGNOFF\|^checks exit" build/signoff/$(TILE).log build/signoff/$(ROW).log build/signoff/$(ECO_ROW).log build/signoff/checks.log
 	grep -q "^SIGNOFF PASS" build/signoff/$(TILE).log && grep -q "^SIGNOFF PASS" build/signoff/$(ROW).log
