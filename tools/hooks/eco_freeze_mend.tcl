@@ -35,3 +35,8 @@ proc ::eco_repair_limits {} {
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] -repair_args {-skip_cell_moves}
   return [finish_route]
 }
+
+# laypnr: nets routed on the upper signal layers, where wires have less resistance
+proc ::eco_route_layers {names} {
+  set_net_routing -layers M4-M7 [get_nets $names]
+}
