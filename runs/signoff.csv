@@ -15,6 +15,22 @@ xbar_row,setup_slack_ns,0.003072
 xbar_row,synth_cells,17043
 xbar_row,timed_endpoints,70449
 xbar_row,wire_length_um,2.27856e+06
+xbar_row_freeze,bench_cycles,4983
+xbar_row_freeze,bench_output_link_rate_long_packets,0.9437
+xbar_row_freeze,bench_output_link_rate_min,0.9913
+xbar_row_freeze,cell_area_um2,6976.09
+xbar_row_freeze,core_area_um2,150011
+xbar_row_freeze,die_area_um2,152214
+xbar_row_freeze,excepted_endpoints,426
+xbar_row_freeze,exceptions,16
+xbar_row_freeze,hold_slack_ns,0.000967
+xbar_row_freeze,max_delays_ns,7.6664
+xbar_row_freeze,period_ns,0.8888
+xbar_row_freeze,power_mw,99.2608
+xbar_row_freeze,setup_slack_ns,0.004006
+xbar_row_freeze,synth_cells,17016
+xbar_row_freeze,timed_endpoints,70537
+xbar_row_freeze,wire_length_um,2.29268e+06
 xbar_tile,bench_cycles,4983
 xbar_tile,bench_output_link_rate_long_packets,0.9437
 xbar_tile,bench_output_link_rate_min,0.9913
