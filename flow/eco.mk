@@ -15,7 +15,7 @@ ECO_INPUTS_synth = $(ECO_SRC)/design.json $(ECO_PATCHES) $(wildcard rtl/*.sv) to
 ECO_INPUTS_cones = $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v $(ROW_DIR)/final.def scripts/eco_cones.py
 ECO_INPUTS_global = $(ECO_DIR)/edit.tcl $(ROW_DIR)/final.odb flow/row/eco_freeze.tcl tools/hooks/eco_freeze.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
 ECO_INPUTS_route = $(ECO_DIR)/eco_global.odb flow/row/eco_freeze_route.tcl tools/hooks/eco_freeze_route.tcl tools/hooks/eco_freeze_routed.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
-ECO_INPUTS_mend = $(ECO_DIR)/eco_routed.odb flow/row/eco_freeze_mend.tcl tools/hooks/eco_freeze_mend.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
+ECO_INPUTS_mend = $(ECO_DIR)/eco_routed.odb $(ECO_DIR)/cones.json flow/row/eco_freeze_mend.tcl tools/hooks/eco_freeze_mend.tcl tools/hooks/extract.tcl $(ROW_COMMON) $(ROW_SDC_FILES)
 ECO_INPUTS_gds = $(ECO_DIR)/final.def $(TILE_DIR)/final.gds scripts/gds_merge.py
 
 $(ECO_DIR)/stamps/%.sum: $$(ECO_INPUTS_$$*) FORCE

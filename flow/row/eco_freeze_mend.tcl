@@ -214,6 +214,84 @@ proc limit_pins {} {
   return [lsort -unique $pins]
 }
 
+# New flops whose leaf driver stands farther than ECO_MEND_LEAF_UM (default 20 um) move to the
+# leaf of the same clock whose driver is nearest: the edit hung each new flop on the leaf nearest
+# its first place, and u_regfile.write_ctrl, placed 97 um south of its leaf's driver, broke the
+# clock slew limit at TT (64 ps against 60) in sign-off. The leaves stay as built; only the new
+# flop's clock pin changes net, and both clock nets are routed again.
+set leaf_um [expr {[info exists ::env(ECO_MEND_LEAF_UM)] ? $::env(ECO_MEND_LEAF_UM) : 20}]
+set file [open $eco_dir/cones.json]
+set cones [read $file]
+close $file
+if {![regexp {"added":\s*\[(.*?)\]\s*,\s*"removed"} $cones -> added_list]} {
+  error "eco mend: no list of added registers in $eco_dir/cones.json"
+}
+set new_flops [lmap {whole name} [regexp -all -inline {"register:([^"]+)"} $added_list] {set name}]
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [string match "clknet_leaf_*" [$net getName]]} {
+    set driver [leaf_driver $net]
+    if {$driver ne "NULL"} {
+      lappend leaves [list $net $driver]
+    }
+  }
+}
+set moved_flops {}
+global_route -start_incremental
+foreach name $new_flops {
+  set flop [$block findInst $name]
+  if {$flop eq "NULL"} {
+    error "eco mend: the new flop $name is not in the database"
+  }
+  set clock_pin [$flop findITerm CLK]
+  set net [$clock_pin getNet]
+  set driver [leaf_driver $net]
+  lassign [$flop getLocation] fx fy
+  lassign [$driver getLocation] dx dy
+  set distance [expr {hypot($fx - $dx, $fy - $dy) / $dbu}]
+  if {$distance <= $leaf_um} {
+    continue
+  }
+  # leaves of the same clock end in the same suffix as the flop's own leaf
+  regexp {^clknet_leaf_[0-9]+(.*)$} [$net getName] -> suffix
+  set best ""
+  set best_distance $distance
+  foreach leaf $leaves {
+    lassign $leaf leaf_net leaf_driver_inst
+    if {![string match "*$suffix" [$leaf_net getName]] || $leaf_net eq $net} {
+      continue
+    }
+    lassign [$leaf_driver_inst getLocation] lx ly
+    set d [expr {hypot($fx - $lx, $fy - $ly) / $dbu}]
+    if {$d < $best_distance} {
+      set best $leaf_net
+      set best_distance $d
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  foreach object [list $net $best] {
+    $object setDoNotTouch 0
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  lappend moved_flops $name
+  puts "eco mend: new flop $name moved from [$net getName] ([format %.1f $distance] um to its driver) to [$best getName] ([format %.1f $best_distance] um)"
+}
+global_route -end_incremental -allow_congestion
+if {[llength $moved_flops] > 0} {
+  ::eco_route_try $eco_dir/eco_mend_leaves.rpt 0
+}
+
 lassign [count_markers start] markers report
 set used 0
 
@@ -269,6 +347,68 @@ if {[llength $pins] > 0} {
 # then router tries from the wires as they stand, while markers are left
 if {$markers > 0} {
   lassign [mend_markers 0] markers used
+}
+
+# The slew limit of the kit's cells is 320 ps. Sign-off's extraction read slews up to 2.5%
+# above the flow's (0.328 ns at a pin that the flow read at 0.313, 0.320 at one read at 0.315).
+# The nets of pins whose slew the flow reads within the limit but over ECO_MEND_SLEW_LIMIT (ps,
+# default 310; 0 for none) are routed again on the upper signal layers (::eco_route_layers),
+# whose wires have less resistance, and the round is kept only if no marker comes, fewer pins
+# are over that limit and setup does not lose over 2 ps. A tighter limit for the repair round
+# instead buffered 27 nets, setup fell from -11 to -76 ps and the round was undone; buffers
+# halfway along the four nets of the pins over 310 ps were legalized up to 32 um away and left
+# 19 markers, and were taken back.
+set slew_limit [expr {[info exists ::env(ECO_MEND_SLEW_LIMIT)] ? $::env(ECO_MEND_SLEW_LIMIT) : 310}]
+
+proc worst_setup {} {
+  sta::redirect_string_begin
+  report_worst_slack -max -digits 3
+  set text [sta::redirect_string_end]
+  if {![regexp {worst slack(?:\s+max)?\s+(-?[0-9.]+)} $text -> slack]} {
+    error "eco mend: no worst slack in '$text'"
+  }
+  return $slack
+}
+
+if {$slew_limit > 0 && $markers == 0} {
+  set_max_transition $slew_limit [current_design]
+  set near [limit_pins]
+  # the libraries' limits again for what follows
+  set_max_transition 10000 [current_design]
+  set names {}
+  foreach pin $near {
+    set object [get_pins -quiet $pin]
+    if {$object eq ""} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $object]
+    if {$net ne ""} {
+      dict set names [get_full_name $net] 1
+    }
+  }
+  set names [dict keys $names]
+  puts "eco mend: pins over $slew_limit ps: [llength $near] on [llength $names] nets: $names"
+  if {[llength $names] > 0} {
+    set setup_before [worst_setup]
+    ::eco_trial_begin
+    set nets [lmap name $names {$block findNet $name}]
+    ::eco_route_layers $names
+    open_nets $nets
+    ::eco_route_try $::eco_dir/eco_mend_layers.rpt 0
+    lassign [count_markers layers] after_markers report
+    set after_near [llength [limit_pins]]
+    set setup_after [worst_setup]
+    set_max_transition $slew_limit [current_design]
+    set after_margin [llength [limit_pins]]
+    set_max_transition 10000 [current_design]
+    if {$after_markers == 0 && $after_near == 0 && $after_margin < [llength $near] && $setup_after >= $setup_before - 2} {
+      ::eco_trial_end 1
+      puts "eco mend: nets on upper layers kept: pins over $slew_limit ps [llength $near] to $after_margin, setup $setup_before to $setup_after"
+    } else {
+      ::eco_trial_end 0
+      puts "eco mend: nets on upper layers taken back: markers $after_markers, pins over a limit $after_near, over $slew_limit ps $after_margin, setup $setup_before to $setup_after"
+    }
+  }
 }
 puts "eco mend: markers left: $markers; pins over a limit: [llength [limit_pins]]"
 
