@@ -214,11 +214,64 @@ proc limit_pins {} {
   return [lsort -unique $pins]
 }
 
+lassign [count_markers start] markers report
+set used 0
+
+# Slew and capacitance: the held nets of the pins over a limit are freed, so that repair may
+# buffer them (the held start cells stay locked in place and keep their size), and the round
+# is kept only if fewer pins are over and the markers did not grow.
+set pins [limit_pins]
+puts "eco mend: pins over a slew or capacitance limit: [llength $pins] [lrange $pins 0 19]"
+if {[llength $pins] > 0} {
+  set freed 0
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$slash < 0 || $inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 0
+      incr freed
+    }
+  }
+  puts "eco mend: held nets freed for the repair round: $freed"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  ::eco_trial_begin
+  ::eco_repair_limits
+  set after [limit_pins]
+  lassign [count_markers repair] repaired_markers report
+  if {[llength $after] < [llength $pins] && $repaired_markers <= $markers} {
+    ::eco_trial_end 1
+    puts "eco mend: repair round kept: pins over a limit [llength $pins] to [llength $after], markers $markers to $repaired_markers"
+    set markers $repaired_markers
+  } else {
+    ::eco_trial_end 0
+    puts "eco mend: repair round taken back: pins over a limit [llength $pins] to [llength $after], markers $markers to $repaired_markers"
+  }
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
 # New flops whose leaf driver stands farther than ECO_MEND_LEAF_UM (default 20 um) move to the
 # leaf of the same clock whose driver is nearest: the edit hung each new flop on the leaf nearest
 # its first place, and u_regfile.write_ctrl, placed 97 um south of its leaf's driver, broke the
 # clock slew limit at TT (64 ps against 60) in sign-off. The leaves stay as built; only the new
-# flop's clock pin changes net, and both clock nets are routed again.
+# flop's clock pin changes net, and both clock nets are routed again. This comes after the
+# repair round: ahead of it, the round's routing left two markers more and the round was undone.
 set leaf_um [expr {[info exists ::env(ECO_MEND_LEAF_UM)] ? $::env(ECO_MEND_LEAF_UM) : 20}]
 set file [open $eco_dir/cones.json]
 set cones [read $file]
@@ -290,60 +343,10 @@ foreach name $new_flops {
 global_route -end_incremental -allow_congestion
 if {[llength $moved_flops] > 0} {
   ::eco_route_try $eco_dir/eco_mend_leaves.rpt 0
+  lassign [count_markers leaves] markers report
 }
 
-lassign [count_markers start] markers report
-set used 0
 
-# Slew and capacitance: the held nets of the pins over a limit are freed, so that repair may
-# buffer them (the held start cells stay locked in place and keep their size), and the round
-# is kept only if fewer pins are over and the markers did not grow.
-set pins [limit_pins]
-puts "eco mend: pins over a slew or capacitance limit: [llength $pins] [lrange $pins 0 19]"
-if {[llength $pins] > 0} {
-  set freed 0
-  foreach pin $pins {
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$slash < 0 || $inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
-      $net setDoNotTouch 0
-      incr freed
-    }
-  }
-  puts "eco mend: held nets freed for the repair round: $freed"
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  ::eco_trial_begin
-  ::eco_repair_limits
-  set after [limit_pins]
-  lassign [count_markers repair] repaired_markers report
-  if {[llength $after] < [llength $pins] && $repaired_markers <= $markers} {
-    ::eco_trial_end 1
-    puts "eco mend: repair round kept: pins over a limit [llength $pins] to [llength $after], markers $markers to $repaired_markers"
-    set markers $repaired_markers
-  } else {
-    ::eco_trial_end 0
-    puts "eco mend: repair round taken back: pins over a limit [llength $pins] to [llength $after], markers $markers to $repaired_markers"
-  }
-  foreach inst $locked {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-}
 # then router tries from the wires as they stand, while markers are left
 if {$markers > 0} {
   lassign [mend_markers 0] markers used
