@@ -520,6 +520,36 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 24
      - 
      - Counter freeze ECO, first runs
+   * - 03:22 ECO route, reach by strip (6,502 nets rerouted)
+     - row top
+     - routed
+     - 
+     - 
+     - 
+     - 
+     - 3
+     - 
+     - Counter freeze ECO, closure runs
+   * - 04:08 ECO mend stage, repair round first
+     - row top
+     - final
+     - -11.4
+     - 
+     - +0.63
+     - 
+     - 0
+     - 6,976
+     - Counter freeze ECO, closure runs
+   * - 04:43 its sign-off, with --record
+     - row top
+     - sign-off
+     - +4.0
+     - 
+     - +0.97
+     - 
+     - 0
+     - 6,976
+     - Counter freeze ECO, closure runs
 
 Records
 -------
@@ -536,3 +566,4 @@ Records
 * Mutant survivors (the runs that catch them)
 * Shift-mode IR drop from the shift simulation
 * Counter freeze ECO, first runs
+* Counter freeze ECO, closure runs (reach by strip, mend stage, sign-off)
