@@ -179,3 +179,59 @@ row's LEF is byte for byte the 1.0 hand-off's, the tile's views are the
 descriptions (``doc/scan/1.1/``) show the 11 new flops in chains 9 to 14,
 all of stagger group 0. The Liberty figures of both releases stand side by
 side in Stord-XBAR integration notes, section Release 1.1.
+
+First sign-off of the mended row
+--------------------------------
+
+``signoff run signoff/xbar_row_freeze.toml --record`` on the layout of
+commit f28c6ba (04:43 to 05:26; ``runs/signoff/xbar_row_freeze_mended.txt``):
+SIGNOFF FAIL, 28 checks passed, among them routing (6 of 6), lvs, drc,
+frozen (7 of 7), goals (6 of 6: nets rerouted now within the goal), equiv,
+rtl, gatesim, bench, mutants, power (99.26 mW), ir and slack (54 of 54, setup
++4.0 ps, hold +0.97 ps). Two checks failed:
+
+* electrical: two pins over the slew limit at SS, ``load_slew54831/A``
+  0.3281 ns and tile 0's ``cfg_out_weight[14]`` 0.3202 ns (at most 0.32
+  and 0.3199). The flow had read them at 0.313 and 0.315 ns. Both are
+  release nets that the route stage rerouted: a BUFx6f driving 48 fF over
+  33 um from the north strip to the fence, and a hold buffer (HB2xp67)
+  driving 53 um along tile 0's west edge.
+* clocks: the clock slew at ``u_regfile.write_ctrl/CLK`` at TT, 64.1 ps
+  against 60. The edit had hung that new flop on the leaf nearest its
+  first place; placed, it stood 97 um south of that leaf's driver, at the
+  far end of the leaf's net.
+
+The figures of this run are the ECO configuration's recorded row in
+``runs/signoff.csv``; the record check compares later runs with them.
+
+Mending the clock leaf and the slew margin
+------------------------------------------
+
+The mend stage now moves each new flop that stands more than 20 um from
+its leaf's driver to the leaf of the same clock whose driver is nearest,
+after the repair round, and routes both clock nets again: only
+``write_ctrl`` moved, to a leaf 3.8 um away, with no marker.
+
+For the slew margin, the pins that the flow reads over 310 ps (8 pins on 4
+nets) were tried three ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Trial
+     - Result
+   * - A 310 ps limit for the whole repair round
+     - 27 nets buffered, setup -11 to -76 ps; the round was undone
+   * - One buffer halfway along each of the 4 nets
+     - legalized up to 32 um away, 19 markers; taken back
+   * - The 4 nets routed again on M4 to M7 (``make eco_mend`` at commit
+       59ae9db)
+     - kept by the stage (8 to 1 pins over 310 ps, no marker, setup
+       unchanged), but three of the nets were left open at their pins: the
+       hand-off's extraction refused the layout (RCX-0570, RCX-0577) while
+       the router's check counted no marker. Its sign-off run was stopped
+       after 4 minutes.
+   * - The drivers of those nets to the SLVT flavour of their own cell
+       (same footprint: no cell moves, no wire changes)
+     - the stage's present step (below)

@@ -354,20 +354,21 @@ if {$markers > 0} {
 
 # The slew limit of the kit's cells is 320 ps. Sign-off's extraction read slews up to 2.5%
 # above the flow's (0.328 ns at a pin that the flow read at 0.313, 0.320 at one read at 0.315).
-# The nets of pins whose slew the flow reads within the limit but over ECO_MEND_SLEW_LIMIT (ps,
-# default 310; 0 for none) are routed again on the upper signal layers (::eco_route_layers),
-# whose wires have less resistance, and the round is kept only if no marker comes, fewer pins
-# are over that limit and setup does not lose over 2 ps. A tighter limit for the repair round
-# instead buffered 27 nets, setup fell from -11 to -76 ps and the round was undone; buffers
-# halfway along the four nets of the pins over 310 ps were legalized up to 32 um away and left
-# 19 markers, and were taken back.
+# The drivers of the nets of pins whose slew the flow reads within the limit but over
+# ECO_MEND_SLEW_LIMIT (ps, default 310; 0 for none) take the SLVT flavour of their own cell:
+# the same footprint and pins, so no cell moves and no wire changes, only the drive. The round
+# is kept only if fewer pins are over that limit, setup does not lose over 2 ps and hold stays
+# met. Tried before: a tighter limit for the repair round buffered 27 nets, setup fell from -11
+# to -76 ps and the round was undone; buffers halfway along the four nets were legalized up to
+# 32 um away and left 19 markers; routing the four nets again on M4 to M7 left them open at
+# their pins (found by the hand-off's extraction, RCX-0570, where the router's check counted 0).
 set slew_limit [expr {[info exists ::env(ECO_MEND_SLEW_LIMIT)] ? $::env(ECO_MEND_SLEW_LIMIT) : 310}]
 
-proc worst_setup {} {
+proc worst_slack {kind} {
   sta::redirect_string_begin
-  report_worst_slack -max -digits 3
+  report_worst_slack -$kind -digits 3
   set text [sta::redirect_string_end]
-  if {![regexp {worst slack(?:\s+max)?\s+(-?[0-9.]+)} $text -> slack]} {
+  if {![regexp {worst slack(?:\s+(?:max|min))?\s+(-?[0-9.]+)} $text -> slack]} {
     error "eco mend: no worst slack in '$text'"
   }
   return $slack
@@ -378,38 +379,60 @@ if {$slew_limit > 0 && $markers == 0} {
   set near [limit_pins]
   # the libraries' limits again for what follows
   set_max_transition 10000 [current_design]
-  set names {}
+  set drivers {}
   foreach pin $near {
     set object [get_pins -quiet $pin]
     if {$object eq ""} {
       continue
     }
     set net [get_nets -quiet -of_objects $object]
-    if {$net ne ""} {
-      dict set names [get_full_name $net] 1
+    if {$net eq ""} {
+      continue
+    }
+    set dbnet [$block findNet [get_full_name $net]]
+    foreach iterm [$dbnet getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
     }
   }
-  set names [dict keys $names]
-  puts "eco mend: pins over $slew_limit ps: [llength $near] on [llength $names] nets: $names"
-  if {[llength $names] > 0} {
-    set setup_before [worst_setup]
+  set swaps {}
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} target]} {
+      continue
+    }
+    set target_master [[ord::get_db] findMaster $target]
+    if {$target_master ne "NULL"} {
+      lappend swaps [list $inst $target_master $master]
+    }
+  }
+  puts "eco mend: pins over $slew_limit ps: [llength $near]; drivers to SLVT: [llength $swaps]"
+  if {[llength $swaps] > 0} {
+    set setup_before [worst_slack max]
+    set hold_before [worst_slack min]
     ::eco_trial_begin
-    set nets [lmap name $names {$block findNet $name}]
-    ::eco_route_layers $names
-    open_nets $nets
-    ::eco_route_try $::eco_dir/eco_mend_layers.rpt 0
-    lassign [count_markers layers] after_markers report
+    foreach swap $swaps {
+      lassign $swap inst target_master master
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $target_master
+      $inst setDoNotTouch $held
+      puts "eco mend: [$inst getName] $master to [$target_master getName]"
+    }
     set after_near [llength [limit_pins]]
-    set setup_after [worst_setup]
+    set setup_after [worst_slack max]
+    set hold_after [worst_slack min]
     set_max_transition $slew_limit [current_design]
     set after_margin [llength [limit_pins]]
     set_max_transition 10000 [current_design]
-    if {$after_markers == 0 && $after_near == 0 && $after_margin < [llength $near] && $setup_after >= $setup_before - 2} {
+    if {$after_near == 0 && $after_margin < [llength $near] && $setup_after >= $setup_before - 2 && $hold_after >= 0} {
       ::eco_trial_end 1
-      puts "eco mend: nets on upper layers kept: pins over $slew_limit ps [llength $near] to $after_margin, setup $setup_before to $setup_after"
+      puts "eco mend: SLVT drivers kept: pins over $slew_limit ps [llength $near] to $after_margin, setup $setup_before to $setup_after, hold $hold_before to $hold_after"
     } else {
       ::eco_trial_end 0
-      puts "eco mend: nets on upper layers taken back: markers $after_markers, pins over a limit $after_near, over $slew_limit ps $after_margin, setup $setup_before to $setup_after"
+      puts "eco mend: SLVT drivers taken back: pins over a limit $after_near, over $slew_limit ps $after_margin, setup $setup_before to $setup_after, hold $hold_before to $hold_after"
     }
   }
 }
