@@ -449,8 +449,11 @@ plan yet.
        first branch and keeps every other cell of the cones. The plan
        states 16 gates beside the new flops, and the ECO netlist is proved
        equal to the 1.1 RTL.
-     - Equivalence of the ECO row to the 1.1 RTL, with the cell difference
-       by kind (planned)
+     - Equivalence of the ECO row to the 1.1 RTL: sign-off's equiv (against
+       the patched synthesis) and rtl pass on the final ECO row (runs/,
+       Counter freeze ECO, closure runs). The cell difference by kind was
+       not written; sign-off's frozen figures give 2,438 cells added and
+       2,031 removed
    * - F4, the counters' logic lies outside the fence
      - The west-end fence of the release row is 20.2 by 178.7 um, not 30 by
        180 um. It holds the 512 counter flops, ``write_tile``,
@@ -473,8 +476,10 @@ plan yet.
        on a counter endpoint whose worst slack is +164.1 ps, and
        ``collect_ctrl`` and ``collect_id`` as two new inputs of
        ``acknowledge_rdata[0]`` (+182.7 ps in 1.0).
-     - The routed ECO row in func at SS, and flat timing across both
-       levels (planned)
+     - The routed ECO row in func at SS (sign-off's slack, 54 of 54 items)
+       and flat timing across both levels in all six sessions (``make
+       eco_check_flat_timing``: func SS setup +4.0 ps), run on the final
+       ECO row
    * - F5, hold and the margins per mode
      - The plan guards "setup +3.1 ps, hold +0.8 ps", which are the func SS
        setup and the shift and capture FF hold. The func FF hold is
@@ -488,8 +493,14 @@ plan yet.
        func FF hold +1.4 ps, shift and capture FF hold +0.8 ps, no touched
        path below its 1.0 slack), adds a hold row for the new scan-in and
        data arcs, and spreads the new flops so that no chain passes 400.
-     - Row sign-off with ``--release`` on the ECO database, ``make
-       scan_description_check`` after regeneration (planned)
+     - Row sign-off with ``--release`` on the ECO database (run, see the
+       README's Release 1.1), ``make scan_description_check
+       HANDOFF_RELEASE=1.1`` after regeneration (passes). Flat timing on the
+       final ECO row: func SS setup +4.0 ps, func FF hold +0.98 ps (1.0:
+       +1.45 ps), shift FF hold +0.98 ps (1.0: +1.03 ps), the worst hold
+       on ``weight_q[3]`` to ``tile_read[108]``, a path that the ECO does not
+       touch; the 0.47 ps of func FF hold are spent against this finding's
+       rule and stand open
    * - F6, the ECO has no closure or hand-off plan
      - The plan keeps "the 1.0 sources as they are" while the register file
        changes, and names none of the runs that release a changed row: the
@@ -502,7 +513,9 @@ plan yet.
        the runs above, with ``make handoff`` and its manifest reissued and
        the changed views named in the integration notes. The row's outline,
        pins and abstract do not change.
-     - The runs listed (planned)
+     - The runs listed: equiv, scan and reset simulations on the final
+       netlist, sign-off's mutants, ``make handoff HANDOFF_RELEASE=1.1``
+       with its manifest, integration notes section Release 1.1 (all run)
    * - F7, the testbench cannot tell the freeze edge
      - The 1.0 bench checks a counter against a range from two edges before
        its write's transfer to two edges after the read's, so mutants that

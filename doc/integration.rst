@@ -490,7 +490,7 @@ changed. What the chip sees change:
 - Nothing else: no port, pin, strap, clock, reset or scan port changes.
 
 The hand-off of 1.1 (``make handoff HANDOFF_RELEASE=1.1``, into
-``build/handoff_1.1/``, manifest at commit f28c6ba) takes the row's views
+``build/handoff_1.1/``, manifest at commit 449df16) takes the row's views
 from the ECO row's final database and the tile's from 1.0's:
 
 - LEF: the row's abstract is byte for byte the 1.0 abstract (outline, pins
@@ -507,7 +507,7 @@ from the ECO row's final database and the tile's from 1.0's:
   ``doc/scan/1.1/``.
 
 The row's Liberty models of 1.0 (hand-off at commit 2acb882) and 1.1 (hand-
-off at commit f28c6ba), as the hand-off's Liberty check reads them (clock
+off at commit 449df16), as the hand-off's Liberty check reads them (clock
 insertion on ``clk``, ``clk`` to output over the 1,920 outputs, and the
 setup and hold arcs of the 1,920 inputs):
 

@@ -172,8 +172,9 @@ Run with seven threads on cores 0 to 6 while its sign-off ran:
 Hand-off 1.1
 ------------
 
-``make handoff HANDOFF_RELEASE=1.1`` (seven threads, manifest at commit
-f28c6ba) wrote every view of both levels into ``build/handoff_1.1/``; the
+``make handoff HANDOFF_RELEASE=1.1`` (seven threads; first at commit
+f28c6ba, then on the final layout with the manifest at commit 449df16)
+wrote every view of both levels into ``build/handoff_1.1/``; the
 row's LEF is byte for byte the 1.0 hand-off's, the tile's views are the
 1.0 ones, and the Liberty check passed on all six models. The chain
 descriptions (``doc/scan/1.1/``) show the 11 new flops in chains 9 to 14,
@@ -235,3 +236,67 @@ nets) were tried three ways:
    * - The drivers of those nets to the SLVT flavour of their own cell
        (same footprint: no cell moves, no wire changes)
      - the stage's present step (below)
+
+The final ECO row
+-----------------
+
+``make eco_mend`` at commit 449df16 on the route stage's database:
+
+.. code-block:: text
+
+   eco mend: markers (start): 3
+   eco mend: repair round kept: pins over a limit 20 to 0, markers 3 to 0
+   eco mend: new flop u_regfile.write_ctrl moved from clknet_leaf_21__08469_ (97.0 um to its driver) to clknet_leaf_14__08469_ (3.8 um)
+   eco mend: markers (leaves): 0
+   eco mend: pins over 310 ps: 8; drivers to SLVT: 2
+   eco mend: hold90197 HB2xp67_ASAP7_75t_R to HB2xp67_ASAP7_75t_SL
+   eco mend: load_slew54832 BUFx6f_ASAP7_75t_R to BUFx6f_ASAP7_75t_SL
+   eco mend: SLVT drivers kept: pins over 310 ps 8 to 5, setup -11.229 to -11.229, hold 0.627 to 0.627
+   eco mend: markers left: 0; pins over a limit: 0
+
+The two pins that sign-off had read over the limit now read 0.289 and
+0.220 ns in the flow (0.313 and 0.315 before). The hand-off's extraction
+ran on it without a fault.
+
+Its sign-off with the release bars (``signoff run
+signoff/xbar_row_freeze.toml --release``, 05:57 to 06:41,
+``runs/signoff/xbar_row_freeze_release.txt``): SIGNOFF PASS, 31 checks
+passed; setup +3.5 ps and hold +0.97 ps over all modes and corners, 99.25
+mW, cells added 2,438, removed 2,031, resized 2, moved 0, nets rerouted
+12,735 (goals: at most 5,800, 5,800, 0 and 15,000). The power figure
+equals the release row's (99.22 mW) within 0.03%; the 35.40 mW of the
+first ECO run of record was not examined further, its layout being gone.
+
+The project's checks on the final row (seven threads on cores 0 to 6;
+skew, flat timing and IR on this sign-off run's parasitics and netlist):
+skew 83.2 ps func ``clk`` and 59.5 ps shift ``scan_clk0`` (1.0: 83.8 and
+56.9); SLVT 25.67% row top, 20.68% row (26.00%, 20.74%); hold cells 6.71%
+and 1.97% (6.72%, 1.97%); widest channel 10.044 um; pin order pass; 152
+chains of at most 387 flops, 58,726 flops, scan shift, capture and unload
+pass; flat timing passes in all six sessions; shift IR drop 0.461% VDD and
+0.388% VSS at 56.84 mW (0.456%, 0.396% at 57.43 mW).
+
+Worst paths in flat timing, 1.0 row against ECO row:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Release 1.0 row
+     - ECO row
+   * - func SS setup
+     - +3.40 ps, ``rst_n`` to ``u_tile_feed3.tile_rst_n``
+     - +3.98 ps, the same path
+   * - func FF hold
+     - +1.45 ps, tile 3's ``weight_q[3]`` to ``u_regfile.tile_read[108]``
+     - +0.98 ps, the same path
+   * - shift FF hold
+     - +1.03 ps, ``chan_rx0_3_flit[0]`` to its channel stage
+     - +0.98 ps, tile 3's ``weight_q[3]`` to ``u_regfile.tile_read[108]``
+       (``chan_rx0_3_flit[0]`` +1.38 ps)
+
+The ECO does not touch the cells of the ``tile_read[108]`` path, yet its
+hold fell by 0.47 ps; the cause (a clock arrival or a neighbouring wire
+that the route stage moved) was not traced. Func FF hold now stands below
+the plan's bar for that mode (+1.4 ps, Stord-XBAR design review, finding
+F5), which stays open; shift FF hold (+0.98 ps) keeps its bar of +0.8 ps.
