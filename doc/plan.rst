@@ -1053,10 +1053,14 @@ capacity at tile 0's north-west corner, routes them in detail, frees held
 nets that then break a slew or capacitance limit for the repair on
 extracted wires, and calls the router again while its markers fall. A mend
 stage on the routed database then runs one more repair round for the pins
-over a slew or capacitance limit (whose routing mends markers too) and
-router calls with their own seeds while markers are left, each kept only
-if it does better; it lays fill, lifts the holds and writes the final
-database and DEF; the GDS merges the tiles. Closure then needs the ECO's
+over a slew or capacitance limit (whose routing mends markers too), moves
+each new flop that stands more than 20 um from its leaf's driver to the
+leaf of its clock with the nearest driver, gives the drivers of nets whose
+pins the flow reads over 310 ps the SLVT flavour of their own cell (sign-
+off's extraction reads slews up to 2.5% above the flow's), and calls the
+router with its own seed while markers are left, each step kept only if it
+does better; it lays fill, lifts the holds and writes the final database
+and DEF; the GDS merges the tiles. Closure then needs the ECO's
 sign-off with its frozen table, the project's checks on the ECO row, the
 chain description and the hand-off views with their manifest. The 1.0 RTL,
 scripts and databases stay as they are and still build and sign off.

@@ -550,6 +550,36 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 6,976
      - Counter freeze ECO, closure runs
+   * - 05:38 ECO mend, new flop's leaf and slew nets on M4 to M7
+     - row top
+     - final
+     - -11.2
+     - 
+     - +0.63
+     - 
+     - 0
+     - 6,976
+     - Counter freeze ECO, closure runs (three nets left open; dropped)
+   * - 05:50 ECO mend, new flop's leaf and two drivers to SLVT
+     - row top
+     - final
+     - -11.2
+     - 
+     - +0.63
+     - 
+     - 0
+     - 6,976
+     - Counter freeze ECO, closure runs
+   * - 05:57 its sign-off, with --release: SIGNOFF PASS
+     - row top
+     - sign-off
+     - +3.5
+     - 
+     - +0.97
+     - 
+     - 0
+     - 6,976
+     - Counter freeze ECO, closure runs
 
 Records
 -------
