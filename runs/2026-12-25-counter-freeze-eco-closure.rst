@@ -300,3 +300,18 @@ hold fell by 0.47 ps; the cause (a clock arrival or a neighbouring wire
 that the route stage moved) was not traced. Func FF hold now stands below
 the plan's bar for that mode (+1.4 ps, Stord-XBAR design review, finding
 F5), which stays open; shift FF hold (+0.98 ps) keeps its bar of +0.8 ps.
+
+The 1.0 row and the tile in the same build
+------------------------------------------
+
+The 1.0 row's sign-off with the release bars, in the build that holds the
+ECO (``signoff run signoff/xbar_row.toml --release``, 06:41 to 07:23,
+``runs/signoff/xbar_row_release_1225.txt``): SIGNOFF PASS xbar_row, 30
+passed, its figures those of release 1.0 (setup +3.1 ps, hold +0.8 ps,
+99.22 mW, 6,952.6 um2 of row-top cells). The tile's followed it
+(``signoff run signoff/xbar_tile.toml --release``, 07:23 to 07:50,
+``runs/signoff/xbar_tile_release_1225.txt``): SIGNOFF PASS xbar_tile, 28
+passed.
+The release run proper, one uninterrupted ``make signoff`` at one commit,
+was not run: it takes the three sign-offs one after another, about two and
+a half hours here, and did not fit in the session.

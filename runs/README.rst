@@ -580,6 +580,26 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 6,976
      - Counter freeze ECO, closure runs
+   * - 06:41 1.0 row sign-off in the ECO's build, with --release: SIGNOFF PASS
+     - row top
+     - sign-off
+     - +3.1
+     - 
+     - +0.8
+     - 
+     - 0
+     - 6,953
+     - Counter freeze ECO, closure runs
+   * - 07:23 tile sign-off in the ECO's build, with --release: SIGNOFF PASS
+     - tile
+     - sign-off
+     - +17.1
+     - 
+     - +5.3
+     - 
+     - 0
+     - 4,671
+     - Counter freeze ECO, closure runs
 
 Records
 -------
