@@ -296,8 +296,13 @@ Worst paths in flat timing, 1.0 row against ECO row:
        (``chan_rx0_3_flit[0]`` +1.38 ps)
 
 The ECO does not touch the cells of the ``tile_read[108]`` path, yet its
-hold fell by 0.47 ps; the cause (a clock arrival or a neighbouring wire
-that the route stage moved) was not traced. Func FF hold now stands below
+hold fell by 0.47 ps. The path is a scan link (``weight_q[3]/QN`` straight
+to ``tile_read[108]/SI``, 0.17 ps of wire), timed in func mode too. Read
+from both flat timing reports: the launch clock arrives 0.24 ps earlier
+(292.19 against 292.43 ps), the clock-to-output is 0.14 ps shorter (44.88
+against 45.02 ps), the capture clock 0.05 ps later and the hold time 0.03
+ps longer. Which change of the clock tree's loads (the 11 new flops on its
+leaves) moved the launch arrival was not traced. Func FF hold now stands below
 the plan's bar for that mode (+1.4 ps, Stord-XBAR design review, finding
 F5), which stays open; shift FF hold (+0.98 ps) keeps its bar of +0.8 ps.
 
