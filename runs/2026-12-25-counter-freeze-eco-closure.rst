@@ -65,7 +65,7 @@ edit's database:
      - 7,012
 
 Route stage with the reach by strip (``make eco_route``, commit dff2cbc)
------------------------------------------------------------------------
+------------------------------------------------------------------------
 
 .. code-block:: text
 
