@@ -302,11 +302,11 @@ ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 ci_checks: $(TILE_DIR)/routed.odb
 	$(MAKE) check_skew_tile_func check_skew_tile_shift check_utilization scan_sim_tile scan_rules_bad reset_sim reset_sim_bad strap_sim_bad
 
-# The counter freeze ECO's patches applied to a copy, the patched RTL linted, and its
-# sign-off configuration's design and bench checks
+# The counter freeze ECO's patches applied to a copy, the patched RTL linted, its freeze
+# assertions and mutants, and its sign-off configuration's design and bench checks
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
-ci_eco: eco_lint eco_reset_sim eco_freeze_asserts
+ci_eco: eco_lint eco_reset_sim eco_freeze_asserts eco_freeze_mutants eco_freeze_mutants_bad
 	$(PIN) signoff run signoff/$(ROW)_freeze.toml --only $(ECO_FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)_freeze
 
 # Release: both levels from RTL to GDS, then the counter freeze ECO on the released row, the

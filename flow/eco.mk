@@ -233,3 +233,43 @@ eco_freeze_asserts: $(ECO_SRC)/design.json
 	  grep -q "xbar_regfile.sv:$$line: .*assertion failed" $(ECO_ASSERT_DIR)/$$case/sim.log || { echo "eco_freeze_asserts: $$case did not fail $$name"; exit 1; }; \
 	  echo "eco_freeze_asserts: $$case fails $$name (line $$line)"; \
 	done
+
+# Mutants of the counter freeze (design review, F7 and F2) over the patched register file,
+# with its freeze assertions taken out so that only the bench's own checks can kill them. The
+# copy without the assertions and without a mutant must pass the bench; every mutant must end
+# in BENCH FAIL. A crash or a time-out kills nothing and fails the target.
+.PHONY: eco_freeze_mutants
+ECO_MUTANT_DIR := $(ECO_DIR)/mutants
+ECO_MUTANTS := none stop_early gate_late copy_unwritten strobe_ignored write_adds_flit copy_no_reset
+ECO_MUTANT_RUN = +test=registers +then=freeze +period_ns=0.8888
+
+$(ECO_MUTANT_DIR)/files.f: $(ECO_SRC)/design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json; d = json.load(open("$(ECO_SRC)/design.json")); print("\n".join(d["files"] + d["bench"]["files"]))' > $@
+
+$(ECO_MUTANT_DIR)/%/verdict: $(ECO_MUTANT_DIR)/files.f tests/cases/eco_freeze_mutants.py FORCE
+	@mkdir -p $(@D); rm -f $@
+	python3 tests/cases/eco_freeze_mutants.py $(ECO_SRC)/rtl/xbar_regfile.sv $(@D) $* > $(@D)/what.txt
+	sed "s#^$(ECO_SRC)/rtl/xbar_regfile.sv\$$#$(@D)/xbar_regfile.sv#" $< > $(@D)/files.f
+	grep -qx "$(@D)/xbar_regfile.sv" $(@D)/files.f
+	status=0; timeout 3600 $(call SIM_RTL,$(@D)/files.f,xbar_row_tb,$(ECO_MUTANT_RUN)) > $(@D)/sim.log 2>&1 || status=$$?; \
+	if grep -q "^BENCH PASS" $(@D)/sim.log && [ $$status = 0 ]; then verdict=passed; \
+	elif grep -q "^BENCH FAIL" $(@D)/sim.log; then verdict="killed: $$(grep -m1 '^ERROR' $(@D)/sim.log | cut -c1-200)"; \
+	else verdict="not judged: simulator status $$status, no bench verdict"; fi; \
+	echo "$* $$verdict" > $@; cat $@
+
+eco_freeze_mutants: $(foreach m,$(ECO_MUTANTS),$(ECO_MUTANT_DIR)/$(m)/verdict)
+	@cat $^ > $(ECO_MUTANT_DIR)/summary.txt
+	@grep -q "^none passed" $(ECO_MUTANT_DIR)/summary.txt || { echo "eco_freeze_mutants: the bench fails without a mutant"; exit 1; }
+	@for m in $(filter-out none,$(ECO_MUTANTS)); do \
+	  grep -q "^$$m killed" $(ECO_MUTANT_DIR)/summary.txt || { echo "eco_freeze_mutants: $$m survives or was not judged"; exit 1; }; \
+	done
+	@echo "eco_freeze_mutants: $(words $(filter-out none,$(ECO_MUTANTS))) mutants killed by the bench, none survives"
+
+# The mutant target must fail on a survivor: an equivalent change stands in for one
+.PHONY: eco_freeze_mutants_bad
+eco_freeze_mutants_bad: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_DIR)/mutants_bad
+	! $(MAKE) --no-print-directory ECO_MUTANT_DIR=$(ECO_DIR)/mutants_bad ECO_MUTANTS="none equivalent_probe" eco_freeze_mutants > $(ECO_DIR)/mutants_bad/bad.log 2>&1
+	grep -q "eco_freeze_mutants: equivalent_probe survives" $(ECO_DIR)/mutants_bad/bad.log
+	@echo "eco_freeze_mutants_bad: the target fails on the surviving equivalent change"
