@@ -410,7 +410,12 @@ plan yet.
        that the flits sampled at ``link_rx<c>`` at edges q + 4 to q' + 3,
        and the flits driven onto ``link_tx<c>`` after edges q + 3 to
        q' + 2, are never counted. The RTL stays as it is.
-     - ``+test=freeze`` of F7 (planned)
+     - ``+test=freeze`` (run: it passes on the patched RTL in the ECO
+       sign-off's bench and in ``make eco_freeze_asserts``, with 133
+       counter reads judged exactly against the pin events by these
+       offsets and none against a range of edges); the mutants that stop
+       the counters one edge early and one edge late at both ends fail it
+       (``make eco_freeze_mutants``, run, see F7)
    * - F2, the plan's decode leaves out the strobe, the error term and the
        resets
      - The plan writes the copies from ``write_ctrl`` and
@@ -431,10 +436,15 @@ plan yet.
        of the error term, and resets ``write_ctrl``, ``read_ctrl`` and every
        copy of ``FREEZE`` from the core reset like ``write_vc``. The ID change
        (bit 0 of ``ID_VALUE`` from 0 to 1) is listed as an item of its own.
-     - ``+test=registers`` with writes of ``COUNT_CTRL`` under
-       ``pstrb`` 0b0001 and 0b1110 and bits 31:1 set (no error, bits read
-       0), ``make reset_sim`` reading ``COUNT_CTRL`` and a counter after
-       reset, and failing on a copy without reset (planned)
+     - ``+test=freeze`` (run, passes) opens with writes of ``COUNT_CTRL``
+       under ``pstrb`` 0b1111, 0b1110, 0b0000 and 0b0001 with bits 31:1
+       set, each read back without an error and with bits 31:1 at 0, and
+       reads ``COUNT_CTRL`` in the first cycle after a core reset (0) and
+       every counter after it. ``make eco_freeze_mutants`` (run): a
+       ``write_ctrl`` without ``hold_strb[0]`` and tile 6's copy without a
+       reset both fail the bench. Not done: ``make eco_reset_sim`` reads
+       only the ID (0x5842_0101), not ``COUNT_CTRL`` or a counter, and has
+       no case with a copy lacking its reset
    * - F3, the ECO's size is stated twice and differently
      - The plan allows "11 new flops and a few hundred gates" and in the
        next sentence replaces the logic in front of all 512 counter bits,
@@ -536,8 +546,21 @@ plan yet.
        frozen with a flit on its edge (reads 0xFFFF_FFFF, not 0) and the
        ``pstrb`` cases. Assertions check that the copies are equal at every
        edge and that no counter changes while frozen except by a write.
-     - ``+test=freeze``, and a mutant run over the freeze logic with the
-       five mutants above killed (planned); the two assertions are in the
+     - ``+test=freeze`` (run, passes). ``make eco_freeze_mutants`` (run):
+       the five mutants above, each with the register file's freeze
+       assertions taken out so that only the bench can kill it, all fail
+       the bench (stop at q + 4, gating one edge late at both ends, tile
+       3's copy never written, ``pstrb[0]`` ignored, a write while frozen
+       adding its flit), as does tile 6's copy without a reset; the same
+       file without a mutant passes, and ``make eco_freeze_mutants_bad``
+       sees the target fail on an equivalent change that survives. The
+       late mutant delays the gate by one edge rather than moving it to
+       the D inputs of ``rx_flit`` and ``tx_flit``, which gives the same
+       counts. The bench takes edge q from the first ``clk`` edge after
+       the ``pclk`` edge that samples the setup phase, not from the
+       synchronizer's first stage, and the phase is not swept: it drifts,
+       since the periods (10 ns and 0.8888 ns) have no short common
+       multiple. The two assertions are in the
        patched register file (``freeze_copies_equal``,
        ``frozen_count_holds``), pass the bench's freeze test, and fail it on
        a copy with tile 3's ``FREEZE`` never written and on one with tile
@@ -549,7 +572,10 @@ plan yet.
      - minor
      - The list of unmapped addresses takes 0x010 in place of 0x00C, and
        the model and the reset test expect 0x5842_0101.
-     - ``+test=registers``, ``make reset_sim`` (planned)
+     - ``+test=registers`` of the patched bench (run, passes) takes 0x010
+       as its first unmapped address; the reference model and ``make
+       eco_reset_sim`` (run, passes) expect ID 0x5842_0101. The 1.0 bench
+       and ``make reset_sim`` keep 0x00C and 0x5842_0100 for the 1.0 row
    * - F9, firmware cannot see a broken set
      - A core reset of 64 ``clk`` cycles fits between two of the sixteen
        reads when firmware pauses. It clears ``FREEZE`` and the counters,
@@ -562,8 +588,12 @@ plan yet.
        ``COUNT_CTRL`` again and discard the set if it reads 0 or a read
        failed, then write ``FREEZE`` = 0. It also says that the core reset
        clears the counters with ``FREEZE``.
-     - ``+test=freeze`` with a core reset between two reads and a
-       ``presetn`` during the freezing write (planned)
+     - ``+test=freeze`` (run, passes): a core reset between two reads of
+       a frozen set, after which ``COUNT_CTRL`` reads 0 in the first cycle
+       and the counters run from 0, and a ``presetn`` in the second cycle
+       of the freezing write, after which ``COUNT_CTRL`` tells whether it
+       took effect and the set read is judged by that. The firmware
+       sequence is in the interface (section Counter freeze)
    * - F10, the read path's reason does not match the layout
      - The section Registers reads each tile's registers into a register
        beside that tile because they lie along the whole row. In the
