@@ -302,7 +302,9 @@ from both flat timing reports: the launch clock arrives 0.24 ps earlier
 (292.19 against 292.43 ps), the clock-to-output is 0.14 ps shorter (44.88
 against 45.02 ps), the capture clock 0.05 ps later and the hold time 0.03
 ps longer. Which change of the clock tree's loads (the 11 new flops on its
-leaves) moved the launch arrival was not traced. Func FF hold now stands below
+leaves) moved the launch arrival was not traced here; it was traced later
+(record Release 1.1, section The func FF hold traced), and the cause is
+extraction: neighbouring repeater nets routed again, not the tree's loads. Func FF hold now stands below
 the plan's bar for that mode (+1.4 ps, Stord-XBAR design review, finding
 F5), which stays open; shift FF hold (+0.98 ps) keeps its bar of +0.8 ps.
 

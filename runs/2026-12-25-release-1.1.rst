@@ -1,0 +1,116 @@
+Release 1.1: release run, freeze mutants, the func FF hold traced
+=================================================================
+
+Runs of 2026-12-25 from 08:20 on the layout of commit 449df16 (the ECO row's
+final database), which the later commits up to 687b2e0 leave unchanged (they
+change records and documents only).
+
+Mutants of the counter freeze
+-----------------------------
+
+``make eco_freeze_mutants`` writes one copy of the patched register file for
+each mutant of Stord-XBAR design review, finding F7, and one for a copy of
+``FREEZE`` without its reset (finding F2), with the register file's freeze
+assertions taken out, so that only the bench can kill them. Each copy runs
+the patched bench (``+test=registers +then=freeze``, 0.8888 ns clock).
+About 30 s per run, four at a time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Mutant
+     - Change
+     - First error of the bench
+   * - none
+     - assertions taken out, nothing else
+     - passes (BENCH PASS)
+   * - stop_early
+     - flits gated by ``freeze_q | (write_ctrl & hold_wdata[0])``: the
+       counters stop at q + 4
+     - RX_COUNT0 reads 000000d5 frozen at edge 16580, expected 000000d6
+   * - gate_late
+     - flits gated by a copy of ``freeze_q`` one edge later: one edge late
+       at both ends
+     - RX_COUNT0 reads 000000d7 frozen at edge 16580, expected 000000d6
+   * - copy_unwritten
+     - tile 3's copy never written
+     - RX_COUNT3 reads 000002b9 frozen at edge 16580, expected 000000d6
+   * - strobe_ignored
+     - ``write_ctrl`` without ``hold_strb[0]``
+     - register 00c reads 00000000, expected 00000001
+   * - write_adds_flit
+     - a counter write while frozen adds its edge's flit
+     - RX_COUNT4 reads 927acb7b after a write while frozen, expected
+       927acb7a
+   * - copy_no_reset
+     - tile 6's copy without a reset
+     - APB prdata unknown at the end of a read (RX_COUNT6 reads xxxxxxxx)
+
+All six are killed and the unmutated copy passes. ``make
+eco_freeze_mutants_bad`` runs the target with an equivalent change
+(``write_ctrl`` also ANDed with 1) in place of the mutants, and the target
+fails on it as a survivor. The errors come from the freeze part of the run,
+though the bench's closing line names the first test (``BENCH FAIL: 40
+errors in test registers``). Both targets run in CI (``ci_eco``).
+
+The func FF hold of ``weight_q[3]`` to ``tile_read[108]`` traced
+--------------------------------------------------------------
+
+The ECO row's worst func FF hold is the scan link from tile 3's
+``u_regfile.g_tile[3].g_weight[0].g_lane[3].weight_q[3]`` (QN) to
+``u_regfile.tile_read[108]`` (SI), +0.98 ps against +1.45 ps in the 1.0 row,
+on cells and wires that the ECO does not change. ``scripts/trace_hold_path.tcl``
+reported that path with both clock paths expanded stage by stage, in flat
+timing at FF in func mode, on the inputs of the flat timing check (the two
+rows' sign-off netlists, SPEF and effective constraints, copied from
+``build/signoff`` before this release run emptied it). ``scripts/spef_net_caps.py``
+then read the two nets that changed from both SPEF files.
+
+- Both clock paths are the same buffers. The launch arrival is equal to
+  ``clkbuf_5_0_0__08469_`` and falls behind the 1.0 row from there; the one
+  large step is the wire of ``clknet_7_2_0__08469_`` to
+  ``clkbuf_8_3_0__08469_/A`` (11.726 ps in 1.0, 11.592 ps in the ECO row).
+  The launch clock reaches the flop 0.235 ps earlier (292.193 against
+  292.428 ps), the capture clock 0.053 ps later.
+- ``clknet_7_2_0__08469_`` reads 28.253 fF against 28.409 fF: its
+  capacitance to ground went from 19.609 to 19.447 fF, and its coupling
+  partners changed (``net47544`` -0.157 fF, ``net48293`` +0.175 fF, new
+  nets of the ECO such as ``net104408`` +0.048 fF).
+- The data net ``_00823_`` (QN to SI) reads 0.879 fF against 0.948 fF: the
+  repeater nets ``net35898`` and ``net35867``, which ran beside it in 1.0
+  (0.162 and 0.123 fF of coupling), were rerouted away from it, and
+  ``net55912`` was rerouted beside it (0.169 fF). The clock-to-output falls
+  by 0.139 ps (44.882 against 45.021 ps).
+- The routing of ``clknet_7_2_0__08469_`` and of ``_00823_`` is the same text
+  in both final DEF files; ``net35898``, ``net35867`` and ``net55912`` are
+  routed differently.
+
+So the 0.47 ps come from extraction, not from the clock tree's loads (the
+earlier record's guess). The three repeater nets each have their west pin
+inside the area whose nets the ECO's route stage routes again (drivers
+``load_slew35867``, ``load_slew35898`` and ``load_slew55912`` at x = 120.3,
+130.7 and 131.0 um, the area reaching 110 um east of the fence) and run
+55 to 66 um east along the north strip to repeaters at x = 185 to 197 um,
+past tile 3's weights and read registers (x = 180 um). Routed again whole,
+they found other tracks there, and the path's own nets, unchanged, now see
+other neighbours. The mend stage repairs only the ECO's cells, so it does not
+touch this path; a hold buffer on ``tile_read[108]/SI`` would be a change
+to a released cell's net. Func FF hold stays below the plan's bar for that
+mode (+1.4 ps) and stands open; shift and capture FF hold keep their bar of
++0.8 ps.
+
+Commands (from the project's root, the copied inputs in ``$H``)::
+
+  SDC=constraints/xbar_row_func.sdc TOP=xbar_row RESULTS=build/xbar_row \
+    VIEWS=build/xbar_row/views OUT=$H/eco MODE=func CORNER=FF \
+    TILE_NETLIST=$H/tile/final.v TILE_SPEF=$H/tile/FF.spef \
+    ROW_NETLIST=$H/eco/final.v ROW_SPEF=$H/eco/FF.spef \
+    ROW_EFFECTIVE_SDC=$H/eco/effective.sdc \
+    FROM='u_regfile.g_tile[3].g_weight[0].g_lane[3].weight_q[3]$_SDFF_PP0_/CLK' \
+    TO='u_regfile.tile_read[108]$_DFF_P_/SI' \
+    <layout tool> scripts/trace_hold_path.tcl
+  python3 scripts/spef_net_caps.py $H/eco/FF.spef clknet_7_2_0__08469_ _00823_
+
+and the same with ``r10`` for the 1.0 row's files; ``tools/README.rst``
+names the layout tool and its flags.
