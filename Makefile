@@ -306,7 +306,7 @@ ci_checks: $(TILE_DIR)/routed.odb
 # assertions and mutants, and its sign-off configuration's design and bench checks
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
-ci_eco: eco_lint eco_reset_sim eco_freeze_asserts eco_freeze_mutants eco_freeze_mutants_bad
+ci_eco: eco_lint eco_reset_sim eco_reset_sim_bad eco_freeze_asserts eco_freeze_mutants eco_freeze_mutants_bad
 	$(PIN) signoff run signoff/$(ROW)_freeze.toml --only $(ECO_FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)_freeze
 
 # Release: both levels from RTL to GDS, then the counter freeze ECO on the released row, the

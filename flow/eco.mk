@@ -106,17 +106,31 @@ eco_cones_bad: $(ECO_DIR)/synth.v $(ROW_DIR)/synth.v scripts/eco_cones.py tests/
 	  sys.exit(0 if "register:$(ECO_BAD_REGISTER)" in changed and len(changed) == 515 else "eco_cones_bad: the flipped cone was not found")'
 	@echo "eco_cones_bad: the proof lists the flipped register"
 
-# The four-state reset simulation on the patched RTL, which reads the ID of version 1.1
-.PHONY: eco_reset_sim
+# The four-state reset simulation on the patched RTL, which reads the ID of version 1.1, then
+# COUNT_CTRL and tile 0's counters (all 0 after the core reset)
+.PHONY: eco_reset_sim eco_reset_sim_bad
 ECO_RESET_DIR := $(ECO_DIR)/reset
+ECO_RESET_RUN := +id=58420101 +count_ctrl
 $(ECO_RESET_DIR)/files.f: $(ECO_SRC)/design.json tests/scan/reset_tb.sv
 	@mkdir -p $(@D)
 	printf '%s\n' $(wildcard $(ECO_SRC)/tb/cells/*.sv) $(ECO_RTL) tests/scan/reset_tb.sv > $@
 
 eco_reset_sim: $(ECO_RESET_DIR)/files.f
-	$(call SIM_RTL,$<,reset_tb,+id=58420101) > $(ECO_RESET_DIR)/sim.log 2>&1 || { tail -20 $(ECO_RESET_DIR)/sim.log; exit 1; }
+	$(call SIM_RTL,$<,reset_tb,$(ECO_RESET_RUN)) > $(ECO_RESET_DIR)/sim.log 2>&1 || { tail -20 $(ECO_RESET_DIR)/sim.log; exit 1; }
 	grep "^reset" $(ECO_RESET_DIR)/sim.log
 	grep -q "^RESET PASS" $(ECO_RESET_DIR)/sim.log
+	grep -q "^reset: COUNT_CTRL reads 00000000" $(ECO_RESET_DIR)/sim.log
+
+# It must fail on a copy of the patched RTL whose tile 0 copy of FREEZE (the one that COUNT_CTRL
+# reads) has no reset
+eco_reset_sim_bad: $(ECO_RESET_DIR)/files.f tests/cases/eco_freeze_mutants.py
+	@mkdir -p $(ECO_RESET_DIR)/copy0_no_reset
+	python3 tests/cases/eco_freeze_mutants.py $(ECO_SRC)/rtl/xbar_regfile.sv $(ECO_RESET_DIR)/copy0_no_reset copy0_no_reset
+	sed "s#^$(ECO_SRC)/rtl/xbar_regfile.sv\$$#$(ECO_RESET_DIR)/copy0_no_reset/xbar_regfile.sv#" $< > $(ECO_RESET_DIR)/copy0_no_reset/files.f
+	grep -qx "$(ECO_RESET_DIR)/copy0_no_reset/xbar_regfile.sv" $(ECO_RESET_DIR)/copy0_no_reset/files.f
+	! $(call SIM_RTL,$(ECO_RESET_DIR)/copy0_no_reset/files.f,reset_tb,$(ECO_RESET_RUN)) > $(ECO_RESET_DIR)/copy0_no_reset/sim.log 2>&1
+	grep -m2 "^FAULT" $(ECO_RESET_DIR)/copy0_no_reset/sim.log
+	grep -q "^FAULT read of COUNT_CTRL" $(ECO_RESET_DIR)/copy0_no_reset/sim.log
 
 # The [frozen] table of the ECO's sign-off configuration, generated from the released and the
 # ECO's DEF (the removed start cells and the added flops are its exceptions)

@@ -47,6 +47,12 @@ MUTANTS = {
         "      if (!rst_n) begin\n        freeze_q <= 1'b0;",
         "      if (!rst_n && c != 6) begin\n        freeze_q <= 1'b0;",
     ),
+    # for the four-state reset simulation, which reads COUNT_CTRL, and so tile 0's copy
+    "copy0_no_reset": (
+        "tile 0's copy of FREEZE has no reset",
+        "      if (!rst_n) begin\n        freeze_q <= 1'b0;",
+        "      if (!rst_n && c != 0) begin\n        freeze_q <= 1'b0;",
+    ),
     # not a mutant of the design: an equivalent change, which must survive, so that
     # eco_freeze_mutants_bad sees the target fail on a survivor
     "equivalent_probe": (

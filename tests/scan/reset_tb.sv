@@ -423,6 +423,36 @@ module reset_tb;
     end
   end
 
+  // A read set up at a falling pclk edge, which must complete without an error and return the
+  // expected data. With +count_ctrl (version 1.1 and later) the run reads COUNT_CTRL and the
+  // flit counters of tile 0 after the ID: all are 0 after the core reset, with idle links.
+  task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
+    int waited;
+    @(negedge pclk);
+    apb_paddr = address;
+    apb_pwrite = 1'b0;
+    apb_psel = 1'b1;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      #0.1;
+      waited++;
+    end while (apb_pready !== 1'b1 && waited < APB_TIMEOUT);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b0 || apb_prdata !== expected) begin
+      $display("FAULT read of %s: pready %b pslverr %b prdata %h after %0d cycles, expected %h", name, apb_pready,
+               apb_pslverr, apb_prdata, waited, expected);
+      apb_faults++;
+    end else begin
+      $display("reset: %s reads %h", name, apb_prdata);
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    repeat (4) @(negedge pclk);
+  endtask
+
   // Both resets from the start, presetn released first. Inputs change at falling edges.
   initial begin
     int waited;
@@ -460,6 +490,11 @@ module reset_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     repeat (4) @(negedge pclk);
+    if ($test$plusargs("count_ctrl")) begin
+      read_expect(12'h00C, 32'h0000_0000, "COUNT_CTRL");
+      read_expect(12'h108, 32'h0000_0000, "RX_COUNT0");
+      read_expect(12'h10C, 32'h0000_0000, "TX_COUNT0");
+    end
 
     $display("reset: rst_n low at clk edge %0d, high at edge %0d, %0d clk cycles watched after edge u + %0d",
              first_low_edge, first_high_edge, WATCH_CYCLES, RESET_LATENCY);
