@@ -442,9 +442,14 @@ plan yet.
        reads ``COUNT_CTRL`` in the first cycle after a core reset (0) and
        every counter after it. ``make eco_freeze_mutants`` (run): a
        ``write_ctrl`` without ``hold_strb[0]`` and tile 6's copy without a
-       reset both fail the bench. Not done: ``make eco_reset_sim`` reads
-       only the ID (0x5842_0101), not ``COUNT_CTRL`` or a counter, and has
-       no case with a copy lacking its reset
+       reset both fail the bench. ``make eco_reset_sim`` (run, passes)
+       reads the ID (0x5842_0101), then ``COUNT_CTRL``, ``RX_COUNT0`` and
+       ``TX_COUNT0`` as 0 after the core reset, and ``make
+       eco_reset_sim_bad`` (run) sees it fail on a copy whose tile 0 copy
+       of ``FREEZE``, the one that ``COUNT_CTRL`` reads, has no reset
+       (``COUNT_CTRL`` reads 0000000X). With idle links a copy other than
+       tile 0's gates no flit, so the reset simulation cannot see it
+       unreset; the bench's ``copy_no_reset`` mutant covers that case
    * - F3, the ECO's size is stated twice and differently
      - The plan allows "11 new flops and a few hundred gates" and in the
        next sentence replaces the logic in front of all 512 counter bits,

@@ -5,8 +5,8 @@ Runs of 2026-12-25 from 08:20 on the layout of commit 449df16 (the ECO row's
 final database), which the later commits up to 687b2e0 leave unchanged (they
 change records and documents only).
 
-Mutants of the counter freeze
------------------------------
+Mutants and reset simulation of the counter freeze
+--------------------------------------------------
 
 ``make eco_freeze_mutants`` writes one copy of the patched register file for
 each mutant of Stord-XBAR design review, finding F7, and one for a copy of
@@ -53,6 +53,16 @@ eco_freeze_mutants_bad`` runs the target with an equivalent change
 fails on it as a survivor. The errors come from the freeze part of the run,
 though the bench's closing line names the first test (``BENCH FAIL: 40
 errors in test registers``). Both targets run in CI (``ci_eco``).
+
+The four-state reset simulation of the patched RTL (``make eco_reset_sim``,
+``+count_ctrl``) now reads ``COUNT_CTRL``, ``RX_COUNT0`` and ``TX_COUNT0``
+after the ID, all 0 after the core reset, and ``make eco_reset_sim_bad``
+sees it fail on a copy whose tile 0 copy of ``FREEZE`` has no reset::
+
+  FAULT read of COUNT_CTRL: pready 1 pslverr 0 prdata 0000000X after 3 cycles, expected 00000000
+
+The 1.0 reset simulation, without ``+count_ctrl``, is unchanged (``make
+reset_sim reset_sim_bad`` pass).
 
 The func FF hold of ``weight_q[3]`` to ``tile_read[108]`` traced
 --------------------------------------------------------------
