@@ -65,7 +65,7 @@ The 1.0 reset simulation, without ``+count_ctrl``, is unchanged (``make
 reset_sim reset_sim_bad`` pass).
 
 The func FF hold of ``weight_q[3]`` to ``tile_read[108]`` traced
---------------------------------------------------------------
+----------------------------------------------------------------
 
 The ECO row's worst func FF hold is the scan link from tile 3's
 ``u_regfile.g_tile[3].g_weight[0].g_lane[3].weight_q[3]`` (QN) to
