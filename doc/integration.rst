@@ -490,7 +490,9 @@ changed. What the chip sees change:
 - Nothing else: no port, pin, strap, clock, reset or scan port changes.
 
 The hand-off of 1.1 (``make handoff HANDOFF_RELEASE=1.1``, into
-``build/handoff_1.1/``, manifest at commit 449df16) takes the row's views
+``build/handoff_1.1/``, manifest at commit 687b2e0, the release commit
+of 1.1, with every file equal to the first hand-off of commit 449df16)
+takes the row's views
 from the ECO row's final database and the tile's from 1.0's:
 
 - LEF: the row's abstract is byte for byte the 1.0 abstract (outline, pins

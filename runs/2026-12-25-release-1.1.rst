@@ -2,8 +2,41 @@ Release 1.1: release run, freeze mutants, the func FF hold traced
 =================================================================
 
 Runs of 2026-12-25 from 08:20 on the layout of commit 449df16 (the ECO row's
-final database), which the later commits up to 687b2e0 leave unchanged (they
-change records and documents only).
+final database), which the later commits up to 687b2e0 and after it leave
+unchanged (they change records, documents and tests only).
+
+Release run
+-----------
+
+``make signoff`` on the checkout ``/work/main`` at commit 687b2e0, which
+stayed at that commit, with nothing changed in it, from start to end:
+08:20:36 to 10:16:08 (1 h 56 min), eight threads a stage on cores 7 to 14.
+The build folder held the stages of the earlier runs, whose inputs were
+unchanged, so no synthesis, layout or merge stage ran again; ``eco_frozen``
+wrote the ECO's frozen table again, with the same content. Then the three
+sign-offs ran one at a time with ``--release``, and the project's checks on
+both rows. The other work of the session ran in a separate worktree with its
+own build folder, on cores 0 to 6. Verdict lines
+(``runs/signoff/release_1.1.txt``)::
+
+  SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS xbar_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS xbar_row_freeze: 31 passed; not applicable: antenna, rebuilt, faults
+  checks exit 0
+
+The tile's and the 1.0 row's figures equal release 1.0's (row: setup +3.1
+ps, hold +0.8 ps, 99.223 mW, 6,952.6 um2 of row-top cells); the ECO row's
+equal its sign-off of commit 449df16 (setup +3.542 ps, hold +0.967 ps,
+99.251 mW, 6,976.1 um2, 17,016 synthesized cells). Every project check
+passed on both rows with the figures of the closure record; flat timing of
+the ECO row: func SS setup +4.0 ps, func FF hold +1.0 ps, shift and capture
+FF hold +1.0 ps (1.0 row: +3.4, +1.4 and +1.0 ps).
+
+After the run, on the same checkout, ``make handoff HANDOFF_RELEASE=1.1``
+wrote the manifest again (the views were up to date): it names commit
+687b2e0, and every file's size and sha256 equal those of the manifest of
+commit 449df16. ``make scan_description_check HANDOFF_RELEASE=1.1`` and
+``make eco_check_pin_order`` passed.
 
 Mutants and reset simulation of the counter freeze
 --------------------------------------------------

@@ -600,6 +600,26 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 4,671
      - Counter freeze ECO, closure runs
+   * - 08:20 release run of 1.1 (make signoff at 687b2e0): tile, 1.0 row, ECO row SIGNOFF PASS with --release, checks exit 0
+     - row top (ECO)
+     - sign-off
+     - +3.5
+     - 
+     - +0.97
+     - 
+     - 0
+     - 6,976
+     - Release 1.1
+   * - 08:27 freeze mutants over the patched register file: 6 of 6 killed by the bench
+     - row RTL
+     - simulation
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Release 1.1
 
 Records
 -------
@@ -617,3 +637,4 @@ Records
 * Shift-mode IR drop from the shift simulation
 * Counter freeze ECO, first runs
 * Counter freeze ECO, closure runs (reach by strip, mend stage, sign-off)
+* Release 1.1 (release run, freeze mutants, the func FF hold traced)
