@@ -515,7 +515,12 @@ plan yet.
        +1.45 ps), shift FF hold +0.98 ps (1.0: +1.03 ps), the worst hold
        on ``weight_q[3]`` to ``tile_read[108]``, a path that the ECO does not
        touch; the 0.47 ps of func FF hold are spent against this finding's
-       rule and stand open
+       rule and stand open. Traced (``scripts/trace_hold_path.tcl``,
+       ``scripts/spef_net_caps.py``): the path's clock and data wires are
+       unchanged, and three repeater nets beside them, routed again by the
+       ECO's route stage, changed their extracted capacitance. The release
+       run of 1.1 (``make signoff`` at commit 687b2e0) gave SIGNOFF PASS at
+       the tile, the 1.0 row and the ECO row
    * - F6, the ECO has no closure or hand-off plan
      - The plan keeps "the 1.0 sources as they are" while the register file
        changes, and names none of the runs that release a changed row: the

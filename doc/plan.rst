@@ -1064,3 +1064,12 @@ and DEF; the GDS merges the tiles. Closure then needs the ECO's
 sign-off with its frozen table, the project's checks on the ECO row, the
 chain description and the hand-off views with their manifest. The 1.0 RTL,
 scripts and databases stay as they are and still build and sign off.
+
+A net routed again is routed whole, so a long released net with one pin in
+the route stage's area takes new tracks along its whole length, and nets
+that the ECO does not touch then see other neighbours in extraction. In
+1.1 three repeater nets that start in the area and run 55 to 66 um east
+took 0.47 ps of func FF hold from a scan link beside them (record Release
+1.1, section The func FF hold traced). A later ECO on this row should keep
+the wires of such nets outside the area, or route again only their part
+inside it, and judge the change on flat hold at FF before sign-off.
