@@ -157,3 +157,16 @@ Commands (from the project's root, the copied inputs in ``$H``)::
 
 and the same with ``r10`` for the 1.0 row's files; ``tools/README.rst``
 names the layout tool and its flags.
+
+Timing views, one corner a session
+----------------------------------
+
+The sign-off command's closing notes (``signoff help closing``, version
+1.6d) now say to write a block's timing view for each corner in a session
+of its own, since with several corners loaded the fast view takes the slow
+delays and hides hold misses at the top. Read again: the tile's views for
+the row (``flow/timing_view.tcl``, one make rule a corner) and the hand-off
+models (``flow/handoff_kit.tcl`` and ``flow/handoff_corner.tcl``) each read
+only their own corner's libraries in their session, and are written from
+constraints without ``set_driving_cell``. Nothing was changed; the release
+run's tile views and models are those of these scripts.
