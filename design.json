@@ -92,7 +92,7 @@
       "+test=stream",
       "+test=both_vcs",
       "+test=resets",
-      "+test=registers",
+      "+test=registers +then=freeze",
       "+test=limits",
       "+test=arbiters",
       "+test=random +seed=1",

@@ -22,13 +22,19 @@ package xbar_apb_pkg;
     longint      first_edge;
     longint      last_edge;
     longint      first_pclk;
+    longint      request_edge;
+    bit          request_known;
   } apb_transfer_t;
 
   // The bench calls step at each falling edge of pclk with the slave's
   // outputs and drives the pins from the fields below. The driver owns
   // presetn: a transfer can ask for an APB reset a number of pclk cycles
   // after its setup phase, and reset_request holds one from outside. The
-  // bench keeps clk_edge and core_unsettled up to date.
+  // bench keeps clk_edge and core_unsettled up to date. A transfer of five
+  // cycles records its edge q, the first clk edge after the pclk edge that
+  // samples its setup phase, where the request rises. With avoid_coincidence
+  // set, a setup phase that a clk edge would sample at the same instant as
+  // pclk waits one cycle, so that every five-cycle transfer has its edge q.
   class xbar_apb_driver;
 
     localparam int HANG_CYCLES = 40;
@@ -54,6 +60,11 @@ package xbar_apb_pkg;
     bit            reset_request;
     longint        clk_edge;
     bit            core_unsettled;
+    bit            avoid_coincidence;
+    realtime       clk_rise;
+    realtime       clk_period;
+    realtime       pclk_fall;
+    realtime       pclk_period;
     longint        pclk_edges;
     longint        presetn_rise;
     longint        setups;
@@ -72,6 +83,11 @@ package xbar_apb_pkg;
       reset_request = 1;
       clk_edge = 0;
       core_unsettled = 1;
+      avoid_coincidence = 0;
+      clk_rise = 0;
+      clk_period = 0;
+      pclk_fall = 0;
+      pclk_period = 0;
       pclk_edges = 0;
       presetn_rise = 0;
       setups = 0;
@@ -147,12 +163,30 @@ package xbar_apb_pkg;
       end
     endfunction
 
+    // The bench calls this at every rising edge of clk
+    function void clock_rise();
+      clk_period = $realtime - clk_rise;
+      clk_rise = $realtime;
+    endfunction
+
+    // Whether a setup phase driven now is sampled on a clk edge, so that its edge q would stay open
+    function bit coincides();
+      realtime offset = $realtime + pclk_period / 2 - clk_rise;
+
+      if (clk_period <= 0 || pclk_period <= 0)
+        return 0;
+      offset = offset - clk_period * $floor(offset / clk_period);
+      return offset < 0.001 || clk_period - offset < 0.001;
+    endfunction
+
     // One falling edge of pclk, with the slave's outputs
     function void step(logic [31:0] read_data, logic ready, logic slave_error);
       prdata = read_data;
       pready = ready;
       pslverr = slave_error;
       pclk_edges++;
+      pclk_period = $realtime - pclk_fall;
+      pclk_fall = $realtime;
 
       // the rising edge sampled presetn low
       if (!presetn) begin
@@ -165,7 +199,7 @@ package xbar_apb_pkg;
           current.relaxed = 1;
         case (phase)
           IDLE:
-            if (pending && !reset_request && reset_hold == 0)
+            if (pending && !reset_request && reset_hold == 0 && !(avoid_coincidence && coincides()))
               start();
           SETUP, ACCESS:
             access();
@@ -190,16 +224,47 @@ package xbar_apb_pkg;
         reset_hold--;
     endfunction
 
+    // Edge q of the transfer whose setup phase the current pclk edge samples.
+    // A clk edge within a picosecond of it leaves q open, because simulators
+    // may order two edges of one instant either way.
+    task request_edge();
+      realtime setup_time = $realtime;
+      realtime first_time;
+      longint  first_edge;
+
+      @(posedge vif.clk);
+      first_time = $realtime;
+      first_edge = clk_edge + 1;
+      @(posedge vif.clk);
+      if (first_time - setup_time < 0.001 || setup_time - (2 * first_time - $realtime) < 0.001)
+        return;
+      current.request_edge = first_edge;
+      current.request_known = 1;
+    endtask
+
     task transfer(inout apb_transfer_t item);
+      longint setups_before;
+
       while (busy)
         @(posedge vif.pclk);
       busy = 1;
       current = item;
       current.status = APB_HUNG;
       current.cycles = 0;
+      current.request_edge = -1;
+      current.request_known = 0;
+      setups_before = setups;
       pending = 1;
+      while (pending && setups == setups_before)
+        @(posedge vif.pclk);
+      if (setups != setups_before)
+        request_edge();
       while (pending)
         @(posedge vif.pclk);
+
+      // a longer transfer raised its request later
+      if (current.status != APB_OK || current.cycles != 5)
+        current.request_known = 0;
       item = current;
       busy = 0;
     endtask

@@ -26,6 +26,122 @@ package xbar_ref_pkg;
     return int'(flit[5:0]);
   endfunction
 
+  // registers of version 1.1
+  localparam logic [31:0] ID_VALUE = 32'h5842_0101;
+  localparam logic [11:0] COUNT_CTRL_ADDRESS = 12'h00C;
+  localparam logic [31:0] COUNT_CTRL_BITS = 32'h0000_0001;
+
+  // edges of a register access after edge q of its transfer
+  localparam int READ_EDGE = 3;
+  localparam int WRITE_EDGE = 4;
+
+  // The sixteen flit counters and FREEZE, edge by edge. A flit sampled at a
+  // link pin at edge s is counted at edge s + 1, which closes the cycle that
+  // edge s starts. A counter counts the flit of edge e unless FREEZE stands
+  // at 1 after edge e - 1, and a write at edge e takes the written value and
+  // adds that flit by the same rule.
+  class xbar_counter_model;
+
+    localparam int LINKS = 8;
+    localparam int COUNT_LATENCY = 1;
+
+    // per counter (RX_COUNT at index 0, TX_COUNT at 1): its value after the
+    // last write or reset, that edge, and the edges that count a flit since
+    logic [31:0] base [2][LINKS];
+    longint      base_edge [2][LINKS];
+    longint      counted [2][LINKS][$];
+    bit          known [2][LINKS];
+
+    // FREEZE from each edge at which a write took effect, since the core reset
+    longint      freeze_edges [$];
+    bit          freeze_values [$];
+    bit          freeze_known;
+
+    function new();
+      reset();
+    endfunction
+
+    function void reset();
+      for (int t = 0; t < 2; t++)
+        for (int c = 0; c < LINKS; c++) begin
+          base[t][c] = 32'h0;
+          base_edge[t][c] = -1;
+          counted[t][c].delete();
+          known[t][c] = 1;
+        end
+      freeze_edges.delete();
+      freeze_values.delete();
+      freeze_known = 1;
+    endfunction
+
+    // A flit whose valid a link pin samples at edge `sampled`
+    function void flit(bit transmit, int link, longint sampled);
+      counted[transmit][link].push_back(sampled + COUNT_LATENCY);
+    endfunction
+
+    function bit counts_at(bit transmit, int link, longint at);
+      foreach (counted[transmit][link][i])
+        if (counted[transmit][link][i] == at)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit freeze_after(longint at);
+      bit value = 0;
+
+      foreach (freeze_edges[i])
+        if (freeze_edges[i] <= at)
+          value = freeze_values[i];
+      return value;
+    endfunction
+
+    function logic [31:0] value_after(bit transmit, int link, longint at);
+      logic [31:0] value = base[transmit][link];
+
+      foreach (counted[transmit][link][i]) begin
+        longint counting = counted[transmit][link][i];
+
+        if (counting > at)
+          break;
+        if (counting >= base_edge[transmit][link] && !freeze_after(counting - 1))
+          value++;
+      end
+      return value;
+    endfunction
+
+    // A write taking effect at edge `at`, merged by byte lane with the value before it
+    function void write(bit transmit, int link, logic [31:0] data, logic [3:0] strobe, longint at);
+      logic [31:0] merged = value_after(transmit, link, at - 1);
+
+      for (int lane = 0; lane < 4; lane++)
+        if (strobe[lane])
+          merged[8*lane +: 8] = data[8*lane +: 8];
+      base[transmit][link] = merged;
+      base_edge[transmit][link] = at;
+      while (counted[transmit][link].size() > 0 && counted[transmit][link][0] < at)
+        void'(counted[transmit][link].pop_front());
+    endfunction
+
+    function void write_freeze(bit value, longint at);
+      freeze_edges.push_back(at);
+      freeze_values.push_back(value);
+    endfunction
+
+    // writes whose edge is not known
+    function void lose(bit transmit, int link);
+      known[transmit][link] = 0;
+    endfunction
+
+    function void lose_freeze();
+      freeze_known = 0;
+    endfunction
+
+    function bit exact(bit transmit, int link);
+      return known[transmit][link] && freeze_known;
+    endfunction
+
+  endclass
+
   // Flits wait per output, VC and source, so the order of one source on one
   // VC toward one output is kept while sources may overtake each other. An
   // output VC belongs to one source from its head to its tail.

@@ -396,6 +396,10 @@ module xbar_row_tb;
   always @(posedge clk)
     edge_index <= edge_index + 1;
 
+  always @(posedge clk)
+    if (engine_on)
+      test.apb.clock_rise();
+
   function automatic void error(string text);
     test.error(text);
   endfunction
@@ -602,6 +606,7 @@ module xbar_row_tb;
       "arbiters":     row = 6;
       "rules":        row = 2;
       "scan_capture": row = 4;
+      "freeze":       row = 0;
       default:        row = seed % 8;
     endcase
     void'($value$plusargs("row_id=%d", row));

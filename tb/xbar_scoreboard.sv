@@ -6,6 +6,7 @@ package xbar_scoreboard_pkg;
   class xbar_scoreboard;
 
     xbar_ref_model model;
+    xbar_counter_model counts;
     int            errors;
     int            error_print_limit;
     longint        now;
@@ -32,6 +33,7 @@ package xbar_scoreboard_pkg;
 
     function new(xbar_ref_model reference);
       model = reference;
+      counts = new();
       errors = 0;
       error_print_limit = 20;
       now = 0;
@@ -71,6 +73,7 @@ package xbar_scoreboard_pkg;
     // Core reset: everything in flight is lost
     function void flush();
       model.flush();
+      counts.reset();
       clear_counts();
     endfunction
 
@@ -87,8 +90,10 @@ package xbar_scoreboard_pkg;
 
       if (problem != "")
         error(problem);
-      if (source < 8)
+      if (source < 8) begin
         rx_stamps[source].push_back(sampled);
+        counts.flit(0, source, sampled);
+      end
     endfunction
 
     // Flit at an output pin, sampled by the partner at edge sampled
@@ -101,8 +106,10 @@ package xbar_scoreboard_pkg;
         error(problem);
         return;
       end
-      if (destination < 8)
+      if (destination < 8) begin
         tx_stamps[destination].push_back(sampled - 1);
+        counts.flit(1, destination, sampled);
+      end
 
       if (check_latency) begin
         int expected = latency[source >= 8][destination >= 8];
