@@ -226,8 +226,8 @@ module xbar_input_port
           offset[vc] <= incoming_offset;
         end
       end
-      if (&ready) begin
-        prefer <= ~prefer;
+      if (|ready) begin
+        prefer <= ~send_vc;
       end
       link_credit <= send;
     end

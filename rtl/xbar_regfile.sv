@@ -36,7 +36,7 @@ module xbar_regfile
   output logic [TILES-1:0][OFFSETS*WEIGHT_W-1:0] cfg_out_weight
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5842_0101;
+  localparam logic [31:0] ID_VALUE = 32'h5842_0102;
   localparam logic [31:0] WEIGHT_RESET = 32'h1111_1111;
   localparam logic [2*ROW_LIMIT_W-1:0] ROW_LIMIT_RESET = {2{ROW_LIMIT_W'(ROW_DEPTH - 1)}};
   localparam logic [2*COL_LIMIT_W-1:0] COL_LIMIT_RESET = {2{COL_LIMIT_W'(COL_DEPTH - 1)}};
@@ -268,18 +268,20 @@ module xbar_regfile
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      acknowledge_error <= 1'b0;
     end else if (collect_valid) begin
       acknowledge <= 1'b1;
-      acknowledge_error <= collect_error;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
     end
   end
 
+  // The response is held from one collect to the next and has no reset, so that it stays
+  // stable while the APB side can take it, also when a core reset clears the acknowledge
+  // before that side has seen it fall.
   always_ff @(posedge clk) begin
     if (collect_valid) begin
       acknowledge_rdata <= read_value;
+      acknowledge_error <= collect_error;
     end
   end
 

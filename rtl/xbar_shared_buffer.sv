@@ -2,7 +2,8 @@
 // A flit goes to the lowest free slot, and an age bit for each pair of slots
 // records which was written first. The oldest flit of each VC is kept in
 // registers as its slot and a tag that the parent derives from the word, and
-// the buffer offers one of the two a cycle, alternating when both may go.
+// the buffer offers one of the two a cycle. After a grant it prefers the VC
+// other than the one that went, and after an offer that lost it keeps its choice.
 module xbar_shared_buffer
   import xbar_pkg::*;
 #(
@@ -188,14 +189,14 @@ module xbar_shared_buffer
     end
   end
 
-  // VC alternation and credits
+  // VC pointer (moved by a grant only) and credits
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       prefer <= 1'b0;
       credit <= '0;
     end else begin
-      if (&allowed) begin
-        prefer <= ~prefer;
+      if (grant) begin
+        prefer <= ~offer_vc;
       end
       credit <= dequeue;
     end

@@ -27,7 +27,7 @@ package xbar_ref_pkg;
   endfunction
 
   // registers of version 1.1
-  localparam logic [31:0] ID_VALUE = 32'h5842_0101;
+  localparam logic [31:0] ID_VALUE = 32'h5842_0102;
   localparam logic [11:0] COUNT_CTRL_ADDRESS = 12'h00C;
   localparam logic [31:0] COUNT_CTRL_BITS = 32'h0000_0001;
 
