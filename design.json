@@ -89,15 +89,15 @@
       "+test=workload",
       "+test=long_packets",
       "+test=latency",
-      "+test=stream",
+      "+test=stream +then=rules",
       "+test=both_vcs",
       "+test=resets",
       "+test=registers +then=freeze",
       "+test=limits",
       "+test=arbiters",
       "+test=random +seed=1",
-      "+test=rules",
-      "+test=scan_capture"
+      "+test=scan_capture",
+      "+test=row_buffer_pointer +then=column_buffer_pointer,vc_order,apb_error_reset +stride=4"
     ]
   },
   "spec": "doc/interface.rst",

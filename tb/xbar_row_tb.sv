@@ -595,20 +595,27 @@ module xbar_row_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     case (test_name)
-      "workload":     row = 5;
-      "long_packets": row = 3;
-      "latency":      row = 6;
-      "stream":       row = 2;
-      "both_vcs":     row = 7;
-      "resets":       row = 1;
-      "registers":    row = 4;
-      "limits":       row = 3;
-      "arbiters":     row = 6;
-      "rules":        row = 2;
-      "scan_capture": row = 4;
-      "freeze":       row = 0;
-      default:        row = seed % 8;
+      "workload":              row = 5;
+      "long_packets":          row = 3;
+      "latency":               row = 6;
+      "stream":                row = 2;
+      "both_vcs":              row = 7;
+      "resets":                row = 1;
+      "registers":             row = 4;
+      "limits":                row = 3;
+      "arbiters":              row = 6;
+      "rules":                 row = 2;
+      "scan_capture":          row = 4;
+      "freeze":                row = 0;
+      "row_buffer_pointer":    row = 0;
+      "column_buffer_pointer": row = 3;
+      "vc_order":              row = 6;
+      "apb_error_reset":       row = 4;
+      default:                 row = seed % 8;
     endcase
+    // a core reset in each of 324 transfers
+    if (test_name == "apb_error_reset")
+      watchdog_edge = 120000;
     void'($value$plusargs("row_id=%d", row));
     void'($value$plusargs("watchdog=%d", watchdog_edge));
     row_id = 3'(row);

@@ -563,7 +563,7 @@ package xbar_row_test_pkg;
     // slow far row. The first ten flits fill the channel in the order the
     // input port sends them. Then each returned credit frees one slot while
     // both VCs wait at the row buffer, which alternates between them starting
-    // with VC 0, as no earlier choice since reset has moved it.
+    // with VC 0, the VC after that of the tenth flit.
     task alternation_phase(int phase);
       int destination [8];
 
@@ -1787,6 +1787,380 @@ package xbar_row_test_pkg;
       drain(3000);
     endtask
 
+    // VC pointers
+
+    // Sampled edge of each flit in the window at one port, in the order of
+    // window_sources, as polled at every edge; the engine records at edge now
+    // the flits that edge now + 1 samples
+    longint arrivals [$];
+
+    function void note_arrivals(int port);
+      while (arrivals.size() < scoreboard.window_sources[port].size())
+        arrivals.push_back(now + 1);
+    endfunction
+
+    // Index in the window of the flit after `earlier` others of `source` on `vc` at `port`
+    function int find_flit(int port, int source, int vc, int earlier);
+      foreach (scoreboard.window_sources[port][n])
+        if (scoreboard.window_sources[port][n] == source && scoreboard.window_vcs[port][n] == vc) begin
+          if (earlier == 0)
+            return n;
+          earlier--;
+        end
+      return -1;
+    endfunction
+
+    // Polls until that flit shows or edge `last` passes
+    task follow(int port, int source, int vc, int earlier, longint last, output int index);
+      index = find_flit(port, source, vc, earlier);
+      while (index < 0 && now < last) begin
+        wait_edges(1);
+        note_arrivals(port);
+        index = find_flit(port, source, vc, earlier);
+      end
+    endtask
+
+    // A core reset of `length` cycles with no flit placed after it
+    task quiet_reset(int length);
+      rst_request = 1;
+      wait_edges(length);
+      rst_request = 0;
+      settle();
+    endtask
+
+    // Row buffer 1 of tile 4 streams VC 0 to column output 1, which nothing
+    // else requests, and row buffers 3 and 6 keep column output 4 busy,
+    // granted in turn. A VC 1 flit of input 1 to column output 4 must win
+    // there within one round of its three requesters. Its bound counts from
+    // the edge that samples it at link_rx1: 7 edges to chan_tx without
+    // contention, one cycle at the input port behind a VC 0 flit, one VC 0
+    // grant at the row buffer before its pointer turns to VC 1, and two
+    // offers lost to row buffers 3 and 6 at weight 1, so 11 edges. The first
+    // VC 1 flit is sampled at cycle 150 and seven more 64 and 65 cycles
+    // apart in turn, so that they reach the row buffer in both phases of the
+    // turns of row buffers 3 and 6, which a grant to row buffer 1 shifts by
+    // one cycle.
+    task run_row_buffer_pointer();
+      int     near_port = address_of(row + 1, 4);
+      int     shared_port = address_of(row + 4, 4);
+      int     port = port_of(1, shared_port);
+      int     bound = 11;
+      longint start = now;
+
+      spine.link_traffic(1, 1.0, 1, 1, 0);
+      single_destination(1, near_port);
+      spine.link_traffic(3, 1.0, 1, 1, 0);
+      single_destination(3, shared_port);
+      spine.link_traffic(6, 1.0, 1, 1, 1);
+      single_destination(6, shared_port);
+      scoreboard.start_window(now + 1, 2000);
+      arrivals.delete();
+      for (int trial = 0; trial < 8; trial++) begin
+        longint sampled = start + 150 + 64 * trial + trial / 2;
+        int     index;
+
+        inject(0, 1, 0, single_flit(1, 1, shared_port), sampled, 1);
+        follow(port, 1, 1, trial, sampled + bound, index);
+        if (index >= 0) begin
+          $display("row buffer pointer: VC 1 flit %0d left after %0d edges, bound %0d", trial, arrivals[index] - sampled,
+                   bound);
+          continue;
+        end
+        error($sformatf("row buffer 1 of tile 4: VC 1 flit %0d of link_rx1 sampled at edge %0d not on chan_tx4_4 after %0d edges, the bound for one round of three requesters at weight 1",
+                        trial, sampled, bound));
+        follow(port, 1, 1, trial, sampled + 600, index);
+        if (index < 0)
+          $display("row buffer pointer: VC 1 flit %0d still waits after 600 cycles", trial);
+        else
+          $display("row buffer pointer: VC 1 flit %0d left after %0d edges", trial, arrivals[index] - sampled);
+        break;
+      end
+      drain(3000);
+    endtask
+
+    // Edge of the first tail of a packet of `length` flits from `source` at `port` at or after edge `first`
+    function longint tail_after(int port, int source, int length, longint first);
+      int flits = 0;
+
+      foreach (arrivals[n])
+        if (scoreboard.window_sources[port][n] == source) begin
+          flits++;
+          if (flits % length == 0 && arrivals[n] >= first)
+            return arrivals[n];
+        end
+      return NEVER;
+    endfunction
+
+    // Input 7's single VC 1 flits reach tile 5's own column buffer, and
+    // chan_rx5_4 streams packets of four VC 0 flits, so that link_tx5
+    // alternates between column buffers 0 and 4 in a pattern of 8 cycles.
+    // VC 0 is free in the cycle after each tail, which column buffer 0 wins,
+    // and in the next, which column buffer 4 wins with its next head. A VC 0
+    // flit of input 7 can leave 8 edges after link_rx7 samples it. From then
+    // it must wait only for the tail of the packet in progress, after which
+    // column buffer 4 has just been granted at weight 1 and the round robin
+    // reaches column buffer 0 next: the bound is the edge after that tail.
+    // The first VC 0 flit is sampled at cycle 150, and seven more each 65
+    // cycles later, one cycle further on in the pattern each time, so that
+    // one of them arrives as column buffer 4 takes the free VC 0.
+    task run_column_buffer_pointer();
+      int     target = address_of(row, 5);
+      int     packets = xbar_row_model::channel_port(5, 4);
+      longint start = now;
+
+      scoreboard.start_window(now + 1, 2000);
+      arrivals.delete();
+      spine.link_traffic(7, 1.0, 1, 1, 1);
+      single_destination(7, target);
+      spine.far_traffic(5, 4, 1.0, 4, 4, 0);
+      for (int trial = 0; trial < 8; trial++) begin
+        longint sampled = start + 150 + 65 * trial;
+        longint deadline = NEVER;
+        int     index = -1;
+
+        inject(0, 7, 0, single_flit(7, 0, target), sampled, 1);
+        while (index < 0) begin
+          wait_edges(1);
+          note_arrivals(5);
+          index = find_flit(5, 7, 0, trial);
+          if (deadline == NEVER && tail_after(5, packets, 4, sampled + 8) != NEVER)
+            deadline = tail_after(5, packets, 4, sampled + 8) + 1;
+          if (index < 0 && now + 1 >= deadline)
+            break;
+          if (index < 0 && now > sampled + 600)
+            break;
+        end
+        if (index >= 0 && arrivals[index] <= deadline) begin
+          $display("column buffer pointer: VC 0 flit %0d left at edge %0d, %0d edges after it was sampled, %s", trial,
+                   arrivals[index], arrivals[index] - sampled,
+                   deadline == NEVER ? "before any tail" : $sformatf("bound edge %0d", deadline));
+          continue;
+        end
+        if (deadline == NEVER) begin
+          error($sformatf("column buffer pointer: no tail of chan_rx5_4 on link_tx5 within 600 cycles of edge %0d", sampled));
+          break;
+        end
+        error($sformatf("column buffer 0 of tile 5: VC 0 flit %0d of link_rx7 sampled at edge %0d not on link_tx5 by edge %0d, the edge after the tail of chan_rx5_4's packet in progress",
+                        trial, sampled, deadline));
+        follow(5, 7, 0, trial, sampled + 600, index);
+        if (index < 0)
+          $display("column buffer pointer: VC 0 flit %0d still waits after 600 cycles", trial);
+        else
+          $display("column buffer pointer: VC 0 flit %0d left after %0d edges", trial, arrivals[index] - sampled);
+        break;
+      end
+      drain(3000);
+    endtask
+
+    // VCs of the flits of four rounds as pairs, such as "01 10 01 10"
+    static function string round_order(int vcs [$]);
+      string text = "";
+
+      foreach (vcs[n])
+        text = {text, n > 0 && n % 2 == 0 ? " " : "", $sformatf("%0d", vcs[n])};
+      return text;
+    endfunction
+
+    function void check_rounds(string name, int vcs [$]);
+      string order = round_order(vcs);
+
+      if (order != "01 01 01 01")
+        error($sformatf("%s: VCs of four rounds in the order %s, expected 01 01 01 01, each round starting with VC 0",
+                        name, order));
+      else
+        $display("%s: VCs of four rounds in the order %s", name, order);
+    endfunction
+
+    // Column buffer 6 of tile 2 after a reset. Column buffer 3 uses up the
+    // 16 credits per VC of link_tx2, whose partner then holds its credits, so
+    // that column buffer 6 has had no grant when it fills with both VCs.
+    // Each round the partner returns one credit per VC in one cycle.
+    task column_buffer_order();
+      int destination = address_of(row, 2);
+      int vcs [$];
+
+      quiet_reset(64);
+      spine.link_receiver[2].hold_credits = 1;
+      for (int k = 0; k < LINK_CREDITS; k++) begin
+        spine.far_sender[2][3].add_packet(destination, 0, 1);
+        spine.far_sender[2][3].add_packet(destination, 1, 1);
+      end
+      wait_edges(120);
+      if (spine.link_receiver[2].held[0] != LINK_CREDITS || spine.link_receiver[2].held[1] != LINK_CREDITS)
+        error($sformatf("link_tx2: %0d and %0d flits held on the VCs, expected %0d each", spine.link_receiver[2].held[0],
+                        spine.link_receiver[2].held[1], LINK_CREDITS));
+      for (int k = 0; k < 5; k++) begin
+        spine.far_sender[2][6].add_packet(destination, 0, 1);
+        spine.far_sender[2][6].add_packet(destination, 1, 1);
+      end
+      wait_edges(40);
+      scoreboard.start_window(now + 2, 80);
+      for (int round = 0; round < 4; round++) begin
+        spine.link_receiver[2].pass_credits = '{1, 1};
+        wait_edges(16);
+      end
+      wait_edges(20);
+      vcs = scoreboard.window_vcs[2];
+      check_rounds("column buffer 6 of tile 2 to link_tx2", vcs);
+      spine.link_receiver[2].hold_credits = 0;
+      drain(2000);
+    endtask
+
+    // Row buffer 1 of tile 5 after a reset, at column limits of 5. Input 4
+    // fills the far column buffer of column output 3 with five flits of each
+    // VC, whose far row then holds its credits, and input 1 fills its row
+    // buffer with both VCs. Each round returns one credit per VC in one
+    // cycle, so that both VCs may go, and after one has gone it is at its
+    // limit and the other goes alone.
+    task row_buffer_order();
+      int destination = address_of(row + 3, 5);
+      int vcs [$];
+
+      quiet_reset(64);
+      set_limits(limits_of(ROW_DEPTH - 1, ROW_DEPTH - 1, 5, 5));
+      spine.far_receiver[5][3].hold_credits = 1;
+      for (int k = 0; k < 5; k++) begin
+        spine.link_sender[4].add_packet(destination, 0, 1);
+        spine.link_sender[4].add_packet(destination, 1, 1);
+      end
+      wait_edges(60);
+      if (spine.far_receiver[5][3].held[0] != 5 || spine.far_receiver[5][3].held[1] != 5)
+        error($sformatf("chan_tx5_3: %0d and %0d flits held on the VCs, expected 5 each", spine.far_receiver[5][3].held[0],
+                        spine.far_receiver[5][3].held[1]));
+      for (int k = 0; k < 6; k++) begin
+        spine.link_sender[1].add_packet(destination, 0, 1);
+        spine.link_sender[1].add_packet(destination, 1, 1);
+      end
+      wait_edges(40);
+      scoreboard.start_window(now + 2, 100);
+      for (int round = 0; round < 4; round++) begin
+        spine.far_receiver[5][3].pass_credits = '{1, 1};
+        wait_edges(20);
+      end
+      wait_edges(20);
+      vcs = scoreboard.window_vcs[xbar_row_model::channel_port(5, 3)];
+      check_rounds("row buffer 1 of tile 5 to chan_tx5_3", vcs);
+      spine.far_receiver[5][3].hold_credits = 0;
+      drain(2000);
+      set_limits(LIMIT_RESET);
+    endtask
+
+    // Input port 2 after a reset, VC 0 toward tile 3 and VC 1 toward tile 6.
+    // The far rows hold their credits, and VC 0 fills its far column buffer,
+    // its row buffer to the limit and part of its queue before any VC 1 flit
+    // comes, so that the pointer is where a reset leaves it. Each round both
+    // far rows return one credit in one cycle, both row buffers send a flit
+    // and return a credit in one cycle, and the input port may send either
+    // VC and then the other alone. The link credits show the order.
+    task input_port_order();
+      int near = address_of(row + 1, 3);
+      int far = address_of(row + 2, 6);
+      int vcs [$];
+
+      quiet_reset(64);
+      spine.far_receiver[3][1].hold_credits = 1;
+      spine.far_receiver[6][2].hold_credits = 1;
+      for (int k = 0; k < 20; k++)
+        spine.link_sender[2].add_packet(near, 0, 1);
+      wait_edges(100);
+      for (int k = 0; k < 20; k++)
+        spine.link_sender[2].add_packet(far, 1, 1);
+      wait_edges(100);
+      if (spine.far_receiver[3][1].held[0] != COL_DEPTH - 1 || spine.far_receiver[6][2].held[1] != COL_DEPTH - 1)
+        error($sformatf("chan_tx3_1 holds %0d VC 0 flits and chan_tx6_2 %0d VC 1 flits, expected %0d each",
+                        spine.far_receiver[3][1].held[0], spine.far_receiver[6][2].held[1], COL_DEPTH - 1));
+      spine.link_sender[2].credit_vcs.delete();
+      for (int round = 0; round < 4; round++) begin
+        spine.far_receiver[3][1].pass_credits = '{1, 0};
+        spine.far_receiver[6][2].pass_credits = '{0, 1};
+        wait_edges(20);
+      end
+      wait_edges(20);
+      vcs = spine.link_sender[2].credit_vcs;
+      check_rounds("input port 2 to tiles 3 and 6", vcs);
+      spine.far_receiver[3][1].hold_credits = 0;
+      spine.far_receiver[6][2].hold_credits = 0;
+      drain(2000);
+    endtask
+
+    task run_vc_order();
+      column_buffer_order();
+      row_buffer_order();
+      input_port_order();
+    endtask
+
+    // APB response across a core reset
+
+    // Illegal accesses, each with a core reset of the minimum 64 cycles
+    // starting at every clk edge from before its setup phase to well after
+    // pready. The transfer is asked for at a rising edge of pclk, so that its
+    // setup phase is sampled about 11 clk edges later and its edge q about
+    // 12, and the resets start from about edge q - 11 to q + 69, the
+    // acknowledge rising at q + 5 and pready some 45 edges after q. Every
+    // access must complete with pslverr, a read with prdata 0. Each access
+    // meets every offset, or with +stride=N every Nth, the accesses in turn,
+    // which takes 1/N of the time.
+    task run_apb_error_reset();
+      localparam int LAST_OFFSET = 80;
+      localparam int ACCESSES = 4;
+      bit          write [ACCESSES] = '{1, 1, 1, 0};
+      logic [11:0] address [ACCESSES] = '{LIMIT_ADDRESS, ID_ADDRESS, 12'h200, 12'h200};
+      logic [31:0] data [ACCESSES] = '{32'h0000_9920, 32'h1234_5678, 32'h5555_AAAA, 32'h0};
+      int          failed [ACCESSES] = '{0, 0, 0, 0};
+      longint      earliest = NEVER;
+      longint      latest = -NEVER;
+      longint      ready = -NEVER;
+      int          stride = 1;
+
+      void'($value$plusargs("stride=%d", stride));
+      for (int a = 0; a < ACCESSES; a++) begin
+        string kind = write[a] ? $sformatf("write of %h to %h", data[a], address[a]) : $sformatf("read of %h", address[a]);
+
+        for (int offset = 0; offset <= LAST_OFFSET; offset++) begin
+          apb_transfer_t item;
+          longint        start;
+
+          if ((offset + a) % stride != 0)
+            continue;
+          settle();
+          wait_edges(4);
+          @(posedge vif.pclk);
+          fork
+            apb_transfer(write[a], address[a], data[a], 4'hF, 0, item);
+            begin
+              wait_edges(offset);
+              rst_request = 1;
+              wait_edges(64);
+              rst_request = 0;
+            end
+          join
+          start = reset_edge - item.request_edge;
+          if (item.request_edge >= 0 && start < earliest)
+            earliest = start;
+          if (item.request_edge >= 0 && start > latest)
+            latest = start;
+          if (item.request_edge >= 0 && item.last_edge < reset_edge && item.last_edge - item.request_edge > ready)
+            ready = item.last_edge - item.request_edge;
+          if (item.status != APB_ERROR) begin
+            if (failed[a] == 0)
+              error($sformatf("APB %s completed %s with a core reset from edge %s, expected pslverr", kind,
+                              item.status == APB_OK ? "OKAY" : item.status.name(),
+                              item.request_edge < 0 ? $sformatf("%0d (edge q not known)", reset_edge)
+                              : $sformatf("q %s %0d, the acknowledge rising at edge q + 5", start < 0 ? "-" : "+",
+                                          start < 0 ? -start : start)));
+            failed[a]++;
+          end else if (!write[a] && item.read_data !== 32'h0) begin
+            error($sformatf("APB %s failed with prdata %h, expected 0", kind, item.read_data));
+          end
+        end
+        $display("apb error reset: %s: %0d offsets of %0d completed without pslverr", kind, failed[a],
+                 (LAST_OFFSET + stride - a % stride) / stride);
+      end
+      settle();
+      $display("apb error reset: core resets from edge q - %0d to q + %0d, transfers before them completing by edge q + %0d",
+               -earliest, latest, ready);
+    endtask
+
     // test mode
 
     // Scan cycles from the bench's scan clocks
@@ -1832,24 +2206,28 @@ package xbar_row_test_pkg;
 
     task run_named(string test_name);
       case (test_name)
-        "workload":     run_workload(0);
-        "long_packets": run_workload(1);
-        "latency":      run_latency();
-        "stream":       run_stream();
-        "both_vcs":     run_both_vcs();
-        "resets":       run_resets();
-        "registers":    run_registers();
-        "limits":       run_limits();
-        "arbiters":     run_arbiters();
-        "random":       run_random();
-        "rules":        run_rules();
-        "scan_capture": run_scan_capture();
-        "freeze":       run_freeze();
-        default:        error($sformatf("unknown test %s", test_name));
+        "workload":              run_workload(0);
+        "long_packets":          run_workload(1);
+        "latency":               run_latency();
+        "stream":                run_stream();
+        "both_vcs":              run_both_vcs();
+        "resets":                run_resets();
+        "registers":             run_registers();
+        "limits":                run_limits();
+        "arbiters":              run_arbiters();
+        "random":                run_random();
+        "rules":                 run_rules();
+        "scan_capture":          run_scan_capture();
+        "freeze":                run_freeze();
+        "row_buffer_pointer":    run_row_buffer_pointer();
+        "column_buffer_pointer": run_column_buffer_pointer();
+        "vc_order":              run_vc_order();
+        "apb_error_reset":       run_apb_error_reset();
+        default:                 error($sformatf("unknown test %s", test_name));
       endcase
     endtask
 
-    // A run may add a second test after the first with +then=NAME
+    // A run may add tests after the first with +then=NAME,NAME
     task run();
       string next;
 
@@ -1860,8 +2238,26 @@ package xbar_row_test_pkg;
       settle();
 
       run_named(name);
-      if ($value$plusargs("then=%s", next))
-        run_named(next);
+      if ($value$plusargs("then=%s", next)) begin
+        while (next.len() > 0) begin
+          int comma = -1;
+
+          for (int i = 0; i < next.len(); i++) begin
+            if (next[i] == ",") begin
+              comma = i;
+              break;
+            end
+          end
+          if (comma < 0) begin
+            run_named(next);
+            next = "";
+          end else begin
+            run_named(next.substr(0, comma - 1));
+            next = next.substr(comma + 1, next.len() - 1);
+            settle();
+          end
+        end
+      end
 
       settle();
       if (name == "workload" || name == "registers" || name == "random") begin

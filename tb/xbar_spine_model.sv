@@ -265,6 +265,7 @@ package xbar_spine_pkg;
     int         delay_max;
     bit         withhold;
     bit         hold_credits;
+    int         pass_credits [2];
     int         credit_gap;
     longint     next_pulse;
 
@@ -278,6 +279,7 @@ package xbar_spine_pkg;
       delay_max = delay_min;
       withhold = 0;
       hold_credits = 0;
+      pass_credits = '{0, 0};
       credit_gap = 0;
       reset();
     endfunction
@@ -326,13 +328,23 @@ package xbar_spine_pkg;
     endfunction
 
     // Credit pulses that edge now + 1 samples. With hold_credits set none
-    // is returned; with a credit_gap, one credit at a time, the earliest due.
+    // is returned but those that pass_credits still lets through, each VC
+    // in the first cycle in which it has one due; with a credit_gap, one
+    // credit at a time, the earliest due.
     function logic [1:0] credits(longint now);
       logic [1:0] pulse = 2'b00;
       int         vc;
 
-      if (hold_credits)
+      if (hold_credits) begin
+        foreach (release_at[v])
+          if (pass_credits[v] > 0 && release_at[v].size() > 0 && release_at[v][0] <= now) begin
+            void'(release_at[v].pop_front());
+            held[v]--;
+            pass_credits[v]--;
+            pulse[v] = 1'b1;
+          end
         return pulse;
+      end
       if (credit_gap > 0) begin
         if (now < next_pulse)
           return pulse;
