@@ -219,6 +219,8 @@ $(ROW_DIR)/routed.odb: $(ROW_DIR)/stamps/routed.sum
 $(ROW_DIR)/final.odb: $(ROW_DIR)/stamps/final.sum
 	$(ROW_STAGE) flow/row/eco.tcl > $(ROW_DIR)/eco.log 2>&1
 
+$(ROW_DIR)/final.def: $(ROW_DIR)/final.odb
+
 # GDS: the final row with the cells' layouts and the tile's GDS in each tile
 $(ROW_DIR)/final.gds: $(ROW_DIR)/final.odb $(TILE_DIR)/final.gds scripts/gds_merge.py
 	$(GDS_MERGE) $(foreach lef,$(KIT_LEFS) $(ROW_VIEWS)/$(TILE).lef,--lef $(lef)) \
@@ -282,8 +284,8 @@ CI_DIR := build/ci
 model:
 	$(MAKE) -C model
 
-.PHONY: ci ci_function ci_function_row ci_function_tile ci_flow ci_early ci_checks ci_eco
-ci: ci_function ci_flow ci_early ci_checks ci_eco
+.PHONY: ci ci_function ci_function_row ci_function_tile ci_flow ci_early ci_checks ci_bench
+ci: ci_function ci_flow ci_early ci_checks ci_bench
 
 ci_function: ci_function_row ci_function_tile
 
@@ -302,29 +304,22 @@ ci_early: early $(ROW_DIR)/synth.v $(TILE_VIEWS)
 ci_checks: $(TILE_DIR)/routed.odb
 	$(MAKE) check_skew_tile_func check_skew_tile_shift check_utilization scan_sim_tile scan_rules_bad reset_sim reset_sim_bad strap_sim_bad
 
-# The counter freeze ECO's patches applied to a copy, the patched RTL linted, its freeze
-# assertions and mutants, and its sign-off configuration's design and bench checks
-ECO_FUNCTION_CHECKS ?= lock,design,bench
+# The counter freeze's assertions and mutants, and the bench's tests of the VC pointer and of
+# the APB response across a core reset, with their failing copies
+ci_bench: freeze_asserts freeze_mutants freeze_mutants_bad mends_sim mends_bad
 
-ci_eco: eco_lint eco_reset_sim eco_reset_sim_bad eco_freeze_asserts eco_freeze_mutants eco_freeze_mutants_bad
-	$(PIN) signoff run signoff/$(ROW)_freeze.toml --only $(ECO_FUNCTION_CHECKS) --out $(CI_DIR)/$(ROW)_freeze
-
-# Release: both levels from RTL to GDS, then the counter freeze ECO on the released row, the
-# whole sign-off of the tile, the 1.0 row and the ECO row, one at a time and with the release
-# bars (--release: figures within the record, nothing open), then the project's own checks on
-# the routed databases of both rows. Each sign-off run empties its folder.
-ECO_ROW := $(ROW)_freeze
+# Release: both levels from RTL to GDS, the whole sign-off of the tile and the row, one at a
+# time and with the release bars (--release: figures within the record, nothing open), then the
+# project's own checks on the routed databases of both levels. Each sign-off run empties its
+# folder.
 .PHONY: signoff
 signoff: gds row_gds
-	$(MAKE) eco_gds eco_frozen
 	@mkdir -p build/signoff
 	-$(PIN) signoff run signoff/$(TILE).toml --release --out build/signoff/$(TILE) > build/signoff/$(TILE).log 2>&1
 	-$(PIN) signoff run signoff/$(ROW).toml --release --out build/signoff/$(ROW) > build/signoff/$(ROW).log 2>&1
-	-$(PIN) signoff run signoff/$(ECO_ROW).toml --release --out build/signoff/$(ECO_ROW) > build/signoff/$(ECO_ROW).log 2>&1
-	$(MAKE) -k checks scan_checks eco_checks eco_reset_sim eco_freeze_asserts > build/signoff/checks.log 2>&1; echo "checks exit $$?" >> build/signoff/checks.log
-	grep -h "^SIGNOFF\|^checks exit" build/signoff/$(TILE).log build/signoff/$(ROW).log build/signoff/$(ECO_ROW).log build/signoff/checks.log
+	$(MAKE) -k checks scan_checks freeze_asserts mends_sim > build/signoff/checks.log 2>&1; echo "checks exit $$?" >> build/signoff/checks.log
+	grep -h "^SIGNOFF\|^checks exit" build/signoff/$(TILE).log build/signoff/$(ROW).log build/signoff/checks.log
 	grep -q "^SIGNOFF PASS" build/signoff/$(TILE).log && grep -q "^SIGNOFF PASS" build/signoff/$(ROW).log
-	grep -q "^SIGNOFF PASS" build/signoff/$(ECO_ROW).log
 	grep -q "^checks exit 0" build/signoff/checks.log
 
 # Eight-row switch bench, outside CI
@@ -333,5 +328,6 @@ include tests/switch.mk
 # Scan chains, scan and reset simulation, and the project's own layout checks
 include tests/scan.mk
 include tests/checks.mk
-include flow/eco.mk
+include tests/freeze.mk
+include tests/mends.mk
 include flow/handoff.mk

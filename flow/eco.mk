@@ -1,5 +1,7 @@
-# Counter freeze ECO (release 1.1) on the released row: the patched sources in a copy,
-# the patched row top's synthesis, and the lint of the patched RTL
+# Counter freeze ECO (release 1.1) on the 1.0 row: the patched sources in a copy, the patched
+# row top's synthesis, and the lint of the patched RTL. The Makefile no longer includes this
+# file, since the row is laid out from RTL that holds the freeze; it runs at the commit that the
+# README names for release 1.1.
 
 ECO := count_freeze
 ECO_DIR := build/eco/$(ECO)
@@ -51,6 +53,8 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/stamps/synth.sum
 ECO_LIBS = $(foreach group,SEQ INVBUF AO OA SIMPLE,$(foreach flavour,R L SL,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)VT_SS_nldm_2*.lib*)))
 
 eco_cones: $(ECO_DIR)/edit.tcl
+
+$(ECO_DIR)/cones.json: $(ECO_DIR)/edit.tcl
 
 $(ECO_DIR)/edit.tcl: $(ECO_DIR)/stamps/cones.sum
 	python3 scripts/eco_cones.py --old $(ROW_DIR)/synth.v --new $(ECO_DIR)/synth.v $(foreach lib,$(ECO_LIBS),--lib $(lib)) \

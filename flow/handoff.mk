@@ -1,22 +1,10 @@
 # Hand-off views of both levels from their final databases, the chain descriptions, and the
 # checks of both
 
-# HANDOFF_RELEASE=1.1 takes the row's views from the counter freeze ECO's final database into
-# a folder of their own; the tile's are those of 1.0, as the ECO leaves the tile as it is.
-HANDOFF_RELEASE ?= 1.0
-ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_DIR := build/handoff
 HANDOFF_ROW_SOURCE := $(ROW_DIR)
 SCAN_DESCRIPTION_DIR := build/scan_description
 SCAN_DOC_DIR := doc/scan
-else ifeq ($(HANDOFF_RELEASE),1.1)
-HANDOFF_DIR := build/handoff_1.1
-HANDOFF_ROW_SOURCE := $(ECO_DIR)
-SCAN_DESCRIPTION_DIR := build/scan_description_1.1
-SCAN_DOC_DIR := doc/scan/1.1
-else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
-endif
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture

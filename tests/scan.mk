@@ -118,6 +118,7 @@ reset_sim: $(RESET_DIR)/files.f
 	$(call SIM_RTL,$<,reset_tb) > $(RESET_DIR)/sim.log 2>&1 || { tail -20 $(RESET_DIR)/sim.log; exit 1; }
 	grep "^reset" $(RESET_DIR)/sim.log
 	grep -q "^RESET PASS" $(RESET_DIR)/sim.log
+	grep -q "^reset: COUNT_CTRL reads 00000000" $(RESET_DIR)/sim.log
 
 # The reset simulation must fail on a copy of the RTL where one register loses its reset,
 # the APB read data in the pclk domain or the valid bit of a spine channel stage in the clk
@@ -130,11 +131,21 @@ $(RESET_DIR)/%/files.f: tests/cases/scan_reset_%.sed $(SCAN_ROW_RTL) $(RESET_BEN
 	! cmp -s rtl/xbar_$*.sv $(@D)/xbar_$*.sv
 	printf '%s\n' $(patsubst rtl/xbar_$*.sv,$(@D)/xbar_$*.sv,$(SCAN_ROW_RTL)) $(RESET_BENCH) > $@
 
-reset_sim_bad: $(foreach case,$(RESET_CASES),$(RESET_DIR)/$(case)/files.f)
+reset_sim_bad: $(foreach case,$(RESET_CASES),$(RESET_DIR)/$(case)/files.f) $(RESET_DIR)/copy0_no_reset/files.f
 	for case in $(RESET_CASES); do \
 	  ! $(call SIM_RTL,$(RESET_DIR)/$$case/files.f,reset_tb) > $(RESET_DIR)/$$case/sim.log 2>&1 || exit 1; \
 	  grep -q "^FAULT" $(RESET_DIR)/$$case/sim.log || exit 1; \
 	done
+	! $(call SIM_RTL,$(RESET_DIR)/copy0_no_reset/files.f,reset_tb) > $(RESET_DIR)/copy0_no_reset/sim.log 2>&1
+	grep -m2 "^FAULT" $(RESET_DIR)/copy0_no_reset/sim.log
+	grep -q "^FAULT read of COUNT_CTRL" $(RESET_DIR)/copy0_no_reset/sim.log
+
+# and on a copy whose tile 0 copy of FREEZE (the one that COUNT_CTRL reads) has no reset
+$(RESET_DIR)/copy0_no_reset/files.f: tests/cases/eco_freeze_mutants.py $(SCAN_ROW_RTL) $(RESET_BENCH)
+	@mkdir -p $(@D)
+	python3 tests/cases/eco_freeze_mutants.py rtl/xbar_regfile.sv $(@D) copy0_no_reset
+	printf '%s\n' $(patsubst rtl/xbar_regfile.sv,$(@D)/xbar_regfile.sv,$(SCAN_ROW_RTL)) $(RESET_BENCH) > $@
+	grep -qx "$(@D)/xbar_regfile.sv" $@
 
 # The row's strap assertion must stop the reset bench once row_id changes out of reset.
 strap_sim_bad: $(RESET_DIR)/files.f

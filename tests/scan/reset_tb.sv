@@ -9,8 +9,8 @@ module reset_tb;
   localparam int RESET_CYCLES = 64;
   localparam int WATCH_CYCLES = 200;
   localparam int APB_TIMEOUT = 40;
-  // the ID of the version under test: 1.0 by default, +id=HEX for another (1.1 reads 5842_0101)
-  logic [31:0] ID = 32'h5842_0100;
+  // the ID of the version under test, +id=HEX for another
+  logic [31:0] ID = 32'h5842_0102;
   initial begin
     if ($value$plusargs("id=%h", ID)) begin
       $display("reset: expected ID %h", ID);
@@ -424,8 +424,8 @@ module reset_tb;
   end
 
   // A read set up at a falling pclk edge, which must complete without an error and return the
-  // expected data. With +count_ctrl (version 1.1 and later) the run reads COUNT_CTRL and the
-  // flit counters of tile 0 after the ID: all are 0 after the core reset, with idle links.
+  // expected data. The run reads COUNT_CTRL and the flit counters of tile 0 after the ID: all
+  // are 0 after the core reset, with idle links.
   task automatic read_expect(input logic [11:0] address, input logic [31:0] expected, input string name);
     int waited;
     @(negedge pclk);
@@ -490,11 +490,9 @@ module reset_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     repeat (4) @(negedge pclk);
-    if ($test$plusargs("count_ctrl")) begin
-      read_expect(12'h00C, 32'h0000_0000, "COUNT_CTRL");
-      read_expect(12'h108, 32'h0000_0000, "RX_COUNT0");
-      read_expect(12'h10C, 32'h0000_0000, "TX_COUNT0");
-    end
+    read_expect(12'h00C, 32'h0000_0000, "COUNT_CTRL");
+    read_expect(12'h108, 32'h0000_0000, "RX_COUNT0");
+    read_expect(12'h10C, 32'h0000_0000, "TX_COUNT0");
 
     $display("reset: rst_n low at clk edge %0d, high at edge %0d, %0d clk cycles watched after edge u + %0d",
              first_low_edge, first_high_edge, WATCH_CYCLES, RESET_LATENCY);
