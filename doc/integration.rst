@@ -48,11 +48,12 @@ The links ``link_rx<c>`` and ``link_tx<c>`` of row r go to the link layer of
 switch port 8r + c. The channel of a tile to its own row stays inside the
 tile and has no pins.
 
-The row registers each ``link_tx<c>_credit`` pulse at its tile's pin and
-sends against the credit from the second cycle after it samples the pulse.
-The credit loop through the link partner is therefore one cycle longer than
-with the credit used at once, and the partner's 16 slots per VC must cover
-that loop for the link to stream at one flit a cycle.
+The row registers each ``link_tx<c>_credit`` pulse at its tile's pin, so a
+pulse that the row samples at edge y can first be used by a flit that the
+partner samples at edge y + 3. The credit loop through the link partner is
+therefore one cycle longer than with the credit used at once, and the
+partner's 16 slots per VC must cover that loop for the link to stream at one
+flit a cycle.
 
 Pins
 ~~~~
@@ -282,12 +283,14 @@ APB hookup
 Each row is an APB4 slave with a 12-bit byte address (``apb_paddr[11:0]``),
 so the chip's APB decoder gives each row its own ``apb_psel`` and a 4 KB
 window. ``apb_pprot`` is ignored, ``apb_pstrb`` selects the byte lanes of a
-write, and ``apb_pslverr`` reports an error. A transfer takes 5 to 9
-``pclk`` cycles, because every access crosses into the ``clk`` domain. While
-the core is in reset a transfer completes with ``apb_pslverr``. Every tile
-takes its limits and weights from registers beside it, so a new limit or
-weight applies within three ``clk`` cycles after its write. The register
-map is in Stord-XBAR interface, section Registers.
+write, and ``apb_pslverr`` reports an error. A transfer takes several
+``pclk`` cycles, because every access crosses into the ``clk`` domain
+(Stord-XBAR interface, section Registers, gives the length of each kind of
+transfer). While the core is in reset a transfer completes with
+``apb_pslverr``. Every tile takes its limits and weights from registers
+beside it, so a new limit or weight applies within three ``clk`` cycles
+after its write. The register map is in Stord-XBAR interface, section
+Registers.
 
 Test hookup
 -----------
@@ -486,7 +489,8 @@ changed. What the chip sees change:
   a freeze leaves uncounted are in Stord-XBAR interface, section Counter
   freeze. Firmware that reads a consistent set writes ``FREEZE``, reads the
   counters, and clears it.
-- ``ID`` reads 0x5842_0101 (0x5842_0100 in 1.0).
+- A new ``ID`` value. ``ID`` reads 0x5842_0102 in release 1.2, and read
+  0x5842_0100 in 1.0 and 0x5842_0101 in 1.1.
 - Nothing else: no port, pin, strap, clock, reset or scan port changes.
 
 The hand-off of 1.1 (``make handoff HANDOFF_RELEASE=1.1``, into

@@ -37,7 +37,8 @@ Every link and column channel carries a 28-bit flit.
      - Payload. In a head flit, bits 5:3 are the destination row and bits
        2:0 the destination column.
 
-The payload of every flit, the head's included, is delivered unchanged.
+The payload and the VC of every flit, the head's included, are delivered
+unchanged.
 
 Ports
 -----
@@ -208,13 +209,15 @@ free.
    * - Credit
      - Pulses
    * - ``link_rx<c>_credit``
-     - one cycle after the flit leaves its input queue onto the row bus
+     - on the pin in the cycle after the edge at which the row-bus register
+       takes the flit, so that without contention a flit sampled at edge n
+       has its credit sampled by the partner at edge n + 3
    * - ``chan_rx<c>_<d>_credit``
      - two cycles after the flit leaves its column buffer onto the link
        (tile credit register, then the credit out stage at the pin)
    * - ``link_tx<c>_credit`` (received)
-     - registered at the tile's pin, so the row sends against a returned
-       credit from the second cycle after it is sampled
+     - registered at the tile's pin, so a pulse that the row samples at edge
+       y can first be used by a flit that the partner samples at edge y + 3
    * - row-buffer and column-buffer credits inside the row
      - as in the credit loops of the plan (6 and 8 cycles)
 
@@ -247,9 +250,14 @@ Offer
   Each shared buffer (row buffer or column buffer) offers one flit a cycle,
   the oldest flit of one VC. A VC can be offered when its oldest flit is
   allowed to go (ownership, and credits under the reservation rule). When
-  both VCs can be offered, the buffer alternates between them, starting with
-  VC 0 after reset. The input port chooses between its two queues in the
-  same way.
+  both VCs can be offered, the buffer offers the VC that its pointer names,
+  VC 0 after reset. The pointer moves only on a grant, to the VC other than
+  the one that went, and stays where it is after an offer that lost
+  arbitration. The input port keeps a pointer between its two queues by the
+  same rule, moved by each send. For example, if after a reset one credit
+  returns to each VC in the same cycle, in each of four rounds, both VCs can
+  go in the first cycle of a round and one alone in the second, and the VCs
+  leave in the order 01 01 01 01.
 
 Weighted round robin
   Each column output arbitrates among the row buffers that offer it a flit,
@@ -313,8 +321,8 @@ ignored, and ``pprot`` is ignored. A write updates only the byte lanes whose
    * - 0x000
      - ``ID``
      - RO
-     - 0x5842_0101
-     - Block identifier and version (0x5842_0100 before version 1.1).
+     - 0x5842_0102
+     - Block identifier and version (release 1.2).
    * - 0x004
      - ``ROW``
      - RO
@@ -377,14 +385,16 @@ low while the access crosses into the ``clk`` domain through a four-phase
 request and acknowledge, then one access cycle with ``apb_pready`` high.
 Accesses are performed in the order of the transfers.
 
-Let edge q be the first ``clk`` edge that samples the request high. The
-access is captured at edge q + 2 and decoded at edge q + 3, and a write takes
-effect at edge q + 4. A read takes each tile's registers as they stand after
-edge q + 3 into a register of that tile's own at edge q + 4, and collects these
-into the read data at edge q + 5, when the acknowledge rises. A counter read
-therefore includes every flit counted up to edge q + 3. The read data are
-gathered in these two steps so that the OR across the eight tiles has a
-``clk`` cycle to itself.
+The request rises at a ``pclk`` edge. In every transfer that completes
+normally, it rises four ``pclk`` edges before the edge that samples
+``apb_pready`` high. Let edge q be the first ``clk`` edge that samples the
+request high. The access is captured at edge q + 2 and decoded at edge
+q + 3, and a write takes effect at edge q + 4. A read takes each tile's
+registers as they stand after edge q + 3 into a register of that tile's own
+at edge q + 4, and collects these into the read data at edge q + 5, when the
+acknowledge rises. A counter read therefore includes every flit counted up
+to edge q + 3. The read data are gathered in these two steps so that the OR
+across the eight tiles has a ``clk`` cycle to itself.
 
 Edge q comes at most one ``clk`` cycle after the request rises, so the
 acknowledge rises at most 5.4 ns after it, within the ``pclk`` cycle that
@@ -396,7 +406,8 @@ follows the setup phase. The length of a transfer is therefore set on the
 
    * - Transfer
      - ``pclk`` cycles
-   * - Core out of reset, setup phase after at least one idle cycle
+   * - Core out of reset, setup phase after at least one idle cycle, or in
+       the first cycle after ``presetn`` is sampled high
      - 5
    * - Core out of reset, setup phase directly after the access cycle of the
        previous transfer
@@ -417,6 +428,10 @@ end of its fourth cycle, so that a failed transfer takes 5 cycles like the
 shortest normal one. When it sees the core leave reset before then, the
 request rises up to three cycles late and the transfer takes up to 8 cycles,
 and so does a transfer whose core enters reset after its request has risen.
+A transfer that the core reset meets after its request has risen completes
+with the response that its acknowledge gave when the front end sees the
+acknowledge before the reset, and with ``apb_pslverr`` otherwise. An illegal access therefore completes with
+``apb_pslverr`` wherever the reset falls.
 
 Counter freeze
 --------------

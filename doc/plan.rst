@@ -190,9 +190,13 @@ Every output link must sustain 0.9 flits per cycle under uniform random full
 load. The testbench's workload defines that load. Every input link is offered
 one flit a cycle, destinations are uniform over the 64 ports, the VC is drawn
 for each packet, packet lengths are uniform from 1 to 4 flits, and payloads
-are random. Packets longer than the buffering on one path (about 14 flits)
-block their input VC until they own the output, so a long-packet run is
-measured and reported but not held to 0.9.
+are random. The link partner keeps packets of both VCs waiting and sends a
+flit in every cycle in which either VC holds a credit, in either VC order. A
+partner that holds only a few packets, or sends strictly in packet order,
+idles while the row could take a flit of the other VC, and then offers less
+than full load. Packets longer than the buffering on one path (about 14
+flits) block their input VC until they own the output, so a long-packet run
+is measured and reported but not held to 0.9.
 
 The row testbench reaches 0.991 on its lowest link, but its spine model
 supplies seven eighths of each output's traffic. The eight-row switch run
@@ -200,21 +204,24 @@ loads every row's own input side as well. Over a 3,000-cycle window after a
 1,000-cycle warm-up it read 0.837 on its lowest link and 0.908 on average,
 but over so short a window an output's demand alone spreads by about 0.03
 flit/cycle, and the lowest of 64 links lands well under the mean by sampling
-alone. The run therefore counts every link's flits over four seeds of 50,000
-cycles after the same warm-up, and a link's sustained rate is its flits
-summed over the seeds divided by the cycles summed over the seeds. The
-lowest of the 64 sustained rates must be at least 0.9.
+alone. The run (``make switch-sim``) therefore counts every link's flits
+over eight seeds of 50,000 cycles after the same warm-up, and a link's
+sustained rate is its flits summed over the seeds divided by the cycles
+summed over the seeds. The lowest of the 64 sustained rates must be at
+least 0.9.
 
-On the RTL of commit b45a14e the lowest sustained rate is 0.9006 and the
-mean 0.9088, beside 0.837 and 0.908 over the window of seed 1. The links'
-rates spread no more than sampling predicts, and the lowest link differs in
-every seed, so every link sustains about 0.909 and the switch meets the
-requirement by about 0.009. The lowest link's own margin of 0.0006 is
-inside the sampling, though: seeds 5 to 8 pooled alone read 0.8957, and all
-eight 0.9015. Two changes were tried over the 3,000-cycle window and read
-below 0.9 there as well: an input port that keeps a packet together (0.856)
-and ``COL_DEPTH`` = 12 (0.862). A third, passing in the input queues, was
-not adopted (below).
+On the RTL of release 1.2 (commit aea6f36) the lowest sustained rate is
+0.9027 (row 3, link 0) and the mean 0.9084, beside 0.841 over the window of
+seed 1. The RTL before the VC pointer mend (commit b45a14e) read 0.9015 and
+0.9086. The links' rates spread no more than sampling predicts, and the
+lowest link differs in every seed, so every link sustains about 0.909 and
+the switch meets the requirement by about 0.009. The lowest link's margin is
+inside the sampling, though: the lowest single seed reads 0.879 to 0.896,
+and on the earlier RTL seeds 1 to 4 pooled alone read 0.9006 and seeds 5 to
+8 0.8957. Two
+changes were tried over the 3,000-cycle window and read below 0.9 there as
+well: an input port that keeps a packet together (0.856) and ``COL_DEPTH`` =
+12 (0.862). A third, passing in the input queues, was not adopted (below).
 
 Both shared buffers follow the reservation rule and the VC limits of
 Stord-XBAR interface, section Reservation rule and VC limits. The limits reset

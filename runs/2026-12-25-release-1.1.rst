@@ -8,15 +8,15 @@ unchanged (they change records, documents and tests only).
 Release run
 -----------
 
-``make signoff`` on the checkout ``/work/main`` at commit 687b2e0, which
-stayed at that commit, with nothing changed in it, from start to end:
+``make signoff`` on a checkout at commit 687b2e0, which stayed at that
+commit, with nothing changed in it, from start to end:
 08:20:36 to 10:16:08 (1 h 56 min), eight threads a stage on cores 7 to 14.
 The build folder held the stages of the earlier runs, whose inputs were
 unchanged, so no synthesis, layout or merge stage ran again; ``eco_frozen``
 wrote the ECO's frozen table again, with the same content. Then the three
 sign-offs ran one at a time with ``--release``, and the project's checks on
-both rows. The other work of the session ran in a separate worktree with its
-own build folder, on cores 0 to 6. Verdict lines
+both rows. Other work ran at the same time in another checkout with its own
+build folder, on cores 0 to 6. Verdict lines
 (``runs/signoff/release_1.1.txt``)::
 
   SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
@@ -170,3 +170,16 @@ models (``flow/handoff_kit.tcl`` and ``flow/handoff_corner.tcl``) each read
 only their own corner's libraries in their session, and are written from
 constraints without ``set_driving_cell``. Nothing was changed; the release
 run's tile views and models are those of these scripts.
+
+Rebuilding from a clean checkout
+--------------------------------
+
+The release was later found not to rebuild from a clean checkout. Built at
+commit 5f456f8 from an empty build folder, make stopped, as no rule makes the
+ECO's ``cones.json``. With that rule supplied, the ECO's stages ran but did
+not repeat the released layout. The router in the route and mend stages
+stops at a wall-time limit, so where it stopped depended on the machine's
+speed and load. The ECO row built in this way failed sign-off, with shorts
+in the routing and lvs checks, 21 pins over the slew limit and setup -66 ps
+on a freeze path. The release run above passed in a build folder that
+already held the ECO's stages.
