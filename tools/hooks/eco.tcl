@@ -10,7 +10,11 @@ proc ::eco_marker_nets {} {
   foreach category [[ord::get_db_block] getMarkerCategories] {
     foreach marker [$category getAllMarkers] {
       foreach source [$marker getSources] {
-        if {[string match *dbNet $source] && [lsearch -exact $nets $source] < 0} {
+        # a marker can outlive a net that repair removed
+        if {![string match *dbNet $source] || [catch {$source getName}]} {
+          continue
+        }
+        if {[lsearch -exact $nets $source] < 0} {
           lappend nets $source
         }
       }
