@@ -1971,38 +1971,41 @@ package xbar_row_test_pkg;
         $display("%s: VCs of four rounds in the order %s", name, order);
     endfunction
 
-    // Column buffer 6 of tile 2 after a reset. Column buffer 3 uses up the
-    // 16 credits per VC of link_tx2, whose partner then holds its credits, so
-    // that column buffer 6 has had no grant when it fills with both VCs.
-    // Each round the partner returns one credit per VC in one cycle.
-    task column_buffer_order();
-      int destination = address_of(row, 2);
+    // Column buffer 6 of `tile` after a reset. Column buffer 3 uses up the
+    // 16 credits per VC of the tile's link, whose partner then holds its
+    // credits, so that column buffer 6 has had no grant when it fills with
+    // both VCs. Each round the partner returns one credit per VC in one
+    // cycle, `round_edges` apart. With rounds in consecutive cycles the next
+    // VC 0 credit arrives as VC 0 goes, so that both VCs stay allowed after
+    // each VC 0 grant and only the pointer turns the buffer to VC 1.
+    task column_buffer_order(int tile, int round_edges);
+      int destination = address_of(row, tile);
       int vcs [$];
 
       quiet_reset(64);
-      spine.link_receiver[2].hold_credits = 1;
+      spine.link_receiver[tile].hold_credits = 1;
       for (int k = 0; k < LINK_CREDITS; k++) begin
-        spine.far_sender[2][3].add_packet(destination, 0, 1);
-        spine.far_sender[2][3].add_packet(destination, 1, 1);
+        spine.far_sender[tile][3].add_packet(destination, 0, 1);
+        spine.far_sender[tile][3].add_packet(destination, 1, 1);
       end
       wait_edges(120);
-      if (spine.link_receiver[2].held[0] != LINK_CREDITS || spine.link_receiver[2].held[1] != LINK_CREDITS)
-        error($sformatf("link_tx2: %0d and %0d flits held on the VCs, expected %0d each", spine.link_receiver[2].held[0],
-                        spine.link_receiver[2].held[1], LINK_CREDITS));
+      if (spine.link_receiver[tile].held[0] != LINK_CREDITS || spine.link_receiver[tile].held[1] != LINK_CREDITS)
+        error($sformatf("link_tx%0d: %0d and %0d flits held on the VCs, expected %0d each", tile,
+                        spine.link_receiver[tile].held[0], spine.link_receiver[tile].held[1], LINK_CREDITS));
       for (int k = 0; k < 5; k++) begin
-        spine.far_sender[2][6].add_packet(destination, 0, 1);
-        spine.far_sender[2][6].add_packet(destination, 1, 1);
+        spine.far_sender[tile][6].add_packet(destination, 0, 1);
+        spine.far_sender[tile][6].add_packet(destination, 1, 1);
       end
       wait_edges(40);
       scoreboard.start_window(now + 2, 80);
       for (int round = 0; round < 4; round++) begin
-        spine.link_receiver[2].pass_credits = '{1, 1};
-        wait_edges(16);
+        spine.link_receiver[tile].pass_credits = '{1, 1};
+        wait_edges(round_edges);
       end
       wait_edges(20);
-      vcs = scoreboard.window_vcs[2];
-      check_rounds("column buffer 6 of tile 2 to link_tx2", vcs);
-      spine.link_receiver[2].hold_credits = 0;
+      vcs = scoreboard.window_vcs[tile];
+      check_rounds($sformatf("column buffer 6 of tile %0d to link_tx%0d", tile, tile), vcs);
+      spine.link_receiver[tile].hold_credits = 0;
       drain(2000);
     endtask
 
@@ -2084,7 +2087,8 @@ package xbar_row_test_pkg;
     endtask
 
     task run_vc_order();
-      column_buffer_order();
+      column_buffer_order(2, 16);
+      column_buffer_order(0, 1);
       row_buffer_order();
       input_port_order();
     endtask
