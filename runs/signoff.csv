@@ -31,18 +31,18 @@ xbar_row_freeze,setup_slack_ns,0.004006
 xbar_row_freeze,synth_cells,17016
 xbar_row_freeze,timed_endpoints,70537
 xbar_row_freeze,wire_length_um,2.29268e+06
-xbar_tile,bench_cycles,4983
-xbar_tile,bench_output_link_rate_long_packets,0.9437
-xbar_tile,bench_output_link_rate_min,0.9913
+xbar_tile,bench_cycles,5017
+xbar_tile,bench_output_link_rate_long_packets,0.933
+xbar_tile,bench_output_link_rate_min,0.976
 xbar_tile,cell_area_um2,4670.47
 xbar_tile,core_area_um2,8132.43
 xbar_tile,die_area_um2,8526.68
 xbar_tile,excepted_endpoints,0
 xbar_tile,exceptions,2
-xbar_tile,hold_slack_ns,0.005313
+xbar_tile,hold_slack_ns,0.00342
 xbar_tile,period_ns,0.8888
-xbar_tile,power_mw,7.98073
-xbar_tile,setup_slack_ns,0.017142
-xbar_tile,synth_cells,23292
+xbar_tile,power_mw,7.55279
+xbar_tile,setup_slack_ns,0.013946
+xbar_tile,synth_cells,22912
 xbar_tile,timed_endpoints,47507
-xbar_tile,wire_length_um,173476
+xbar_tile,wire_length_um,167945
