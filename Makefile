@@ -308,19 +308,24 @@ ci_checks: $(TILE_DIR)/routed.odb
 # the APB response across a core reset, with their failing copies
 ci_bench: freeze_asserts freeze_mutants freeze_mutants_bad mends_sim mends_bad
 
-# Release: both levels from RTL to GDS, the whole sign-off of the tile and the row, one at a
-# time and with the release bars (--release: figures within the record, nothing open), then the
-# project's own checks on the routed databases of both levels. Each sign-off run empties its
-# folder.
-.PHONY: signoff
-signoff: gds row_gds
-	@mkdir -p build/signoff
-	-$(PIN) signoff run signoff/$(TILE).toml --release --out build/signoff/$(TILE) > build/signoff/$(TILE).log 2>&1
-	-$(PIN) signoff run signoff/$(ROW).toml --release --out build/signoff/$(ROW) > build/signoff/$(ROW).log 2>&1
+# Release: both levels from RTL to GDS, the whole sign-off of the tile and the row with the
+# release bars (--release: figures within the record, nothing open), then the project's own
+# checks on the routed databases of both levels. Under make -j2 the tile's sign-off runs while
+# the row is laid out; only one sign-off runs at a time. Each sign-off run empties its folder.
+.PHONY: signoff signoff_tile signoff_row
+signoff: signoff_tile signoff_row
 	$(MAKE) -k checks scan_checks freeze_asserts mends_sim > build/signoff/checks.log 2>&1; echo "checks exit $$?" >> build/signoff/checks.log
 	grep -h "^SIGNOFF\|^checks exit" build/signoff/$(TILE).log build/signoff/$(ROW).log build/signoff/checks.log
 	grep -q "^SIGNOFF PASS" build/signoff/$(TILE).log && grep -q "^SIGNOFF PASS" build/signoff/$(ROW).log
 	grep -q "^checks exit 0" build/signoff/checks.log
+
+signoff_tile: gds
+	@mkdir -p build/signoff
+	-$(PIN) signoff run signoff/$(TILE).toml --release --out build/signoff/$(TILE) > build/signoff/$(TILE).log 2>&1
+
+signoff_row: row_gds signoff_tile
+	@mkdir -p build/signoff
+	-$(PIN) signoff run signoff/$(ROW).toml --release --out build/signoff/$(ROW) > build/signoff/$(ROW).log 2>&1
 
 # Eight-row switch bench, outside CI
 include tests/switch.mk
