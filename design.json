@@ -97,7 +97,7 @@
       "+test=arbiters",
       "+test=random +seed=1",
       "+test=scan_capture",
-      "+test=row_buffer_pointer +then=column_buffer_pointer,vc_order,apb_error_reset +stride=4"
+      "+test=row_buffer_pointer +then=column_buffer_pointer,vc_order,slot_age,apb_error_reset +stride=4"
     ]
   },
   "spec": "doc/interface.rst",

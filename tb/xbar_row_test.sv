@@ -2093,6 +2093,79 @@ package xbar_row_test_pkg;
       input_port_order();
     endtask
 
+    // slot age
+
+    // Single-flit packets of input 7 to tile 5's own column buffer, and
+    // time for them to be written there
+    task slot_age_send(int vc, int count);
+      for (int k = 0; k < count; k++)
+        spine.link_sender[7].add_packet(address_of(row, 5), vc, 1);
+      wait_edges(20 + 2 * count);
+    endtask
+
+    // Credits of link_tx5 that let the oldest flits of a VC go
+    task slot_age_pass(int vc, int count);
+      spine.link_receiver[5].pass_credits[vc] += count;
+      wait_edges(16 + count);
+    endtask
+
+    // Column buffer 0 of tile 5 with the flit behind the oldest of `vc` in
+    // slot `second` and the flit after it in the lower slot `first`. The
+    // other VC takes slots 0 to first - 1 and `vc` slot `first`; the other
+    // VC's oldest goes, and `vc` takes slot 0, the other VC the slots up to
+    // second - 1 and `vc` slot `second`. The oldest of `vc` goes and a new
+    // flit of `vc` takes slot `first`. The four flits must leave in the
+    // order of their writes.
+    task slot_age_round(int vc, int first, int second);
+      int other = 1 - vc;
+      int delivered = 0;
+
+      scoreboard.start_window(now + 1, 400);
+      slot_age_send(other, first);
+      slot_age_send(vc, 1);
+      slot_age_pass(other, 1);
+      slot_age_send(vc, 1);
+      slot_age_send(other, second - first - 1);
+      slot_age_send(vc, 1);
+      slot_age_pass(vc, 1);
+      slot_age_send(vc, 1);
+      slot_age_pass(vc, 3);
+      slot_age_pass(other, second - 2);
+      foreach (scoreboard.window_sources[5][n])
+        if (scoreboard.window_sources[5][n] == 7 && scoreboard.window_vcs[5][n] == vc)
+          delivered++;
+      if (delivered != 4)
+        error($sformatf("column buffer 0 of tile 5: %0d of 4 VC %0d flits of link_rx7 on link_tx5 in order, with the flit behind the oldest in slot %0d and the next in slot %0d",
+                        delivered, vc, second, first));
+      else
+        $display("slot age: VC %0d flits of link_rx7 in order from slots %0d and %0d", vc, second, first);
+    endtask
+
+    // Column buffer 3 uses up the 16 credits per VC of link_tx5, whose
+    // partner then holds its credits and lets them go one at a time. The
+    // four rounds are the VCs and pairs of slots that no other run of the
+    // row reaches at this buffer.
+    task run_slot_age();
+      int destination = address_of(row, 5);
+
+      spine.link_receiver[5].hold_credits = 1;
+      spine.link_receiver[5].pass_credits = '{0, 0};
+      for (int k = 0; k < LINK_CREDITS; k++) begin
+        spine.far_sender[5][3].add_packet(destination, 0, 1);
+        spine.far_sender[5][3].add_packet(destination, 1, 1);
+      end
+      wait_edges(120);
+      if (spine.link_receiver[5].held[0] != LINK_CREDITS || spine.link_receiver[5].held[1] != LINK_CREDITS)
+        error($sformatf("link_tx5: %0d and %0d flits held on the VCs, expected %0d each", spine.link_receiver[5].held[0],
+                        spine.link_receiver[5].held[1], LINK_CREDITS));
+      slot_age_round(0, 7, 8);
+      slot_age_round(0, 8, 9);
+      slot_age_round(1, 3, 9);
+      slot_age_round(1, 6, 9);
+      spine.link_receiver[5].hold_credits = 0;
+      drain(1000);
+    endtask
+
     // APB response across a core reset
 
     // Illegal accesses, each with a core reset of the minimum 64 cycles
@@ -2226,6 +2299,7 @@ package xbar_row_test_pkg;
         "row_buffer_pointer":    run_row_buffer_pointer();
         "column_buffer_pointer": run_column_buffer_pointer();
         "vc_order":              run_vc_order();
+        "slot_age":              run_slot_age();
         "apb_error_reset":       run_apb_error_reset();
         default:                 error($sformatf("unknown test %s", test_name));
       endcase
