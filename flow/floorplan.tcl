@@ -26,10 +26,13 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set side [expr {sqrt($cell_area / $core_utilization)}]
-set rows [expr {int(ceil($side / $row_height))}]
-set sites [expr {int(ceil($side / $site_width))}]
-puts [format "cell area %.1f um2, core %d rows of %d sites, %.2f x %.2f um" \
-  $cell_area $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+puts [format "cell area %.1f um2, %d rows of %d sites at the core utilization" \
+  $cell_area [expr {int(ceil($side / $row_height))}] [expr {int(ceil($side / $site_width))}]]
+set rows $tile_core_rows
+set sites $tile_core_sites
+puts [format "core %d rows of %d sites, %.2f x %.2f um, utilization %.3f" \
+  $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}] \
+  [expr {$cell_area / ($sites * $site_width * $rows * $row_height)}]]
 
 initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl

@@ -39,6 +39,11 @@ set synth_effort medium
 
 # floorplan
 set core_utilization 0.52
+# The tile keeps the outline of its first release, 334 rows of 1,670 sites (92.34 um square),
+# around which the row's channels and pin order are laid out. The cell area at the
+# utilization above gives it within a few sites.
+set tile_core_rows 334
+set tile_core_sites 1670
 set core_margin 1.08
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
