@@ -7,52 +7,11 @@
 # Setup misses: the hold buffer that drives the pin is taken out, where hold keeps the rest.
 set eco_fix_removed_buffers {}
 
-# Hold misses: a buffer before the pin, of a cell that leaves setup at SS in hand.
-# The sign-off run of the second LVT pass's ECO database (commit 98cba04, run from 05:09) read
-# hold at FF in shift and capture 0.1 to 6.5 ps short at these 39 channel inputs,
-# whose setup at SS in func is 60.4 ps or more. An LVT BUFx2 adds about 12 ps at FF and 30 ps
-# at SS, with its wire; an RVT one read up to 24 ps short in the layout, with its 30 ps margin.
-set eco_fix_hold_buffers {
-  {u_chan_rx0_3.fields_q[24]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_3.fields_q[15]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_tx1_3.credit_q[0]$_SDFF_PP0_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_3.fields_q[4]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_3.fields_q[20]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_3.fields_q[19]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_3.fields_q[26]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx4_2.fields_q[17]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_3.fields_q[10]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_3.fields_q[23]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx1_3.fields_q[13]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx4_2.fields_q[19]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_3.fields_q[4]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx1_3.fields_q[7]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_3.fields_q[20]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx7_1.fields_q[14]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx4_2.fields_q[20]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx2_3.fields_q[21]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx5_1.fields_q[18]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx5_2.fields_q[22]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_7.fields_q[14]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx6_2.fields_q[7]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_3.fields_q[9]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_2.fields_q[23]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx7_2.fields_q[12]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_2.fields_q[25]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx6_2.fields_q[4]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_3.fields_q[7]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx5_2.fields_q[10]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_3.fields_q[22]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx2_3.fields_q[22]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_3.fields_q[2]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx6_2.fields_q[6]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx1_3.fields_q[0]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx3_2.fields_q[9]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx4_2.fields_q[23]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx0_3.fields_q[25]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx2_3.fields_q[2]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-  {u_chan_rx4_2.fields_q[15]$_DFF_P_/D} BUFx2_ASAP7_75t_L
-}
+# Hold misses: a buffer before the pin, of a cell that leaves setup at SS in hand. The list
+# belongs to one layout: the 39 channel inputs that release 1.0's sign-off read short lay on
+# paths that the 1.2 layout routes differently, where the same buffers cost up to 32 ps of
+# setup, so it starts empty for 1.2.
+set eco_fix_hold_buffers {}
 
 # Repair names each hold buffer that it adds hold<N>.
 proc eco_fix_hold_driver {pin} {
