@@ -8,10 +8,14 @@
 set eco_fix_removed_buffers {}
 
 # Hold misses: a buffer before the pin, of a cell that leaves setup at SS in hand. The list
-# belongs to one layout: the 39 channel inputs that release 1.0's sign-off read short lay on
+# belongs to one layout. The 39 channel inputs that release 1.0's sign-off read short lie on
 # paths that the 1.2 layout routes differently, where the same buffers cost up to 32 ps of
-# setup, so it starts empty for 1.2.
-set eco_fix_hold_buffers {}
+# setup. The sign-off run of the 1.2 row's ECO database without fixes (commit 446cbff) read
+# hold at SS in shift and capture 1.4 ps short at one channel input, whose setup at SS in func
+# is 154 ps. An LVT BUFx2 adds about 30 ps at SS with its wire.
+set eco_fix_hold_buffers {
+  {u_chan_rx7_1.fields_q[5]$_DFF_P_/D} BUFx2_ASAP7_75t_L
+}
 
 # Repair names each hold buffer that it adds hold<N>.
 proc eco_fix_hold_driver {pin} {
