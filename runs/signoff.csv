@@ -1,20 +1,20 @@
 name,figure,value
-xbar_row,bench_cycles,4983
-xbar_row,bench_output_link_rate_long_packets,0.9437
-xbar_row,bench_output_link_rate_min,0.9913
+xbar_row,bench_cycles,5017
+xbar_row,bench_output_link_rate_long_packets,0.933
+xbar_row,bench_output_link_rate_min,0.976
 xbar_row,cell_area_um2,6949.79
 xbar_row,core_area_um2,150011
 xbar_row,die_area_um2,152214
-xbar_row,excepted_endpoints,426
+xbar_row,excepted_endpoints,446
 xbar_row,exceptions,16
-xbar_row,hold_slack_ns,-0.00653
+xbar_row,hold_slack_ns,0.001476
 xbar_row,max_delays_ns,7.6664
 xbar_row,period_ns,0.8888
-xbar_row,power_mw,99.4772
-xbar_row,setup_slack_ns,0.003072
-xbar_row,synth_cells,17043
+xbar_row,power_mw,34.0082
+xbar_row,setup_slack_ns,0.001162
+xbar_row,synth_cells,17079
 xbar_row,timed_endpoints,70449
-xbar_row,wire_length_um,2.27856e+06
+xbar_row,wire_length_um,2.34616e+06
 xbar_row_freeze,bench_cycles,4983
 xbar_row_freeze,bench_output_link_rate_long_packets,0.9437
 xbar_row_freeze,bench_output_link_rate_min,0.9913
@@ -39,10 +39,10 @@ xbar_tile,core_area_um2,8132.43
 xbar_tile,die_area_um2,8526.68
 xbar_tile,excepted_endpoints,0
 xbar_tile,exceptions,2
-xbar_tile,hold_slack_ns,0.00342
+xbar_tile,hold_slack_ns,0.00908
 xbar_tile,period_ns,0.8888
-xbar_tile,power_mw,7.55279
-xbar_tile,setup_slack_ns,0.013946
+xbar_tile,power_mw,7.86935
+xbar_tile,setup_slack_ns,0.012439
 xbar_tile,synth_cells,22912
 xbar_tile,timed_endpoints,47507
-xbar_tile,wire_length_um,167945
+xbar_tile,wire_length_um,169652

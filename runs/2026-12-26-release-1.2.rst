@@ -1,0 +1,137 @@
+Release 1.2: two RTL mends, both levels laid out again, a repeatable build
+===========================================================================
+
+Runs of 2026-12-26. The RTL of release 1.1 (the counter freeze, until then an
+ECO's patches) moved into the sources, and two faults were mended in it
+(commit aea6f36): every shared buffer and the input port now move their VC
+pointer on a grant only, and the register file holds its error response
+from one collect to the next without a reset. ``ID`` reads 0x5842_0102.
+Both levels were then laid out again from RTL with the flow of release 1.0,
+in build folders that started empty.
+
+Bench tests of the mends
+------------------------
+
+Each new test fails on the old logic and passes on the mended RTL
+(``make mends_bad``, ``make mends_sim``, both in CI). The bench's run list
+keeps its 12 runs: stream and rules share a run, and the new tests run in
+one (``+test=row_buffer_pointer +then=column_buffer_pointer,vc_order,
+slot_age,apb_error_reset +stride=4``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test
+     - Old logic
+     - Mended
+   * - ``row_buffer_pointer``: link_rx1's VC 1 flit through tile 4's row
+       buffer against two streams of weight 1
+     - still in the row buffer after 600 cycles
+     - 7 to 8 edges (bound 11)
+   * - ``column_buffer_pointer``: link_rx7's VC 0 flit through tile 5's own
+       column buffer against four-flit packets from chan_rx5_4
+     - does not leave in 600 cycles
+     - 8 to 15 edges, by the edge after the tail in progress
+   * - ``vc_order``: four rounds of one credit to each VC, at a column
+       buffer, a row buffer and the input port
+     - 01 10 01 10
+     - 01 01 01 01
+   * - ``apb_error_reset``: four illegal accesses, a 64-cycle core reset
+       starting at each clk edge from q - 11 to q + 69
+     - 21 to 23 of 81 offsets (about q + 10 to q + 31) complete OKAY
+     - every access completes with ``apb_pslverr``, the read with 0
+
+The tile's mutation check then left one mutant alive (column buffer 6 of
+tile 0 preferring VC 0 after every grant), which the four rounds 16 cycles
+apart could not tell from the right pointer; ``vc_order`` now also returns
+tile 0's credits on consecutive cycles, where the mutant reads 00 00 11 11.
+The row's check left a term of the shared buffer's age rule alive at tile
+5's column buffer 0; ``slot_age`` makes each of the four VC and slot pairs
+that no other run reached decide the flit behind a VC's oldest once, and a
+copy with any one of them stuck at 0 fails it. Both survivors were judged
+with copies of the RTL that mutate that one instance, not by the sign-off
+command's own draw, which the release run repeats.
+
+The eight-row switch (``make switch-sim``, eight seeds of 50,000 cycles)
+reads 0.9027 at the lowest output link on the mended RTL (row 3, link 0),
+mean 0.9084, against 0.9015 and 0.9086 before. The bench's own lowest link
+rate went from 0.9913 to 0.976.
+
+The row moved away from the 1.0 regime
+--------------------------------------
+
+The first build of the mended RTL routed the tile as before (+7.2 ps), but
+the row top ended the clock-tree stage at -261.8 ps over 149 ends, with its
+setup repair taken back, and the route stage at -113 ps with 58 router
+markers; the route stage then stopped in its marker mending on a net that
+repair had removed (fixed in ``tools/hooks/routed.tcl``). Runs of the row's
+stages up to the tree, each from an empty build folder, on cores 0 to 6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tile views
+     - Row top RTL
+     - Placed WNS (ps)
+     - Tree WNS (ps), failing ends
+   * - 1.0 (core of 1,670 sites)
+     - 1.0
+     - -4.8
+     - -8.5, 1
+   * - 1.0
+     - 1.1 (freeze only)
+     - -1.5
+     - -23.6, 29
+   * - 1.0
+     - 1.2
+     - +42.3
+     - -33.1, 21
+   * - 1.2, core of 1,667 sites
+     - 1.2
+     - -15.7
+     - -261.8, 149
+   * - 1.2, core of 1,670 sites
+     - 1.2
+     - +23.8
+     - -24.1, 40
+
+The 1.2 tile has 19 um2 less cell area, so its floorplan, which sizes the
+core from the cell area, made it three sites narrower. The row's channels
+then widened from 10.044 to 10.206 um and its pins moved, and the row top
+fell out of the regime in which its flow was closed. The tile now keeps its
+released outline (commit d21ea9d, utilization 0.518).
+
+With that, the row routed at -3.6 ps in the flow's reading (0 markers, no
+pin over a limit). The row's ECO stage still inserted the 39 hold buffers
+that release 1.0's sign-off had asked for at named channel inputs; on the
+new routes they cost up to 32 ps of setup (-31.8 ps over 32 ends), so the
+list was emptied (commit 446cbff). Sign-off's slack check of that database
+read one hold miss, 1.4 ps at SS in shift and capture at
+``chan_rx7_1_flit[5]``, whose setup in func has 154 ps: one LVT buffer
+there is the 1.2 layout's only fix.
+
+The build repeats
+-----------------
+
+Two builds of the same inputs, one on cores 0 to 6 and one on cores 7 to
+14, eight threads a stage, from empty build folders (the tile through the
+row's final stage) gave the same files::
+
+  xbar_tile/routed.def  2b6795f6fb3de1b3...  in both
+  xbar_row/routed.def   214efe55f3f06371...  in both
+  xbar_row/final.def    01f0de666442c22a...  in both
+
+The flow's own stages give the router no wall-time limit. The ECO of
+release 1.1 did (2,400 s in its route stage, 900 s a try in its mend
+stage), which is why it did not repeat; its stages are no longer part of
+the build.
+
+The Makefile was read for prerequisites that no rule makes, by ``make -n``
+of ``signoff``, ``ci``, ``checks``, ``scan_checks``, ``freeze_asserts`` and
+``mends_sim`` in a copy of the tree with an empty build folder: none is
+left. The ECO's ``cones.json`` has its rule in ``flow/eco.mk``, which the
+Makefile no longer includes, and the row's final DEF has its rule in the
+Makefile itself. The hand-off's rules name the final databases by their
+full paths on purpose, so that ``make handoff`` never starts a layout run:
+it stops with make's "No rule" in an empty build folder, and runs after
+``make signoff``.
