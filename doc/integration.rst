@@ -493,16 +493,15 @@ changed. What the chip sees change:
   0x5842_0100 in 1.0 and 0x5842_0101 in 1.1.
 - Nothing else: no port, pin, strap, clock, reset or scan port changes.
 
-The hand-off of 1.1 (``make handoff HANDOFF_RELEASE=1.1``, into
-``build/handoff_1.1/``, manifest at commit 687b2e0, the release commit
-of 1.1, with every file equal to the first hand-off of commit 449df16)
-takes the row's views
+The hand-off of 1.1 (written at commit 687b2e0, the release commit of
+1.1, with every file equal to the first hand-off of commit 449df16) took
+the row's views
 from the ECO row's final database and the tile's from 1.0's:
 
 - LEF: the row's abstract is byte for byte the 1.0 abstract (outline, pins
   and their order, power pins, obstructions), so the spine and the row
-  placement need no change. The pin order check of the ECO row's DEF passes
-  (``make eco_check_pin_order``).
+  placement need no change. The pin order check of the ECO row's DEF
+  passed.
 - GDS, netlists, SPEF and SDC: new, from the ECO row. The tile's views are
   byte for byte 1.0's.
 - Chains: 152 chains as before, at most 387 flops each, each in one stagger

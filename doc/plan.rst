@@ -1069,8 +1069,11 @@ router with its own seed while markers are left, each step kept only if it
 does better; it lays fill, lifts the holds and writes the final database
 and DEF; the GDS merges the tiles. Closure then needs the ECO's
 sign-off with its frozen table, the project's checks on the ECO row, the
-chain description and the hand-off views with their manifest. The 1.0 RTL,
-scripts and databases stay as they are and still build and sign off.
+chain description and the hand-off views with their manifest. Since release
+1.2 the row is laid out from RTL that holds the freeze, and the ECO's files
+run only at the commit that the README names for release 1.1. Its route and
+mend stages stop the router by a wall-time limit, so they do not repeat
+exactly, and a later ECO must stop it by its own iteration or marker counts.
 
 A net routed again is routed whole, so a long released net with one pin in
 the route stage's area takes new tracks along its whole length, and nets
