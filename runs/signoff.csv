@@ -10,7 +10,7 @@ xbar_row,exceptions,16
 xbar_row,hold_slack_ns,0.001476
 xbar_row,max_delays_ns,7.6664
 xbar_row,period_ns,0.8888
-xbar_row,power_mw,34.0082
+xbar_row,power_mw,96.963
 xbar_row,setup_slack_ns,0.001162
 xbar_row,synth_cells,17079
 xbar_row,timed_endpoints,70449
