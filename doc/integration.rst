@@ -566,3 +566,23 @@ setup and hold arcs of the 1,920 inputs):
 The ECO moved the clock insertion's upper end by 1 ps and the slowest
 output by up to 2.1 ps; port budgets at the chip that hold for 1.0 with
 that much in hand hold for 1.1. The tile's models are unchanged.
+
+Release 1.2
+-----------
+
+Release 1.2 lays out both levels again from the RTL of 1.1 with two mends.
+What the chip sees change:
+
+- The order in which a buffer's two VCs leave. A row buffer, a column
+  buffer and the input port move their VC pointer only on a grant, so a VC
+  whose offer lost arbitration is offered again until it wins, and after a
+  reset each round of credits to both VCs starts with VC 0 (Stord-XBAR
+  interface, section Offer). Throughput and latency bounds are unchanged.
+- An illegal APB access completes with ``apb_pslverr`` also when a core
+  reset follows its acknowledge closely.
+- ``ID`` reads 0x5842_0102.
+- Nothing else: the row's outline (841.428 x 180.900 um), its pins and their
+  order, straps, clocks, resets and scan ports are those of 1.0, and the
+  tile keeps its outline of 92.34 um square.
+
+The hand-off views of 1.2 come from its release run, which has not run yet.

@@ -135,3 +135,79 @@ Makefile itself. The hand-off's rules name the final databases by their
 full paths on purpose, so that ``make handoff`` never starts a layout run:
 it stops with make's "No rule" in an empty build folder, and runs after
 ``make signoff``.
+
+Sign-off of the development build
+---------------------------------
+
+Sign-off's figure checks (design, bench, size, routing, parasitics, slack,
+electrical, power, exceptions) with ``--record`` on the final databases of
+commit 784e063 passed at both levels and wrote their figures (commit
+49bda44). The row's power counts each tile with the power of the tile's own
+judged run under ``build/signoff``: without one the first record read the
+row top alone, 34.0 mW, and after the tile's whole run the row reads
+96.96 mW (commit e7bbcc0; 99.22 mW in 1.0).
+
+The tile's whole sign-off with ``--release`` on that build (04:45 to 05:17,
+excerpt ``runs/signoff/xbar_tile_1.2_dev.txt``)::
+
+  SIGNOFF PASS xbar_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Tile figures: setup +12.4 ps, hold +9.1 ps, 7.87 mW, 4,716.1 um2 of cells,
+169,650 um of wire. Its mutation check leaves only mutant 27 (the pending
+row ``mutant_survivors``). The row's figure checks read setup +1.2 ps and
+hold +1.5 ps over every mode and corner.
+
+The project's checks on that build (``make -k checks scan_checks``, with
+the sign-off runs' netlists and parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Skew, func, row with 8 tiles / tile alone (limit 100 ps)
+     - 68.8 / 15.0 ps
+   * - Skew in shift, groups 0 to 3
+     - 82.7, 42.4, 71.5, 31.2 ps
+   * - SLVT, row top / tile / whole row (limit 28%)
+     - 26.00 / 17.94 / 19.47%
+   * - Hold cells, row top / tile / whole row (limit 8%)
+     - **8.78%** (7,358 cells, 579.8 of 6,602.2 um2) / 2.61 / 3.53%
+   * - Tile utilization after the scan swap / routed
+     - 52.18 / 58.41%
+   * - Widest channel
+     - 10.044 um
+   * - Flat timing, func and shift at SS and FF
+     - setup +17.4 ps (func SS), hold +3.3 ps (func FF), +1.7 ps (shift
+       FF), no miss
+   * - Shift-mode IR drop, row / tile (limits 1.4 / 1.0%)
+     - 0.425% VDD, 0.394% VSS at 56.49 mW / 0.133%
+   * - Chains, scan shift with the stagger
+     - 152 chains of at most 387 flops (58,726 flops), 0 mismatches
+   * - Reset simulation, strap assertion, chain and reset failing inputs
+     - pass
+   * - Pin order of the final DEF
+     - 3,840 of 3,840 south and 400 of 400 west pins
+
+The row top's hold cells fail the plan's 8%: 1.0 had 6,070 hold cells at
+6.72%, this layout 7,358. Of these, 5,903 stand in the south strip with
+the channel stages, 806 in the west end, 339 in the north strip and 310
+between the tiles; 7,228 are delay cells (HB1 to HB4) and 130 BUFx2. Which
+ends took the extra cells against 1.0, and why, has not been traced.
+The func FF hold of flat timing is +3.3 ps, above the plan's bar of
++1.4 ps for that mode (design review, F5). Flat timing in capture mode did
+not run in this pass, because the tile's sign-off folder was emptied by its
+own whole run while the checks read it; it is run again below.
+
+CI (``.ci/run``) passed from a clean clone of commit 49bda44 with an empty
+environment and home, on cores 0 to 6, in 1,010 s.
+
+Not run
+-------
+
+The release run of 1.2, one ``make -j2 signoff`` of a fresh clone with an
+empty build folder, did not run: it was started once at 04:36 and stopped
+at once, when the row's first power record (34.0 mW) was found to lack the
+tiles, and the row top's hold-cell check would fail it in any case. The
+hand-off views and chain descriptions of 1.2 come from that run, so they
+are not written yet.

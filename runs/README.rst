@@ -620,6 +620,46 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 
      - 
      - Release 1.1
+   * - 01:11 1.2 RTL, tile core from its cell area (1,667 sites): row tree stage
+     - row top
+     - clock tree
+     - -261.8
+     - -10,757
+     - 
+     - 
+     - 
+     - 7,146
+     - Release 1.2
+   * - 03:36 1.2 RTL, tile core of 1,670 sites: row tree stage
+     - row top
+     - clock tree
+     - -24.1
+     - -369
+     - 
+     - 
+     - 
+     - 5,764
+     - Release 1.2
+   * - 03:56 1.2 row, ECO stage without 1.0's named hold buffers (two core sets, same DEF)
+     - row top
+     - final
+     - -3.5
+     - -13.8
+     - 
+     - 
+     - 0
+     - 6,602
+     - Release 1.2
+   * - 05:17 1.2 tile sign-off with --release (development build of 49bda44)
+     - tile
+     - sign-off
+     - +12.4
+     - 
+     - +9.1
+     - 
+     - 0
+     - 4,716
+     - Release 1.2
 
 Records
 -------
@@ -638,3 +678,4 @@ Records
 * Counter freeze ECO, first runs
 * Counter freeze ECO, closure runs (reach by strip, mend stage, sign-off)
 * Release 1.1 (release run, freeze mutants, the func FF hold traced)
+* Release 1.2 (two RTL mends, both levels laid out again, a repeatable build)
