@@ -2,7 +2,7 @@ name,figure,value
 xbar_row,bench_cycles,5017
 xbar_row,bench_output_link_rate_long_packets,0.933
 xbar_row,bench_output_link_rate_min,0.976
-xbar_row,cell_area_um2,6949.79
+xbar_row,cell_area_um2,6602.17
 xbar_row,core_area_um2,150011
 xbar_row,die_area_um2,152214
 xbar_row,excepted_endpoints,446
@@ -34,7 +34,7 @@ xbar_row_freeze,wire_length_um,2.29268e+06
 xbar_tile,bench_cycles,5017
 xbar_tile,bench_output_link_rate_long_packets,0.933
 xbar_tile,bench_output_link_rate_min,0.976
-xbar_tile,cell_area_um2,4670.47
+xbar_tile,cell_area_um2,4716.06
 xbar_tile,core_area_um2,8132.43
 xbar_tile,die_area_um2,8526.68
 xbar_tile,excepted_endpoints,0
