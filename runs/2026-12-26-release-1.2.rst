@@ -48,9 +48,13 @@ tile 0's credits on consecutive cycles, where the mutant reads 00 00 11 11.
 The row's check left a term of the shared buffer's age rule alive at tile
 5's column buffer 0; ``slot_age`` makes each of the four VC and slot pairs
 that no other run reached decide the flit behind a VC's oldest once, and a
-copy with any one of them stuck at 0 fails it. Both survivors were judged
-with copies of the RTL that mutate that one instance, not by the sign-off
-command's own draw, which the release run repeats.
+copy with any one of them stuck at 0 fails it. Both were judged with
+copies of the RTL that mutate that one instance. In sign-off's own draw
+the tile's survivor is killed (29 of 30 and 20 of 20, mutant 27 left, as in
+1.0), but the row's mutant 25 still survives the row's run at commit
+49bda44 with ``slot_age`` in the bench (29 of 30, 20 of 20): the term and
+bit that the draw mutates are not one of the four that the copies tried,
+and remain to be found (``signoff/pending``, ``mutant_survivors``).
 
 The eight-row switch (``make switch-sim``, eight seeds of 50,000 cycles)
 reads 0.9027 at the lowest output link on the mended RTL (row 3, link 0),
@@ -154,8 +158,16 @@ excerpt ``runs/signoff/xbar_tile_1.2_dev.txt``)::
 
 Tile figures: setup +12.4 ps, hold +9.1 ps, 7.87 mW, 4,716.1 um2 of cells,
 169,650 um of wire. Its mutation check leaves only mutant 27 (the pending
-row ``mutant_survivors``). The row's figure checks read setup +1.2 ps and
-hold +1.5 ps over every mode and corner.
+row ``mutant_survivors``).
+
+The row's whole sign-off with ``--release`` (05:22 to 05:58, with the
+tile's run beside it) passed 29 checks and failed ``record`` on one figure,
+the row top's cell area (6,602.2 um2 against 1.0's 6,949.8), which the
+``--only`` runs had not renewed; the placement check's ``--record`` wrote
+it (commit f38584c) and the row ran again (below). Row figures: setup
++1.2 ps and hold +1.5 ps over every mode and corner, 96.96 mW, static drop
+1.04% (VDD) and 0.95% (VSS) at the workload's power, 2,346,160 um of wire,
+70,537 timed ends.
 
 The project's checks on that build (``make -k checks scan_checks``, with
 the sign-off runs' netlists and parasitics):
@@ -193,11 +205,17 @@ The row top's hold cells fail the plan's 8%: 1.0 had 6,070 hold cells at
 6.72%, this layout 7,358. Of these, 5,903 stand in the south strip with
 the channel stages, 806 in the west end, 339 in the north strip and 310
 between the tiles; 7,228 are delay cells (HB1 to HB4) and 130 BUFx2. Which
-ends took the extra cells against 1.0, and why, has not been traced.
+ends took the extra cells against 1.0, and why, has not been traced. One
+lead: the skew of ``scan_clk0`` over group 0, whose registers include the
+channel stages, is 82.7 ps here against 47.2 ps on the 1.0 row, and the
+channel inputs' hold in shift and capture is what the south strip's delay
+cells serve.
 The func FF hold of flat timing is +3.3 ps, above the plan's bar of
 +1.4 ps for that mode (design review, F5). Flat timing in capture mode did
 not run in this pass, because the tile's sign-off folder was emptied by its
-own whole run while the checks read it; it is run again below.
+own whole run while the checks read it. Run again on the whole runs'
+folders, it passes: capture SS setup +98.6 ps, hold +6.0 ps; capture FF
+hold +1.7 ps.
 
 CI (``.ci/run``) passed from a clean clone of commit 49bda44 with an empty
 environment and home, on cores 0 to 6, in 1,010 s.
