@@ -52,9 +52,10 @@ copy with any one of them stuck at 0 fails it. Both were judged with
 copies of the RTL that mutate that one instance. In sign-off's own draw
 the tile's survivor is killed (29 of 30 and 20 of 20, mutant 27 left, as in
 1.0), but the row's mutant 25 still survives the row's run at commit
-49bda44 with ``slot_age`` in the bench (29 of 30, 20 of 20): the term and
-bit that the draw mutates are not one of the four that the copies tried,
-and remain to be found (``signoff/pending``, ``mutant_survivors``).
+49bda44 with ``slot_age`` in the bench (29 of 30, 20 of 20): the draw's
+mutant is the term of ``written_before`` bit 40 (slots 6 and 8, read
+from the mutated netlist), not one of the four that the copies tried, and
+a test for it remains to be written (``signoff/pending``, ``mutant_survivors``).
 
 The eight-row switch (``make switch-sim``, eight seeds of 50,000 cycles)
 reads 0.9027 at the lowest output link on the mended RTL (row 3, link 0),
@@ -164,7 +165,12 @@ The row's whole sign-off with ``--release`` (05:22 to 05:58, with the
 tile's run beside it) passed 29 checks and failed ``record`` on one figure,
 the row top's cell area (6,602.2 um2 against 1.0's 6,949.8), which the
 ``--only`` runs had not renewed; the placement check's ``--record`` wrote
-it (commit f38584c) and the row ran again (below). Row figures: setup
+it (commit f38584c) and the row ran again, 06:00 to 06:50 on cores 7 to 14
+(excerpt ``runs/signoff/xbar_row_1.2_dev.txt``)::
+
+  SIGNOFF PASS xbar_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ Row figures: setup
 +1.2 ps and hold +1.5 ps over every mode and corner, 96.96 mW, static drop
 1.04% (VDD) and 0.95% (VSS) at the workload's power, 2,346,160 um of wire,
 70,537 timed ends.

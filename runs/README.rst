@@ -660,6 +660,16 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 4,716
      - Release 1.2
+   * - 06:00 1.2 row sign-off with --release (development build, record of f38584c): SIGNOFF PASS, 30 checks
+     - row top
+     - sign-off
+     - +1.2
+     - 
+     - +1.5
+     - 
+     - 0
+     - 6,602
+     - Release 1.2
 
 Records
 -------
