@@ -170,8 +170,7 @@ it (commit f38584c) and the row ran again, 06:00 to 06:50 on cores 7 to 14
 
   SIGNOFF PASS xbar_row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
- Row figures: setup
-+1.2 ps and hold +1.5 ps over every mode and corner, 96.96 mW, static drop
+Row figures: setup +1.2 ps and hold +1.5 ps over every mode and corner, 96.96 mW, static drop
 1.04% (VDD) and 0.95% (VSS) at the workload's power, 2,346,160 um of wire,
 70,537 timed ends.
 
