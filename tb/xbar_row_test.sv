@@ -2143,7 +2143,7 @@ package xbar_row_test_pkg;
 
     // Column buffer 3 uses up the 16 credits per VC of link_tx5, whose
     // partner then holds its credits and lets them go one at a time. The
-    // four rounds are the VCs and pairs of slots that no other run of the
+    // five rounds are the VCs and pairs of slots that no other run of the
     // row reaches at this buffer.
     task run_slot_age();
       int destination = address_of(row, 5);
@@ -2161,6 +2161,7 @@ package xbar_row_test_pkg;
       slot_age_round(0, 7, 8);
       slot_age_round(0, 8, 9);
       slot_age_round(1, 3, 9);
+      slot_age_round(0, 6, 8);
       slot_age_round(1, 6, 9);
       spine.link_receiver[5].hold_credits = 0;
       drain(1000);

@@ -1,5 +1,6 @@
 # The bench's tests of the VC pointer and of the APB response across a core reset:
-# make mends_sim on the RTL as it stands, make mends_bad on copies with the old logic put back
+# make mends_sim on the RTL as it stands, make mends_bad on copies with the old logic put back,
+# and on a copy with one term of the age rule stuck, which the row's mutant draw once left alive
 
 
 MENDS_DIR ?= build/mends
@@ -9,7 +10,7 @@ MENDS_RUN = timeout $(MENDS_TIMEOUT) $(call SIM_RTL,$(1),xbar_row_tb,+test=$(2) 
 
 # Old logic by case: the file, the sed that puts it back, the lines that the sed must change,
 # the tests run and the phrases of their ERROR lines, one list a test, separated by ';'
-MENDS_BAD := shared_buffer input_port regfile
+MENDS_BAD := shared_buffer input_port regfile age_term
 
 MENDS_FILE_shared_buffer := rtl/xbar_shared_buffer.sv
 MENDS_SED_shared_buffer := s/^      if (grant) begin$$/      if (\&allowed) begin/; s/^        prefer <= ~offer_vc;$$/        prefer <= ~prefer;/
@@ -32,6 +33,15 @@ MENDS_SED_regfile := /^      acknowledge_error <= collect_error;$$/d; s/^      a
 MENDS_LINES_regfile := 3
 MENDS_RUNS_regfile := apb_error_reset
 MENDS_ERROR_regfile_apb_error_reset := APB write of 00009920 to 008 completed OKAY with a core reset from edge q + [0-9]*, the acknowledge rising at edge q + 5
+
+# Slot 6 of VC 0 in a column buffer stops waiting for an older flit of its VC in slot 8: the
+# flit behind the oldest then takes both slots, and the third flit is lost. slot_age's round
+# with those slots fails on it.
+MENDS_FILE_age_term := rtl/xbar_shared_buffer.sv
+MENDS_SED_age_term := s/(candidate\[vc\]\[other\] & ~written_before\[pair_index(slot, other)\])/(candidate[vc][other] \& ~written_before[pair_index(slot, other)] \& !(DEPTH == 10 \&\& vc == 0 \&\& slot == 6 \&\& other == 8))/
+MENDS_LINES_age_term := 2
+MENDS_RUNS_age_term := slot_age
+MENDS_ERROR_age_term_slot_age := column buffer 0 of tile 5: [0-3] of 4 VC 0 flits of link_rx7 on link_tx5 in order, with the flit behind the oldest in slot 8 and the next in slot 6
 
 .PHONY: mends_sim mends_bad
 
