@@ -1,6 +1,6 @@
 # Last fixes of the ECO, for the ends that the sign-off run of the ECO's database still found
 # short after the repair rounds, which read port budgets from a reference register that can
-# differ from sign-off's (doc/constraints.rst, Layout). Each fix is named by the register pin
+# differ from sign-off's (Stord-XBAR timing exceptions, Layout). Each fix is named by the register pin
 # that it serves, so that a rebuild that changes the repair's own cell names keeps it; a pin
 # that matches nothing stops the stage. Each entry gives sign-off's slack on both sides.
 
@@ -12,9 +12,14 @@ set eco_fix_removed_buffers {}
 # paths that the 1.2 layout routes differently, where the same buffers cost up to 32 ps of
 # setup. The sign-off run of the 1.2 row's ECO database without fixes (commit 446cbff) read
 # hold at SS in shift and capture 1.4 ps short at one channel input, whose setup at SS in func
-# is 154 ps. An LVT BUFx2 adds about 30 ps at SS with its wire.
+# is 154 ps. With the route stage's hold repair padding only the misses, the sign-off run of
+# the ECO database with that fix read hold at FF in shift and capture 0.1 ps short at a second
+# channel input (chan_rx5_1_flit[8]), whose setup at SS in func the layout reads at 39 ps
+# with its 30 ps of extra input budget (Stord-XBAR timing exceptions, Layout), and the layout's hold
+# there at 9.8 ps. An LVT BUFx2 adds about 30 ps at SS with its wire.
 set eco_fix_hold_buffers {
   {u_chan_rx7_1.fields_q[5]$_DFF_P_/D} BUFx2_ASAP7_75t_L
+  {u_chan_rx5_1.fields_q[8]$_DFF_P_/D} BUFx2_ASAP7_75t_L
 }
 
 # Repair names each hold buffer that it adds hold<N>.

@@ -10,7 +10,7 @@ global_route -congestion_report_file $results/route_congestion.rpt
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$route_hold_repair_args
 detailed_placement
 check_placement
 global_route -start_incremental

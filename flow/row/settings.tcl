@@ -65,6 +65,17 @@ set wire_capacitance 0.24
 # placement
 set place_density 0.60
 
+# hold repair at global route
+# The route stage pads each end that misses hold to this margin and keeps nothing in hand at
+# ends that already meet it (the tools' hook gives the repair's option for that). On the 1.2
+# row the default padding of ends that met the margin of 3 ps took 7,289 hold cells (576.9 um2)
+# at global route; padding only the misses, to 5 ps, took 4,580 (398.9 um2) on the same
+# database with setup as before (-62 against -67 ps). A margin of 10 ps cost the routed row
+# 9 ps of setup and left a hold cell over the slew limit at a tile pin. The routed stage's
+# rounds repair what is left at hold_margin on extracted wires.
+set route_hold_margin 5
+set route_hold_repair_args {}
+
 # ECO
 # Sign-off picks each port's reference register a corner at a time, the layout at both at once,
 # and read the channel inputs' hold up to 5 ps tighter than the route stage's repair (seventh pass).
