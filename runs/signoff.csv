@@ -2,19 +2,19 @@ name,figure,value
 xbar_row,bench_cycles,5017
 xbar_row,bench_output_link_rate_long_packets,0.933
 xbar_row,bench_output_link_rate_min,0.976
-xbar_row,cell_area_um2,6602.17
+xbar_row,cell_area_um2,6477.53
 xbar_row,core_area_um2,150011
 xbar_row,die_area_um2,152214
 xbar_row,excepted_endpoints,446
 xbar_row,exceptions,16
-xbar_row,hold_slack_ns,0.001476
+xbar_row,hold_slack_ns,0.001316
 xbar_row,max_delays_ns,7.6664
 xbar_row,period_ns,0.8888
-xbar_row,power_mw,96.963
-xbar_row,setup_slack_ns,0.001162
+xbar_row,power_mw,96.926
+xbar_row,setup_slack_ns,0.011219
 xbar_row,synth_cells,17079
 xbar_row,timed_endpoints,70449
-xbar_row,wire_length_um,2.34616e+06
+xbar_row,wire_length_um,2.34645e+06
 xbar_row_freeze,bench_cycles,4983
 xbar_row_freeze,bench_output_link_rate_long_packets,0.9437
 xbar_row_freeze,bench_output_link_rate_min,0.9913
