@@ -225,6 +225,121 @@ hold +1.7 ps.
 CI (``.ci/run``) passed from a clean clone of commit 49bda44 with an empty
 environment and home, on cores 0 to 6, in 1,010 s.
 
+Hold cells of the row top
+-------------------------
+
+The first 1.2 layout failed the project's hold-cell check in the row top
+(8.78% of its cell area, limit 8%). ``scripts/hold_cell_ends.tcl`` follows
+each hold cell to the end that it serves and reads that end's worst hold
+path in the layout's constraints, both corners, on extracted wires;
+``scripts/hold_cell_kinds.py`` sums the ends by kind. It ran on three routed
+databases: release 1.0 rebuilt from commit af55946 in a build folder of its
+own, the first 1.2 layout (commit 784e063) and the layout of commit 7797db6
+(outputs under ``build/holdtrace``). Area of hold cells in um2, with the
+cells in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End, start point, capture clock
+     - 1.0
+     - 1.2, first layout
+     - 1.2, commit 7797db6
+   * - Channel input registers from the ``chan_rx`` ports, ``scan_clk0``
+     - 292.4 (3,833)
+     - 279.9 (3,297)
+     - 274.8 (3,176)
+   * - Tile inputs from the tile feed registers, ``clk`` / ``scan_clk0``
+     - 9.4 / 12.8
+     - 30.7 / 29.7
+     - 15.4 / 28.0
+   * - Tile inputs from the channel input registers, ``clk`` / ``scan_clk0``
+     - 3.2 / 8.1
+     - 13.5 / 27.1
+     - 5.2 / 14.3
+   * - APB registers from the register file, ``scan_clk0``
+     - 8.4 (91)
+     - 23.2 (257)
+     - 19.0 (204)
+   * - ``chan_tx`` outputs from the channel output registers, ``clk``
+     - none
+     - 14.6 (245)
+     - none
+   * - All ends (a cell before several ends counts at each)
+     - 459.9 (5,926)
+     - 584.7 (7,396)
+     - 453.6 (5,201)
+
+The channel inputs take the same area in all three: their hold in shift
+and capture counts the early and late derates over the whole insertion of
+``scan_clk0`` (about 416 ps at FF), from the registers' mean to each
+channel register, and needs about three delay cells a bit. The growth
+against 1.0 lies at the tiles' inputs, the APB registers and the channel
+outputs, where the route stage's hold repair pads ends that already meet
+its margin as well as those that miss it. On the 1.0 rebuild the same
+repair ran short of room in the packed rows at 828 of its fixes, stopped
+padding the ends that met hold and left -6.2 ps for the routed rounds (its
+route log); on 1.2 it found room and padded them, 7,099 cells in its first
+pass against 5,470 on 1.0.
+
+Trials on the 1.2 tree-stage database (``tools/trials/row_hold_repair.tcl``,
+each repair with the stage's detailed placement and incremental global
+route after it, then taken back; its lines in ``tools/logs/row_hold_repair_trials.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold repair at global route
+     - Hold cells
+     - um2
+     - Worst hold, setup, setup TNS (ps)
+   * - margin 3 ps, ends that meet it padded as well (the stage as it was)
+     - 7,289
+     - 576.9
+     - +1.0, -67.5, -1,516
+   * - margin 3 ps, only the misses
+     - 4,290
+     - 380.7
+     - -47.7, -66.8, -1,683
+   * - margin 5 ps, only the misses
+     - 4,580
+     - 398.9
+     - -5.8, -62.3, -1,610
+   * - margin 10 ps, only the misses
+     - 4,646
+     - 403.7
+     - -76.0, -106.9, -2,680
+
+The misses after a trial are those that the detailed placement after repair
+makes, which the routed rounds repair on extracted wires. A full route
+stage at 10 ps routed at -8.7 ps of setup in the layout's reading and left
+a hold cell before ``u_tile0/cfg_out_weight[22]`` at 0.337 ns of slew at SS,
+over the limit of 0.32 (sign-off's electrical check, ``--only``). The route
+stage now pads only the misses, to 5 ps (``flow/row/settings.tcl``,
+``route_hold_margin``; the option stands in the tools' hook, see
+``tools/README.rst``), commit 7797db6. Its routed and final DEFs were equal
+at 7 and at 8 threads (sha256 ab9656b5... and c843a99c...). Sign-off's
+slack check of that ECO database read hold 0.1 ps short at FF in shift and
+capture at ``chan_rx5_1_flit[8]``; the ECO's named fixes gained a hold
+buffer there, and slack and electrical then passed (setup +11.2 ps, hold
++1.3 ps). The row top has 5,162 hold cells, 448.6 of 6,477.5 um2, 6.92%
+(``make check_hold_buffers``). The figure checks with ``--record`` wrote the
+row's figures at commit 50d5227: cell area 6,477.5 um2, 96.93 mW,
+2,346,450 um of wire.
+
+Mutant 25 of the row
+--------------------
+
+The row's draw left mutant 25 alive: in tile 5's column buffer 0, slot 6
+of VC 0 no longer waits for an older flit of its VC in slot 8 (the term of
+``written_before`` bit 40 in the age rule). ``slot_age`` gained the round
+with the flit behind the oldest in slot 8 and the next in slot 6 (commit
+f94b30e); on a copy with that term stuck at 0 the bench fails (a corrupted
+head on ``link_tx5``, 2 of 4 flits in order), which ``make mends_bad`` runs
+as case ``age_term``. Sign-off's function checks of the row at commit
+f94b30e catch mutant 25 and leave no survivor
+(``runs/signoff/xbar_row_1.2_mutants.txt``).
+
 Not run
 -------
 
