@@ -72,7 +72,7 @@ $(MENDS_DIR)/bad/%/verdict: $(MENDS_DIR)/files.f FORCE
 	@mkdir -p $(@D); rm -f $@
 	sed '$(MENDS_SED_$*)' $(MENDS_FILE_$*) > $(@D)/$(notdir $(MENDS_FILE_$*))
 	@changed=$$(diff $(MENDS_FILE_$*) $(@D)/$(notdir $(MENDS_FILE_$*)) | grep -c '^[<>]'); \
-	[ "$$changed" = $(MENDS_LINES_$*) ] || { echo "mends_bad: $*: the old logic changed $$changed lines of $(MENDS_FILE_$*), expected $(MENDS_LINES_$*)"; exit 1; }
+	[ "$$changed" = $(MENDS_LINES_$*) ] || { echo "mends_bad: $*: the copy changed $$changed lines of $(MENDS_FILE_$*), expected $(MENDS_LINES_$*)"; exit 1; }
 	sed "s#^$(MENDS_FILE_$*)\$$#$(@D)/$(notdir $(MENDS_FILE_$*))#" $< > $(@D)/files.f
 	grep -qx "$(@D)/$(notdir $(MENDS_FILE_$*))" $(@D)/files.f
 	@status=0; for test in $(MENDS_RUNS_$*); do \
@@ -91,4 +91,4 @@ MENDS_EXPECT = phrases='$(MENDS_ERROR_$(1)_$(2))'; IFS=';'; for phrase in $$phra
 
 mends_bad: $(foreach case,$(MENDS_BAD),$(MENDS_DIR)/bad/$(case)/verdict)
 	@cat $^
-	@echo "mends_bad: $(words $(MENDS_BAD)) cases of the old logic fail the bench"
+	@echo "mends_bad: $(words $(MENDS_BAD)) cases (the old logic, and a stuck term of the age rule) fail the bench"
