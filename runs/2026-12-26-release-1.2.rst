@@ -141,8 +141,8 @@ full paths on purpose, so that ``make handoff`` never starts a layout run:
 it stops with make's "No rule" in an empty build folder, and runs after
 ``make signoff``.
 
-Sign-off of the development build
----------------------------------
+Sign-off of the first 1.2 layout (development build)
+----------------------------------------------------
 
 Sign-off's figure checks (design, bench, size, routing, parasitics, slack,
 electrical, power, exceptions) with ``--record`` on the final databases of
@@ -209,12 +209,9 @@ the sign-off runs' netlists and parasitics):
 The row top's hold cells fail the plan's 8%: 1.0 had 6,070 hold cells at
 6.72%, this layout 7,358. Of these, 5,903 stand in the south strip with
 the channel stages, 806 in the west end, 339 in the north strip and 310
-between the tiles; 7,228 are delay cells (HB1 to HB4) and 130 BUFx2. Which
-ends took the extra cells against 1.0, and why, has not been traced. One
-lead: the skew of ``scan_clk0`` over group 0, whose registers include the
-channel stages, is 82.7 ps here against 47.2 ps on the 1.0 row, and the
-channel inputs' hold in shift and capture is what the south strip's delay
-cells serve.
+between the tiles; 7,228 are delay cells (HB1 to HB4) and 130 BUFx2. The
+section Hold cells of the row top traces them to their ends.
+
 The func FF hold of flat timing is +3.3 ps, above the plan's bar of
 +1.4 ps for that mode (design review, F5). Flat timing in capture mode did
 not run in this pass, because the tile's sign-off folder was emptied by its
@@ -340,12 +337,48 @@ as case ``age_term``. Sign-off's function checks of the row at commit
 f94b30e catch mutant 25 and leave no survivor
 (``runs/signoff/xbar_row_1.2_mutants.txt``).
 
-Not run
--------
+Release run
+-----------
 
-The release run of 1.2, one ``make -j2 signoff`` of a fresh clone with an
-empty build folder, did not run: it was started once at 04:36 and stopped
-at once, when the row's first power record (34.0 mW) was found to lack the
-tiles, and the row top's hold-cell check would fail it in any case. The
-hand-off views and chain descriptions of 1.2 come from that run, so they
-are not written yet.
+One ``make -j2 signoff`` of a fresh clone of commit 50d5227 with an empty
+build folder, on cores 7 to 14 at 8 threads a stage, from 08:40:55 to
+09:57:24, uninterrupted, make's exit status 0 (excerpt
+``runs/signoff/release_1.2.txt``)::
+
+  SIGNOFF PASS xbar_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS xbar_row: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  checks exit 0
+
+Every stage's figures equalled those of the development build of the same
+commit, and the row's final DEF is equal to it (sha256 27dbd665...). The
+lock check is not applicable in a clone that has no lock folder beside it;
+the development build's whole row run of the same layout (non-release,
+08:41 to 09:29 on cores 0 to 6) compared it: ``PASS lock 2 of 2``, and
+``SIGNOFF PASS xbar_row: 30 passed``. The ``--release`` runs compare every
+recorded figure with ``runs/signoff.csv`` and passed ``record`` (tile 17 of
+17, row 18 of 18).
+
+Figures of the release run: tile setup +12.4 ps, hold +9.1 ps, 7.87 mW,
+4,716.1 um2 of cells; row setup +11.2 ps, hold +1.3 ps over every mode
+and corner, 96.93 mW, 6,477.5 um2 of row-top cells, 2,346,454 um of wire,
+static drop 1.018% (VDD) and 0.943% (VSS) at the workload's power.
+
+The project's checks in the same run all passed: skew in func 69.1 ps over
+the row (15.0 ps in the tile), in shift 86.3, 39.6, 72.1 and 31.1 ps for
+groups 0 to 3; SLVT 26.00% in the row top, 17.94% in the tile, 19.41% over
+the row; hold cells 6.92% in the row top (5,162 cells), 2.61% in the tile,
+3.24% over the row; flat timing with no miss in any mode and corner (func
+SS setup +11.2 ps, func FF hold +2.8 ps, above the plan's bar of +1.4 ps
+for finding F5; shift and capture FF hold +1.6 ps); shift-mode drop 0.423%
+(VDD) and 0.391% (VSS) over the row at 56.41 mW; 152 chains of at most 387
+flops shifting and capturing with 0 mismatches; the reset simulation, the
+freeze assertions and the bench's tests of both mends.
+
+In the same build, ``make handoff handoff_bad scan_description`` (10:05 to
+10:07) wrote the hand-off views of commit 50d5227 (41 files from 8 sources,
+the checkout equal to the commit) and the chain descriptions, which
+``doc/scan`` took at commit 90ec740; ``make scan_description_check
+scan_description_bad`` then passed on that commit.
+
+CI (``.ci/run``) passed from a clean clone of commit 0f3e021 with an empty
+environment and home, on cores 0 to 6, from 09:29 to 09:40.

@@ -670,6 +670,36 @@ hold slack over the slow and fast corners, DRC the router's markers left.
      - 0
      - 6,602
      - Release 1.2
+   * - 08:21 1.2 row, route stage pads only hold misses, to 5 ps (commit 7797db6): row top hold cells 6.92%
+     - row top
+     - ECO
+     - 0.0
+     - 0
+     - 
+     - 
+     - 0
+     - 6,478
+     - Release 1.2
+   * - 08:41 release run of 1.2, fresh clone of 50d5227: tile SIGNOFF PASS (27 checks)
+     - tile
+     - sign-off
+     - +12.4
+     - 
+     - +9.1
+     - 
+     - 0
+     - 4,716
+     - Release 1.2
+   * - 08:41 release run of 1.2, fresh clone of 50d5227: row SIGNOFF PASS (29 checks), checks exit 0
+     - row top
+     - sign-off
+     - +11.2
+     - 
+     - +1.3
+     - 
+     - 0
+     - 6,478
+     - Release 1.2
 
 Records
 -------
@@ -688,4 +718,4 @@ Records
 * Counter freeze ECO, first runs
 * Counter freeze ECO, closure runs (reach by strip, mend stage, sign-off)
 * Release 1.1 (release run, freeze mutants, the func FF hold traced)
-* Release 1.2 (two RTL mends, both levels laid out again, a repeatable build)
+* Release 1.2 (two RTL mends, both levels laid out again, a repeatable build, the row top's hold cells traced, the release run)
