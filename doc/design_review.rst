@@ -521,10 +521,9 @@ plan yet.
        ECO's route stage, changed their extracted capacitance. The release
        run of 1.1 (``make signoff`` at commit 687b2e0) gave SIGNOFF PASS at
        the tile, the 1.0 row and the ECO row. Release 1.2 lays the row out
-       again from RTL: flat timing on its development build reads func FF
-       hold +3.3 ps and shift FF hold +1.7 ps (record Release 1.2), so the
-       bar is met there; capture-mode flat timing of that build is in the
-       same record.
+       again from RTL: flat timing in its release run (commit 50d5227) reads
+       func FF hold +2.8 ps and shift and capture FF hold +1.6 ps (record
+       Release 1.2), so the bar is met there.
    * - F6, the ECO has no closure or hand-off plan
      - The plan keeps "the 1.0 sources as they are" while the register file
        changes, and names none of the runs that release a changed row: the

@@ -29,9 +29,9 @@ releases apart.
      - 0x5842_0102
      - The RTL of 1.1 with two mends: the VC pointers move on a grant only,
        and an illegal APB access keeps its error across a core reset.
-     - Both levels laid out again from RTL, the layouts repeating exactly
-       on two core sets; signed off in the development build of commit
-       49bda44. The release run is still to come.
+     - Both levels laid out again from RTL; release run from a fresh clone
+       with an empty build folder at commit 50d5227, SIGNOFF PASS with
+       ``--release`` at both levels and every project check passing.
 
 Release 1.2
 -----------
@@ -57,15 +57,23 @@ The RTL of 1.2 stands at commit aea6f36, and the bench's tests of both
 mends, with copies of the old logic that must fail them, at commit d91ff57.
 Both levels are laid out again from RTL, so 1.2 has no ECO.
 
-Both levels were laid out again from RTL with the flow of 1.0 and two
-changes that the new layout asked for: the tile keeps its released outline
+Both levels were laid out again from RTL with the flow of 1.0 and three
+changes that the new layout asked for. The tile keeps its released outline
 of 334 rows of 1,670 sites, since a core three sites narrower took the row
-top out of the regime in which its flow closes, and the row's last fixes
-(named hold buffers) are those that the 1.2 layout's own sign-off asked for,
-one buffer at ``chan_rx7_1_flit[5]``. The record Release 1.2 gives the runs,
-the sign-off figures of the development build and what is open: the row
-top's hold cells at 8.78% of its cell area, over the plan's 8%, and the
-release run.
+top out of the regime in which its flow closes. The row's route stage pads
+only the ends that miss its hold margin (5 ps), since padding those that
+met it as well took the row top's hold cells to 8.78% of its cell area, over
+the plan's 8%; they are 6.92% now. The row's last fixes (named hold
+buffers) are those that the 1.2 layout's own sign-off asked for, at
+``chan_rx7_1_flit[5]`` and ``chan_rx5_1_flit[8]``. The record Release 1.2
+gives the runs and figures.
+
+The release run of 1.2, one ``make -j2 signoff`` of a fresh clone of commit
+50d5227 with an empty build folder (2026-12-26, 08:41 to 09:57), gave
+SIGNOFF PASS with ``--release`` for the tile (setup +12.4 ps, hold +9.1 ps,
+7.87 mW) and the row (setup +11.2 ps, hold +1.3 ps, 96.93 mW), and every
+project check passed. The hand-off views and the chain descriptions of
+``doc/scan/`` come from that build.
 
 The counter freeze ECO's files stay in the tree outside the build and CI:
 the patches in ``eco/count_freeze/``, ``flow/eco.mk``,
