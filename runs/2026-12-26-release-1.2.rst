@@ -381,4 +381,6 @@ the checkout equal to the commit) and the chain descriptions, which
 scan_description_bad`` then passed on that commit.
 
 CI (``.ci/run``) passed from a clean clone of commit 0f3e021 with an empty
-environment and home, on cores 0 to 6, from 09:29 to 09:40.
+environment and home, on cores 0 to 6, from 09:29 to 09:40, and again from a
+clean clone of commit 138e182 (the README at release 1.2) from 10:09 to
+10:20.
