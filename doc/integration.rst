@@ -585,4 +585,5 @@ What the chip sees change:
   order, straps, clocks, resets and scan ports are those of 1.0, and the
   tile keeps its outline of 92.34 um square.
 
-The hand-off views of 1.2 come from its release run, which has not run yet.
+The hand-off views of 1.2 come from its release run: one ``make -j2
+signoff`` of a fresh clone of commit 50d5227 with an empty build folder.
